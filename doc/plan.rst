@@ -1,0 +1,716 @@
+Kidwelly-ACQ implementation plan
+================================
+
+Kidwelly-ACQ is hardened on ASAP7 for 1.0 GHz with the project's Yosys and OpenROAD
+flow. It has two levels. The correlator tile ``acq_tile`` is hardened once and placed
+eight times in the top level ``kidwelly_acq``. The top holds the capture, seven
+SRAMs, the feeder and broadcast, the search best, the fit and the register port.
+What the design does at its ports is specified in the Kidwelly-ACQ interface
+specification. This plan specifies how it is built, with its floorplan and clocking.
+
+Figures marked as first estimates come from the plan before synthesis. The first
+synthesis replaces them, and the outlines are then fixed at RTL freeze.
+
+
+Levels and hierarchy
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Level
+     - Module
+     - Contents
+   * - top
+     - ``kidwelly_acq``
+     - Capture, six history SRAMs and the pattern SRAM behind their wrappers, feeder,
+       broadcast, pass control and loads, report chain, search best, fit, register
+       port, reset distribution and eight tiles.
+   * - tile
+     - ``acq_tile``
+     - SLOTS correlator slots (``g_slot[s].u_slot``), SLOTS/8 squarer lanes
+       (``g_lane[l].u_lane``), the per-set compare trees and the report port.
+
+SLOTS is set in ``acq_pkg``. It is 32 now, and 24 or 40 are also accepted. The
+instances of the top follow the floorplan, so the flow can find each stage by name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Instance
+     - Place
+   * - ``u_capture``
+     - West strip, one group of capture flops beside each history SRAM.
+   * - ``u_history_0`` to ``u_history_5``
+     - History column. Each wrapper holds its macro ``u_sram`` and its clock gate.
+   * - ``u_history_control``, ``u_feeder``
+     - West strip, beside the SRAMs.
+   * - ``u_gather``, ``u_reset_core``
+     - Spine, at mid-height.
+   * - ``u_centre``, ``g_row[r].u_row``, ``g_report[r].u_report``
+     - Central channel. Row stage ``r`` sits beside tile row ``r``.
+   * - ``g_tile[t].u_tile``
+     - Tile array.
+   * - ``u_pattern``, ``u_pass_control``, ``u_search_best``, ``u_fit``,
+       ``u_register_port``, ``u_register_file``
+     - South band.
+
+
+Clocks, modes and budgets
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 16 14 28
+
+   * - Clock
+     - Period (func)
+     - Period (shift)
+     - Setup uncertainty
+     - Hold uncertainty
+     - Domain
+   * - ``clk_core``
+     - 1.0 ns
+     - 10 ns
+     - 30 ps
+     - 8 ps
+     - Everything except the ``clk_cfg`` side of the register port.
+   * - ``clk_cfg``
+     - 4.0 ns
+     - 10 ns
+     - 120 ps
+     - 8 ps
+     - The ``clk_cfg`` side of the register port.
+
+The two clocks are asynchronous. Setup is timed at SS (0.63 V, 100 C) with 5% OCV,
+and hold at SS and FF (0.77 V, 0 C). The SRAM Liberty views are typical only
+(0.7 V, 25 C), so their cells take a 10% derate at all corners, and any figure
+that rests on them is an estimate.
+
+In the ``func`` mode ``scan_en`` is held at 0. In the ``shift`` mode both clocks run
+at 10 ns and ``scan_en`` is an input with its own budget, so shift, capture and the
+fan-out of the enable are all timed. The constraints of the flow leave ``scan_en``
+free. A clock gate whose test enable is held at 1 passes no clock edge in OpenSTA,
+and the flow would then repair no hold on the chains behind it.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets are taken against the mean clock arrival at the port registers. Each top
+port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 38
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Left inside the block
+   * - ``tap_valid``, ``tap_data``
+     - 650 ps
+     -
+     - 320 ps after 30 ps of uncertainty
+   * - ``res_valid``, ``res_data``
+     -
+     - 650 ps
+     - 320 ps after 30 ps of uncertainty
+   * - ``reg_*``
+     - 1.8 ns
+     - 1.8 ns
+     - 2.08 ns after 120 ps of uncertainty
+   * - all ports in ``shift``
+     - 4 ns
+     - 4 ns
+     - 40% of the 10 ns shift period each way
+
+The 320 ps left for the tap cover the input wire and the setup of the capture flop
+(about 35 ps for ``SDFHx1`` at SS). Each tap bit therefore lands in a flop at its
+pin with no logic in front of it, and each result bit leaves from a flop placed at
+its pin.
+
+The tile is timed alone, so its ports get budgets derived from the top's pipeline.
+Its inputs come from the row flops in the central channel, and its report outputs
+go to the row stages there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item at SS
+     - Tile inputs
+     - Tile outputs
+   * - Row flop clock to output
+     - 90 ps
+     -
+   * - Two buffers on the channel wire
+     - 70 ps
+     - 70 ps
+   * - Wire
+     - 10 ps
+     - 10 ps
+   * - Three-input OR of the row stage
+     -
+     - 35 ps
+   * - Setup of the row stage flop
+     -
+     - 35 ps
+   * - Sum with the 5% late derate
+     - 180 ps
+     - 160 ps
+   * - Allowance for clock arrival between the levels
+     - 120 ps
+     - 140 ps
+   * - Budget outside the tile
+     - 300 ps
+     - 300 ps
+
+That leaves 670 ps inside the tile after the 30 ps of uncertainty, of which the
+input and output flops at the pins need well under half. The allowance covers the
+residual skew between the row flops and the tile's own flops, which the top clock
+tree is built to cancel. ``tile_id`` and the tile's ``rst_core_n`` get the input
+budget too. ``tile_id`` is tied at the top, so its budget only keeps its paths
+constrained.
+
+Crossings
+~~~~~~~~~
+
+Each path between ``clk_core`` and ``clk_cfg`` is bounded by a maximum delay of
+1.0 ns that ignores clock latency, with no hold check. These paths are the held
+request and the read data, which cross as qualified data, and the request and
+acknowledge levels into the first stages of their synchronizers. The reset inputs
+``rst_core_n`` and ``rst_cfg_n`` reach only the first stages of their synchronizers
+and are bounded in the same way. No clock groups and no blanket false paths are
+used.
+
+
+Data flow
+---------
+
+Capture and history
+~~~~~~~~~~~~~~~~~~~
+
+While the engine is in CAPTURE, each valid tap beat is written at one address to all
+six history SRAMs (``fakeram7_64x256``), so 64 beats fill the history. SRAM ``b``
+takes bit ``b`` of every field, and its 256 capture flops sit in the west strip
+between their tap pins and its write-data pins. The capture flops of each bit plane
+have a clock gate of their own, which is open in CAPTURE. The flop of ``tap_valid`` is
+not gated.
+
+Replay and broadcast
+~~~~~~~~~~~~~~~~~~~~
+
+A pass replays the history as 512 beats of 8 symbols (192 bits), one beat per
+cycle. Replay beat ``r`` holds history symbols ``8r`` to ``8r + 7``. The feeder reads
+all six SRAMs on every replay beat, at address ``r >> 3``, and a selection beside
+each SRAM takes word bits ``32*(r & 7) + 31`` to ``32*(r & 7)``. The beat and its
+control then pass through a pipeline of equal depth to all tiles, so they all see
+each beat in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Cycle
+     - Stage
+     - Place
+   * - 0
+     - SRAM read, address and chip enable at the macro pins
+     - History column
+   * - 1
+     - Feeder selection flops, 32 per SRAM
+     - West strip, beside each SRAM
+   * - 2
+     - Gather flops
+     - Spine, mid-height
+   * - 3
+     - Centre flops
+     - Central channel, mid-height
+   * - 4
+     - Row flops, one set per tile row
+     - Central channel, beside each row
+   * - 5
+     - Tile input flops
+     - Inside each tile, at its pins
+
+``feed_valid``, ``feed_load`` and ``feed_last`` travel through the same stages, and
+the load records join at the gather stage. An assertion in the top RTL checks that
+each replay read reaches the tile ports five cycles after its SRAM read.
+
+Packing and loads
+~~~~~~~~~~~~~~~~~
+
+The searched configurations are joined, in order, into one list of hypotheses.
+Hypothesis ``h`` of configuration ``c`` becomes ``g = (sum of 16*P over earlier
+configurations) + h``. Pass ``k`` handles ``g`` from ``8*SLOTS*k`` on, tile ``t`` of
+that pass takes the next SLOTS values from ``8*SLOTS*k + SLOTS*t``, and slot ``s``
+takes the ``s``-th of those. Search order is therefore pass, then tile, then slot.
+
+A configuration has at least 256 hypotheses and always ends at a multiple of 16.
+Tiles start at multiples of SLOTS, so a boundary falls inside a tile only at a slot
+that is a multiple of 8, and at most once. A tile therefore holds set A (from
+slot 0, one configuration) and perhaps set B (from the split slot, the next
+configuration). Tiles and slots past the end of the list in the last pass are
+loaded with a count of 0.
+
+Between passes each tile receives one load beat for set A, and a split tile a second
+one for set B. That is 9 load beats at most with 24 or 32 slots. With 40 slots a pass
+of 320 hypotheses can hold two boundaries, which gives 10. Either fits in the gap of
+16 cycles between passes. The pattern records are read from the pattern SRAM during
+the previous pass, and ``n_c`` and ``S_c`` are computed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Bits of ``feed_data``
+     - Field
+     - Content
+   * - ``[63:0]``
+     - LD_PATTERN
+     - The 16 pilots, as in the pattern store.
+   * - ``[72:64]``
+     - LD_PERIOD
+     - ``P``, 16 to 256.
+   * - ``[77:73]``
+     - LD_SEGLEN
+     - ``L``, 4 to 16.
+   * - ``[84:78]``
+     - LD_NSEG
+     - ``n_c``, 1 to 64.
+   * - ``[90:85]``
+     - LD_CFG
+     - Configuration index.
+   * - ``[102:91]``
+     - LD_HYP
+     - ``h`` of the first slot of the set.
+   * - ``[108:103]``
+     - LD_FIRST
+     - First slot of the set, 0 for set A.
+   * - ``[114:109]``
+     - LD_COUNT
+     - Active slots in the set, 0 to SLOTS.
+   * - ``[127:115]``
+     - LD_SCALE
+     - ``S_c = n_c * L^2``.
+   * - ``[130:128]``
+     - LD_TILE
+     - Target tile.
+   * - ``[131]``
+     - LD_SET
+     - 0 for set A, 1 for set B.
+   * - ``[132]``
+     - LD_TRACE
+     - Tracing for the fit replay.
+   * - ``[191:133]``
+     -
+     - Always 0.
+
+A set A load also clears set B. Load beats go to shadow registers, because the last
+beats of the previous pass are still in the tile pipeline when they arrive. The tile
+applies its shadow registers on the first replay beat after a load and clears the
+scored bits of all slots on that beat. Slot ``s`` of a set has
+``h = LD_HYP + s - LD_FIRST``, offset ``h >> 4`` and phase ``h & 15``, and it is
+active when ``LD_FIRST <= s < LD_FIRST + LD_COUNT``.
+
+Tile pipeline
+~~~~~~~~~~~~~
+
+Each slot holds one hypothesis and runs these stages.
+
+1. Steering. A countdown starts at the offset on the first replay beat. When it is
+   below 8, the pilot is at lane ``countdown`` of this beat and the countdown becomes
+   ``countdown + P - 8``. Otherwise it drops by 8. Because ``P`` is at least 16, a
+   slot sees at most one pilot per beat. The selected symbol is registered.
+2. Derotation. The symbol is multiplied by the conjugate of its pattern pilot, which
+   needs only sums and differences, and the polarizations are added into 9-bit I and
+   Q. The result is registered.
+3. Accumulation. A 13-bit add updates the segment sums ``seg_i_q`` and ``seg_q_q``
+   and writes them back in the same cycle. The first pilot of a segment overwrites
+   them. This is the stage at risk for timing, so steering and derotation are
+   registered in front of it and it holds one add and a multiplexer.
+4. Segment end. After ``L`` pilots the sums move to ``hold_i_q`` and ``hold_q_q``
+   with a flag that marks the first segment of the pass. Only segments ``j`` below
+   ``n_c`` are counted.
+5. Metric. Each squarer lane serves 8 slots in turn and adds ``I^2 + Q^2`` into the
+   slot's 32-bit ``metric_q`` over three stages. The first segment of a pass
+   overwrites the metric and sets the slot's scored bit. A slot ends a segment at
+   most once in 8 cycles (``P`` = 16 with ``L`` = 4), so its holding register is
+   always read before it is written again.
+
+Reports and search best
+~~~~~~~~~~~~~~~~~~~~~~~
+
+After a pass has drained, the tile samples each slot's metric, active bit and
+scored bit, with each set's configuration index, scale and first ``h``, into the
+first stage of its compare trees in one cycle. Nothing downstream reads the live
+parameters, and the next pass's loads cannot reach a report. Within a set the tree
+keeps the largest metric among the active, scored slots, and a tie goes to the lower
+slot. A set without a scored, active slot sends nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits of ``rep_data``
+     - Candidate report (``rep_kind`` = 0)
+   * - ``[31:0]``
+     - Metric.
+   * - ``[43:32]``
+     - ``h``.
+   * - ``[49:44]``
+     - Configuration index.
+   * - ``[62:50]``
+     - Scale ``S_c``.
+
+Tile ``t`` sends its set A report in cycle ``T + 32 + 8t + (t >> 1)`` and its set B
+report four cycles later, each for one cycle. ``T`` is the cycle in which
+``feed_last`` is in the tile input flops. Row stage ``r`` registers the OR of the
+reports of tiles ``2r`` and ``2r + 1`` and of row stage ``r - 1``. The schedule does not
+let two of them overlap, which makes the OR safe. A report from tile ``t`` reaches the
+south band ``4 - (t >> 1)`` cycles after it leaves the tile, and reports arrive in
+search order, four cycles apart.
+
+The search best in the south band keeps the best candidate of the search. It
+replaces the best when ``M_new * S_best > M_best * S_new``, or when it holds none.
+The two 32 by 13 products are pipelined over up to three stages, which the spacing
+of four cycles allows without forwarding. ARM clears it.
+
+Fit
+~~~
+
+After the last pass has reported, the winner is loaded alone into slot 0 of tile 0
+with LD_TRACE set, the other tiles get a count of 0, and the history is replayed
+once more. Tile 0 then sends each counted segment sum of slot 0 as a trace report
+(``rep_kind`` = 1, I in ``rep_data[12:0]``, Q in ``rep_data[25:13]``) in order of
+``j``, at most one in 8 cycles, and no candidate report.
+
+The fit runs each sum through a 16-stage CORDIC with one iteration per stage,
+unwraps the angles and accumulates the least-squares sums exactly. A restoring
+divider, at one quotient bit per cycle, then gives the frequency, the phase and the
+pilot position. With one segment the divider is not started for the fit.
+
+The pilot position needs the count of valid tap beats since history beat 0. When
+the winner is known, the divider gives ``(64*C - o) mod 16P`` for the count ``C`` at
+that moment. A tracker then adds 64 modulo ``16P`` for each later valid beat, so no
+catch-up is needed. The result is launched so that the reference beat rule of the
+interface specification holds whether beats arrive every cycle, with gaps, or not
+at all.
+
+Pass timeline
+~~~~~~~~~~~~~
+
+Cycles are counted in the tile, with ``T`` the cycle in which replay beat 511 is in
+the tile input flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Cycle
+     - Event
+   * - ``T - 511`` to ``T``
+     - Replay beats 0 to 511 in the tile input flops. Their SRAM reads were five
+       cycles earlier.
+   * - ``T + 1`` to ``T + 16``
+     - Load beats of the next pass.
+   * - ``T + 2``
+     - Last derotated pilot, last segment end.
+   * - ``T + 3`` to ``T + 10``
+     - Squarer lanes take the last holding registers.
+   * - ``T + 14``
+     - All metrics of the pass are final.
+   * - ``T + 15``
+     - Snapshot into the compare trees. Any cycle from ``T + 14`` to ``T + 17``
+       would do, and ``T + 15`` is fixed.
+   * - ``T + 17``
+     - First replay beat of the next pass. Shadow registers applied, scored bits
+       cleared.
+   * - ``T + 32 + 8t + (t >> 1)``
+     - Set A report of tile ``t``. Set B follows four cycles later.
+   * - ``T + 36 + 8t``, ``T + 40 + 8t``
+     - Those reports at the south band.
+   * - ``T + 96``
+     - Last report of the pass at the south band.
+   * - ``T + 528``
+     - ``T`` of the next pass.
+
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+Flops are swapped to ``SDFHx1`` right after synthesis, and the core is sized from
+that netlist at 52% utilization with height over width of 1.2. At the first
+estimate of 25,000 cells and 3,600 um2 of cell area, the core needs
+3,600 / 0.52 = 6,923 um2. The width is then the square root of 6,923 / 1.2, which
+is 75.95 um, and the outline rounds to 76.03 um (1,408 sites) by 91.26 um
+(338 rows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge (as drawn, R0)
+     - Pins
+   * - west
+     - ``feed_*`` in the northern half, ``clk_core`` and ``rst_core_n`` at
+       mid-height, ``rep_*`` and ``tile_id`` in the southern half. That is 265 pins.
+   * - north
+     - ``scan_en``, ``scan_in[23:0]`` and ``scan_out[23:0]``, 49 pins.
+
+The tile routes on M1 to M6.
+
+**Bit-slice array.** The slot registers are placed by script as bit slices. Each
+register bit has a placement row of its own, which holds that bit of all slots, and slot
+``s`` lies in column ``s`` counted from the west. A slot has 84 register bits
+(``seg_i_q`` and ``seg_q_q`` of 13 bits each, ``hold_i_q`` and ``hold_q_q`` of 13
+each, and ``metric_q`` of 32). With ``SDFHx1`` at 1.35 um by 0.27 um the array is
+
+::
+
+   width  = SLOTS * 1.35 um = 43.2 um at 32 slots (32.4 at 24, 54.0 at 40)
+   height = 84 * 0.27 um    = 22.68 um
+
+which is 980 um2 at 32 slots. From north to south the rows hold ``seg_i_q`` and
+``seg_q_q``, then ``hold_i_q`` and ``hold_q_q``, then ``metric_q``, each from bit 0
+up. The steering and accumulation adders sit north of the array, and the squarer
+lanes and compare trees south of it, and data flows from north to south. Each
+scripted register must stay within 1 um of its site through routing, which a project
+script checks on the routed tile.
+
+Top
+~~~
+
+The top is a 2:1 rectangle with its long edges west and east. From west to east it
+holds these columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Column
+     - Width
+     - Contents
+   * - West strip
+     - 12 um
+     - Tap pins and capture flops, feeder selection, SRAM control, result pins at the
+       south end.
+   * - History column
+     - 33.25 um
+     - Six history SRAMs, pins facing west (R0).
+   * - Spine
+     - 10 um
+     - Gather flops, core reset synchronizer and distribution, scan enable
+       distribution.
+   * - Tile column A
+     - 76.03 um
+     - Tiles 0, 2, 4 and 6, mirrored (MY) so that their pins face east.
+   * - Central channel
+     - 12 um
+     - Centre flops, row flops and row report stages.
+   * - Tile column B
+     - 76.03 um
+     - Tiles 1, 3, 5 and 7 (R0), pins facing west.
+
+The widths add up to 219.3 um, so the outline is 219.3 um by 438.6 um at the first
+estimate. Tile ``t`` is in row ``t >> 1``, with row 0 at the north, and in column
+``t & 1``. The four tile rows take 4 x 91.26 + 3 x 12 = 401.0 um. That leaves a
+south band of 36 um and a margin of 1.6 um at the north. Both channels between tiles
+are 12 um.
+
+The history SRAMs are stacked in order from ``u_history_0`` at the north, with 4 um
+gaps, and the stack of 300.8 um is centred on the tile array. The pattern SRAM
+(``fakeram7_128x64``, 16.72 um by 21.6 um) sits in the south band below the history
+column, mirrored (MY) so that its pins face east towards the logic that reads it.
+The south band also holds the pass control, the search best, the fit and the
+register port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 64 24
+
+   * - Edge
+     - Pins
+     - Count
+   * - west
+     - ``tap_data`` and ``tap_valid`` beside the history column, ``clk_core`` and
+       ``rst_core_n`` at mid-height, ``res_data`` and ``res_valid`` beside the south
+       band
+     - 1,537 + 2 + 65
+   * - south
+     - ``reg_*``, ``clk_cfg`` and ``rst_cfg_n`` in the middle third
+     - 83 + 2
+   * - north
+     - ``scan_in``, ``scan_out`` and ``scan_en``
+     - 2 x 216 + 1
+   * - east
+     - none
+     - 0
+
+Each history SRAM takes its 256 tap pins from beside it, so the pin order along the
+west edge follows the bit planes and not the symbol order. The group of SRAM ``b``
+holds ``tap_data[6*m + b]`` for ``m`` = 0 to 255, with ``m`` rising from south to
+north like the macro's write-data pins. At every fourth M4 track (0.192 um) a group
+spans 49.2 um, centred on its 46.8 um SRAM. ``tap_valid`` sits with the clock and
+reset in the gap between ``u_history_2`` and ``u_history_3``. The north edge places
+each tile's 48 scan pins above its column and the top's chains above the
+history column.
+
+The top routes signals on M1 to M7 and may use M7 over the tiles. M8 and M9 carry
+only power.
+
+
+Clock tree
+----------
+
+The ``clk_core`` pin is at mid-height on the west edge, and the tree is rooted at
+the centre of the tile array. The top tree delivers the clock to each tile's clock
+pin earlier by the tile's insertion delay, taken from the tile's timing view, so that
+tile flops and top flops see the same edge. Flat timing across both levels checks
+it. The ``clk_cfg`` tree serves only the register port in the south band.
+
+**SRAM clock lead.** The history SRAM inputs need 50 ps of hold in the typical view,
+55 ps with the 10% derate. At FF the fastest launch is an ``SDFHx1`` at about 33 ps
+after the early derate, and the hold uncertainty is 8 ps. With the macro clock
+aligned to its neighbours, each of the 1,536 write-data pins and the control pins
+would have a hold slack of 33 - 55 - 8 = -30 ps before skew, which takes about five
+hold buffers per pin. Instead, the macro clock arrives
+early by a set lead, which adds directly to the hold slack of each path into the
+macro. After CTS the clock input of each SRAM wrapper's gate is hung on the register
+tree at a point whose arrival leads the mean arrival at the neighbouring capture and
+selection flops by the delay of the gate plus the lead.
+
+A lead made by tapping the tree earlier scales with cell delay, which at FF is about
+half of that at SS (for ``SDFHx1`` clock to output, 35 ps against 70 ps at a light
+load). The lead is therefore set to 60 ps at FF, which is about 120 ps at SS. At FF
+it leaves 60 - 30 = 30 ps of hold slack for on-chip skew. At SS it costs setup only
+on paths into the macro. They need about 95 ps of flop delay, 20 ps of wire, 55 ps
+of setup and 30 ps of uncertainty, which with the lead comes to about 320 ps of the
+1,000 ps.
+The paths out of the macro gain the lead. Their hold keeps over 120 ps of slack,
+because the macro's clock to output is 196 ps with the early derate.
+
+
+Power
+-----
+
+The tile grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6.
+The top grid has M1 and M2 rails in its rows, M5 straps over the SRAMs to reach
+their M4 supply pins, M7 straps that land on the tiles' M6 pins, and an M8 and M9
+mesh whose M9 straps are the top's supply pins.
+
+The static IR drop limit of 3% per rail is divided into 2% for the top and 1% inside
+the tile, because the two drops add. Sign-off adds 2 mW for each history macro and
+1 mW for the pattern macro to what their Liberty gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - First estimate
+   * - History macro
+     - 2.69 mW of clock power when read every cycle, 0.13 mW leakage, plus the 2 mW
+       of sign-off. About 4.7 mW each during a search, 28 mW for six.
+   * - Pattern macro
+     - 0.13 mW leakage and a few reads per pass, plus the 1 mW of sign-off.
+   * - Tile
+     - About 12 mW each, 96 mW for eight.
+   * - Whole design
+     - About 150 mW, about 1.6 W/mm2 over 0.096 mm2.
+
+Each SRAM wrapper gates the macro clock outside its accesses (capture writes, replay
+reads, pattern prefetch and register accesses). Without the gate the pattern macro
+alone would take about 3.8 mW.
+
+
+Resets
+------
+
+The minimum lengths are given in the interface specification, section Resets. They
+follow from the reset paths below.
+
+``rst_core_n`` passes through the synchronizer ``u_reset_core`` (two flops) and then
+through one stage each in the gather, centre and row stages and one inside the tile.
+The top's flops are reset at the third ``clk_core`` edge after the input falls and
+the tiles' flops at the seventh. Clock gates are forced open by the staged reset,
+and the gate latch opens in the low phase before that edge, so it adds no cycle.
+Valid, load, last, busy and result-valid flops are not gated and are reset
+directly, so each pipeline is cleared by one edge. The register port's ``clk_cfg``
+side sees the core reset through a two-flop synchronizer of its own. The 16 cycles of
+the minimum length are 16 ns, which spans four ``clk_cfg`` cycles and lets that copy
+see the reset for at least three of them.
+
+``rst_cfg_n`` passes through a two-flop synchronizer, so the ``clk_cfg`` side is
+reset at the third edge. The minimum length of four cycles adds one cycle for a
+synchronizer that resolves late.
+
+
+Scan and clock gating
+---------------------
+
+Full scan uses an odb script of the project, because ``scan_replace`` fails on
+ASAP7. Flops are swapped to ``SDFHx1`` right after synthesis and stitched by location
+after global placement, with at most 300 flops in a chain and no chain mixing
+clocks. Shift runs at 100 MHz on both clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Level
+     - Chains
+     - First estimate
+   * - tile
+     - 24
+     - About 5,200 flops at 32 slots, so about 217 a chain. 24 chains hold up to
+       7,200.
+   * - top
+     - 24
+     - The flops of the top itself, with the ``clk_cfg`` flops on separate chains.
+   * - ports
+     - 216 each way
+     - 8 x 24 tile chains and 24 top chains, all on the north edge.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``acq_clock_gate``, with
+``scan_en`` as the test enable. Each gate is forced open while its domain is in
+reset. The gates sit on the SRAM clocks, the capture flops, the broadcast data when
+idle, the slot registers and tile parameters, and the fit.
+
+No more than 28% of the cells at each level may be SLVT, so synthesis prefers LVT
+and RVT cells.
+
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Unit
+     - Cells, first estimate
+   * - Tile at 32 slots (per slot about 630 for steering, derotation, accumulation
+       and metric, plus the squarer lanes and compare trees)
+     - 25,000
+   * - Top (capture 1,600, feeder and broadcast 2,500, loads and pass control 700,
+       search best 800, fit 5,400, register port and crossing 1,000)
+     - 12,000 to 18,000
+   * - Whole design
+     - about 210,000
+
+SLOTS is set after the first synthesis to bring the tile nearest 24,000 cells, and
+the hypotheses per pass scale with it.
+
+
+RTL freeze
+----------
+
+The tile and top outlines are fixed at RTL freeze. Until then they follow the first
+synthesis, and the figures above are replaced by its numbers. RTL freeze has not
+happened yet.
