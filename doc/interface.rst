@@ -326,8 +326,9 @@ points ``(j, u_j)``::
    frequency = round_half_even(64*Nb / (D*L*P))
    phase     = round_half_even(Na / D) mod 2^16
 
-The frequency unit is 2π/2^22 rad per symbol. If the rounded frequency lies outside
--32,768 to 32,767, it is saturated to the nearer limit and FSAT is set. The phase
+The frequency unit is 2π/2^22 rad per symbol. It never needs saturation, because the
+slope is a weighted average of steps within one half turn and ``P*L`` is at least 64,
+so it always lies in -32,768 to 32,767. The phase
 unit is 2π/2^16 rad, and the phase is the fitted angle of segment 0.
 
 **One segment.** When ``n`` is 1, which happens when ``P*L`` is above 2,048, the
@@ -363,9 +364,7 @@ RESULT_LO and RESULT_HI hold the same value.
      - Configuration index of the winner.
    * - ``[50]``
      - SINGLE. The winner has one segment, so no slope was fitted.
-   * - ``[51]``
-     - FSAT. The frequency was saturated.
-   * - ``[63:52]``
+   * - ``[63:51]``
      - Always 0.
 
 Pilot position

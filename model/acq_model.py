@@ -358,7 +358,6 @@ class Fit:
     frequency: int
     phase: int
     single: bool
-    saturated: bool
     angles: tuple
     unwrapped: tuple
 
@@ -375,7 +374,7 @@ def fit(sums, period, segment_length):
     unwrapped = tuple(unwrap(angles))
     count = len(angles)
     if count == 1:
-        return Fit(0, angles[0], True, False, angles, unwrapped)
+        return Fit(0, angles[0], True, angles, unwrapped)
 
     # Solve the least squares line over j = 0 .. n-1
     sum_x = sum(range(count))
@@ -388,10 +387,11 @@ def fit(sums, period, segment_length):
 
     # Scale the slope to 2 pi / 2^22 per symbol
     frequency = round_half_even(64 * slope, divisor * segment_length * period)
-    saturated = not FREQUENCY_MIN <= frequency <= FREQUENCY_MAX
-    frequency = clamp(frequency, FREQUENCY_MIN, FREQUENCY_MAX)
+    # Check the range, which P * L >= 64 guarantees without saturation
+    if not FREQUENCY_MIN <= frequency <= FREQUENCY_MAX:
+        raise ValueError(f"frequency {frequency} out of range")
     phase = round_half_even(intercept, divisor) % (1 << ANGLE_BITS)
-    return Fit(frequency, phase, False, saturated, angles, unwrapped)
+    return Fit(frequency, phase, False, angles, unwrapped)
 
 
 # Pilot position at reference beat N
@@ -411,7 +411,6 @@ def result_word(fit_result, configuration, next_offset=0, pilot_index=0):
     word |= pilot_index << 40
     word |= configuration << 44
     word |= int(fit_result.single) << 50
-    word |= int(fit_result.saturated) << 51
     return word
 
 
@@ -464,7 +463,7 @@ def summary(name, outcome, slots):
             f" metric {winner.metric} scale {winner.scale}"
             f" passes {len(outcome.search.layout)} at {slots} slots"
             f" frequency {outcome.fit.frequency} phase {outcome.fit.phase}"
-            f" single {int(outcome.fit.single)} fsat {int(outcome.fit.saturated)}")
+            f" single {int(outcome.fit.single)}")
 
 
 def check_case(directory, slots=32, reports_path=None):

@@ -357,11 +357,10 @@ def frequency_limit(seed):
     def checks(outcome):
         winner_is(outcome, 0, 16 * 3 + 14)
         assert abs(outcome.fit.frequency - 31130) < 300
-        assert not outcome.fit.saturated
 
     return Case("frequency_limit",
                 "A carrier offset of 0.95 of the largest frequency the fit can report (P 16, L 4, close to half a "
-                "turn per segment). The frequency stays in range and FSAT stays clear, because with P L of 64 or "
+                "turn per segment). The frequency stays in range, because with P L of 64 or "
                 "more an unwrapped slope never exceeds 32767.",
                 [record(16, 4, pattern)], signal.history(), checks)
 

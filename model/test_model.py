@@ -67,7 +67,7 @@ check("position N 3 o 100 p 2 P 100", model.pilot_position(3, 100, 2, 100), (8, 
 
 # Fit alternating half turns, the end of the frequency range
 alternating = model.fit([(100, 0), (-100, 0)] * 4, 16, 4)
-check("frequency of half turns", (alternating.frequency, alternating.saturated), (-32768, False))
+check("frequency of half turns", alternating.frequency, -32768)
 
 # Fit one segment
 single = model.fit([(0, 100)], 256, 16)
