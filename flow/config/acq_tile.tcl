@@ -1,0 +1,36 @@
+# Correlator tile settings
+
+set top acq_tile
+
+# Synthesis
+set blackboxes {}
+set macro_stubs {}
+set macro_libs {}
+set macro_lefs {}
+set block_lefs {}
+set block_libs {}
+set clock_period_ps 1000
+
+# Floorplan
+set core_utilization 52
+set aspect_ratio 1.2
+set core_margin 1.08
+set pin_script flow/scripts/pins_tile.tcl
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Bit slices, top row first
+set slice_instance {g_slot\[(\d+)\]\.u_slot\.(seg_i_q|seg_q_q|hold_i_q|hold_q_q|metric_q)\[(\d+)\]}
+set slice_registers {seg_i_q 13 seg_q_q 13 hold_i_q 13 hold_q_q 13 metric_q 32}
+set slice_centre_y 0.5
+
+# Power grid
+set rail_pitch 0.54
+set strap_pitch 5.4
+
+# Placement
+set place_density 0.62
+set routing_layers M2-M6
+set clock_routing_layers M4-M6
+set setup_margin 0
+set max_utilization 70

@@ -1,0 +1,56 @@
+# Top-level settings
+
+set top kidwelly_acq
+
+# Synthesis, with the tiles and SRAMs as black boxes
+set blackboxes {acq_tile fakeram7_64x256 fakeram7_128x64}
+set macro_stubs [list \
+  $platform_dir/verilog/fakeram7_64x256.sv \
+  $platform_dir/verilog/fakeram7_128x64.sv]
+set macro_libs [list \
+  $platform_dir/lib/NLDM/fakeram7_64x256.lib \
+  $platform_dir/lib/NLDM/fakeram7_128x64.lib]
+set clock_period_ps 1000
+
+# Scan swap, linking the tile by the abstract of its placed layout
+set tile_views $::env(BUILD)/acq_tile/acq_tile
+set macro_lefs [list \
+  $platform_dir/lef/fakeram7_64x256.lef \
+  $platform_dir/lef/fakeram7_128x64.lef]
+set block_lefs [list $tile_views.lef]
+set block_libs {}
+
+# Tile timing views by corner
+# Only the OpenROAD stages add them, because synthesis keeps the tile a
+# black box and must not wait for the tile's layout.
+if {[info commands read_db] ne ""} {
+  lappend libs_SS ${tile_views}_ss.lib
+  lappend libs_TT ${tile_views}_tt.lib
+  lappend libs_FF ${tile_views}_ff.lib
+}
+
+# Floorplan columns, west to east, in um
+# The die is twice as high as it is wide. When the tile rows need more
+# height than that gives, the west strip and the spine take the extra width.
+set core_margin 1.08
+set west_strip 12.0
+set spine 10.0
+set channel 12.0
+set row_gap 12.0
+set history_gap 4.0
+set south_band 26.0
+set macro_halo {2.16 1.08}
+set pin_script flow/scripts/pins_top.tcl
+
+# Power grid
+set rail_pitch 0.54
+set strap_pitch 5.4
+set tile_strap_pitch 10.8
+set mesh_pitch 21.6
+
+# Placement
+set place_density 0.55
+set routing_layers M2-M7
+set clock_routing_layers M4-M7
+set setup_margin 0
+set max_utilization 70

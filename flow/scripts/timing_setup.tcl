@@ -1,0 +1,34 @@
+# Timing setup
+
+# Silence the kit's Liberty faults: arcs from output pins, and arcs
+# that the fast RVT view lacks
+suppress_message STA 1212
+suppress_message STA 1111
+
+# Load the slow and fast corners
+define_corners slow fast
+foreach lib [concat $libs_SS $macro_libs] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $libs_FF $macro_libs] {
+  read_liberty -corner fast $lib
+}
+
+# Read the constraints, and stop on a command warning, such as a name that matches nothing
+# The Liberty and netlist readers' own warnings are numbered from 1000 up.
+utl::teeStringBegin
+read_sdc $::env(SDC_FILE)
+set sdc_messages [utl::teeStringEnd]
+set sdc_warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-0\d+\].*$} $sdc_messages]
+if {$sdc_warnings ne {}} {
+  error "constraints: [join $sdc_warnings "\n"]"
+}
+
+# Apply 5% OCV on cells and wires
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Estimate wires on the routing layers
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+set_dont_use $dont_use
