@@ -20,7 +20,7 @@ module acq_feeder (
 
   logic       output_valid_q;
   logic       output_last_q;
-  logic [2:0] output_lane_q;
+  logic [7:0] output_lane_q;
 
   // Follow the read to the SRAM outputs
   always_ff @(posedge clk) begin
@@ -37,14 +37,17 @@ module acq_feeder (
     end
   end
 
+  // Decode the lane ahead of the SRAM output, so that the selection is an
+  // AND-OR of eight words
   always_ff @(posedge clk) begin
-    output_lane_q <= read_lane;
+    output_lane_q <= 8'd1 << read_lane;
   end
 
   // Select the beat's 32 bits beside each SRAM
   for (genvar plane = 0; plane < 6; plane++) begin : g_plane
     logic        select_clock;
     logic [31:0] select_q;
+    logic [31:0] selected;
 
     acq_clock_gate u_gate (
       .clk(clk),
@@ -54,8 +57,15 @@ module acq_feeder (
       .gated_clk(select_clock)
     );
 
+    always_comb begin
+      selected = '0;
+      for (int lane = 0; lane < 8; lane++) begin
+        selected = selected | (ram_data[plane][32 * lane +: 32] & {32{output_lane_q[lane]}});
+      end
+    end
+
     always_ff @(posedge select_clock) begin
-      select_q <= ram_data[plane][32 * output_lane_q +: 32];
+      select_q <= selected;
     end
 
     assign plane_data[plane] = select_q;
