@@ -4,6 +4,7 @@
     "rtl/acq_pkg.sv",
     "rtl/acq_clock_gate.sv",
     "rtl/acq_slot.sv",
+    "rtl/acq_slot_group.sv",
     "rtl/acq_tile_lane.sv",
     "rtl/acq_tile_best.sv",
     "rtl/acq_tile.sv",

@@ -2,7 +2,7 @@
 package acq_pkg;
 
   // Tile size
-  localparam int SLOTS = 32;
+  localparam int SLOTS = 24;
   localparam int TILES = 8;
   localparam int LANES = SLOTS / 8;
   localparam int SLOT_BITS = $clog2(SLOTS + 1);

@@ -6,30 +6,27 @@ module acq_slot
   parameter int PAIR_BITS = SYMBOL_BITS + 4
 ) (
   input  logic                                  clk,
-  input  logic                                  steer_clk,
+  input  logic                                  pilot_clk,
   input  logic                                  rst_n,
   input  logic                                  scan_en,
 
-  // Replay beat
-  input  logic                                  feed_valid,
-  input  logic [FEED_SYMBOLS*PAIR_BITS-1:0]     feed_pairs,
-
-  // Parameters of the slot's group
-  input  logic [7:0]                            period_less_8,
-  input  logic [3:0]                            length_less_1,
-  input  logic [63:0]                           pattern,
-
   // Load and apply
   input  logic                                  load,
-  input  logic [HYP_BITS-1:0]                   load_base,
+  input  logic [3:0]                            load_base_phase,
   input  logic [5:0]                            load_first,
   input  logic [6:0]                            load_end,
-  input  logic [6:0]                            load_segments,
   input  logic                                  apply,
+
+  // Steering of the slot's group
+  input  logic [63:0]                           pattern,
+  input  logic                                  steer_valid,
+  input  logic [PAIR_BITS-1:0]                  pair,
+  input  logic                                  steer_first,
+  input  logic                                  derotated_valid,
+  input  logic                                  derotated_last,
 
   // Holding register towards the squarer lane
   output logic                                  hold_pending,
-  output logic                                  hold_first,
   output logic [SUM_BITS-1:0]                   hold_i,
   output logic [SUM_BITS-1:0]                   hold_q,
   output logic                                  segment_end,
@@ -44,38 +41,14 @@ module acq_slot
 );
 
   // Load values of this slot
-  logic [HYP_BITS-1:0] load_hypothesis;
-  logic                load_active;
+  logic [3:0] load_phase;
+  logic       load_active;
 
-  assign load_hypothesis = load_base + HYP_BITS'(INDEX);
+  assign load_phase = load_base_phase + 4'(INDEX);
   assign load_active = (7'(INDEX) >= {1'b0, load_first}) && (7'(INDEX) < load_end);
 
-  // Steering state
-  logic [7:0] countdown_q;
-  logic [3:0] pilot_index_q;
-  logic [3:0] pilot_count_q;
-  logic [6:0] segments_left_q;
-  logic       first_segment_q;
-  logic       active_next_q;
-
-  logic in_beat;
-  logic hit;
-  logic segment_last;
-
-  assign in_beat = countdown_q[7:3] == 5'd0;
-  assign hit = feed_valid && in_beat && active_next_q && (segments_left_q != 7'd0);
-  assign segment_last = pilot_count_q == length_less_1;
-
-  // Count down to the next pilot on every beat
-  always_ff @(posedge steer_clk) begin
-    if (load) begin
-      countdown_q <= load_hypothesis[11:4];
-    end else if (in_beat) begin
-      countdown_q <= period_less_8 + {5'd0, countdown_q[2:0]};
-    end else begin
-      countdown_q <= {countdown_q[7:3] - 5'd1, countdown_q[2:0]};
-    end
-  end
+  // Take the active bit of the next pass
+  logic active_next_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -85,62 +58,17 @@ module acq_slot
     end
   end
 
-  // Gate the pilot registers
-  logic pilot_clk;
+  // Step the pattern phase with every pilot of the group
+  logic [3:0] pilot_index_q;
+  logic [3:0] pilot_signs_q;
 
-  acq_clock_gate u_gate_pilot (
-    .clk(clk),
-    .enable(load || hit),
-    .force_open(!rst_n),
-    .scan_en(scan_en),
-    .gated_clk(pilot_clk)
-  );
-
-  // Count pilots and segments
   always_ff @(posedge pilot_clk) begin
     if (load) begin
-      pilot_index_q <= load_hypothesis[3:0];
-      pilot_count_q <= 4'd0;
-      segments_left_q <= load_segments;
-      first_segment_q <= 1'b1;
+      pilot_index_q <= load_phase;
     end else begin
       pilot_index_q <= pilot_index_q + 4'd1;
-      if (segment_last) begin
-        pilot_count_q <= 4'd0;
-        segments_left_q <= segments_left_q - 7'd1;
-        first_segment_q <= 1'b0;
-      end else begin
-        pilot_count_q <= pilot_count_q + 4'd1;
-      end
     end
-  end
-
-  // Select the pilot symbol from its lane
-  logic [7:0]           lane_select;
-  logic [PAIR_BITS-1:0] pair;
-
-  assign lane_select = 8'd1 << countdown_q[2:0];
-
-  always_comb begin
-    pair = '0;
-    for (int lane = 0; lane < FEED_SYMBOLS; lane++) begin
-      pair = pair | (feed_pairs[lane*PAIR_BITS +: PAIR_BITS] & {PAIR_BITS{lane_select[lane]}});
-    end
-  end
-
-  logic [PAIR_BITS-1:0] pair_q;
-  logic [3:0]           pilot_signs_q;
-  logic                 steer_first_q;
-  logic                 steer_last_q;
-  logic                 steer_segment_first_q;
-  logic                 steer_valid_q;
-
-  always_ff @(posedge pilot_clk) begin
-    pair_q <= pair;
     pilot_signs_q <= pattern[pilot_index_q*4 +: 4];
-    steer_first_q <= pilot_count_q == 4'd0;
-    steer_last_q <= segment_last;
-    steer_segment_first_q <= first_segment_q;
   end
 
   // Derotate by the conjugate pilot
@@ -151,10 +79,10 @@ module acq_slot
   logic signed [PART_BITS-1:0] sum_y;
   logic signed [PART_BITS-1:0] difference_y;
 
-  assign sum_x = pair_q[0 +: PART_BITS];
-  assign difference_x = pair_q[PART_BITS +: PART_BITS];
-  assign sum_y = pair_q[2*PART_BITS +: PART_BITS];
-  assign difference_y = pair_q[3*PART_BITS +: PART_BITS];
+  assign sum_x = pair[0 +: PART_BITS];
+  assign difference_x = pair[PART_BITS +: PART_BITS];
+  assign sum_y = pair[2*PART_BITS +: PART_BITS];
+  assign difference_y = pair[3*PART_BITS +: PART_BITS];
 
   // A pilot of signs a and b turns a polarization into a(I + Q) and -b(I - Q), or into a(I - Q) and
   // -b(I + Q) when a and b differ
@@ -187,18 +115,18 @@ module acq_slot
   assign derotated_i = pilot_signs_q[0] ? -DEROT_BITS'(relative_i) : DEROT_BITS'(relative_i);
   assign derotated_q = pilot_signs_q[1] ? DEROT_BITS'(relative_q) : -DEROT_BITS'(relative_q);
 
-  // Register the derotated pilot
+  // Register the derotated pilot of an active slot. Each slot keeps its own copy of the group's
+  // first-pilot flag, because the flag selects every accumulator bit in the one-cycle accumulate
+  // stage.
   logic                         derotated_clk;
   logic signed [DEROT_BITS-1:0] derotated_i_q;
   logic signed [DEROT_BITS-1:0] derotated_q_q;
   logic                         derotated_first_q;
-  logic                         derotated_last_q;
-  logic                         derotated_segment_first_q;
-  logic                         derotated_valid_q;
+  logic                         active_q;
 
   acq_clock_gate u_gate_derotated (
     .clk(clk),
-    .enable(steer_valid_q),
+    .enable(steer_valid && active_q),
     .force_open(!rst_n),
     .scan_en(scan_en),
     .gated_clk(derotated_clk)
@@ -207,19 +135,7 @@ module acq_slot
   always_ff @(posedge derotated_clk) begin
     derotated_i_q <= derotated_i;
     derotated_q_q <= derotated_q;
-    derotated_first_q <= steer_first_q;
-    derotated_last_q <= steer_last_q;
-    derotated_segment_first_q <= steer_segment_first_q;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      steer_valid_q <= 1'b0;
-      derotated_valid_q <= 1'b0;
-    end else begin
-      steer_valid_q <= hit;
-      derotated_valid_q <= steer_valid_q;
-    end
+    derotated_first_q <= steer_first;
   end
 
   // Accumulate the segment
@@ -229,24 +145,25 @@ module acq_slot
   logic signed [SUM_BITS-1:0] seg_q_q;
   logic signed [SUM_BITS-1:0] hold_i_q;
   logic signed [SUM_BITS-1:0] hold_q_q;
-  logic                       hold_first_q;
   logic                       hold_pending_q;
 
+  logic                       accumulate;
   logic signed [SUM_BITS-1:0] base_i;
   logic signed [SUM_BITS-1:0] base_q;
   logic signed [SUM_BITS-1:0] sum_i;
   logic signed [SUM_BITS-1:0] sum_q;
   logic                       ending;
 
+  assign accumulate = derotated_valid && active_q;
   assign base_i = derotated_first_q ? '0 : seg_i_q;
   assign base_q = derotated_first_q ? '0 : seg_q_q;
   assign sum_i = base_i + SUM_BITS'(derotated_i_q);
   assign sum_q = base_q + SUM_BITS'(derotated_q_q);
-  assign ending = derotated_valid_q && derotated_last_q;
+  assign ending = accumulate && derotated_last;
 
   acq_clock_gate u_gate_segment (
     .clk(clk),
-    .enable(derotated_valid_q),
+    .enable(accumulate),
     .force_open(!rst_n),
     .scan_en(scan_en),
     .gated_clk(segment_clk)
@@ -268,7 +185,6 @@ module acq_slot
   always_ff @(posedge hold_clk) begin
     hold_i_q <= sum_i;
     hold_q_q <= sum_q;
-    hold_first_q <= derotated_segment_first_q;
   end
 
   // Hand the segment to the lane
@@ -291,15 +207,14 @@ module acq_slot
   end
 
   assign hold_pending = hold_pending_q;
-  assign hold_first = hold_first_q;
   assign hold_i = hold_i_q;
   assign hold_q = hold_q_q;
   assign segment_end = ending;
 
-  // Keep the metric and its flags
+  // Keep the metric and its flags. The active bit of the pass also gates the slot's pipeline, which
+  // holds no pilot of another pass when the bit changes on the next pass's first replay beat.
   logic                   metric_clk;
   logic [METRIC_BITS-1:0] metric_q;
-  logic                   active_q;
   logic                   scored_q;
 
   acq_clock_gate u_gate_metric (

@@ -162,49 +162,55 @@ module acq_tile
     .gated_clk(tile_clk)
   );
 
-  // Write the steering parameters of each group of eight slots. The previous pass has left the
-  // steering stage before its loads arrive, and these registers take the load at once. The set of
-  // each group waits in group_b_next_q until the next replay beat, after the sample.
-  logic [LANES-1:0] group_take;
-  logic [LANES-1:0] group_b_next_q;
-  logic [LANES-1:0] group_b_q;
-  logic [LANES-1:0] steer_clk;
-  logic [7:0]       group_period_less_8_q [LANES];
-  logic [3:0]       group_length_less_1_q [LANES];
-  logic [63:0]      group_pattern_q [LANES];
+  // Steer each group of eight slots
+  logic [LANES-1:0]                 group_take;
+  logic [LANES-1:0]                 group_set_b;
+  logic [LANES-1:0]                 pilot_clk;
+  logic [LANES-1:0][63:0]           group_pattern;
+  logic [LANES-1:0]                 group_steer_valid;
+  logic [LANES-1:0][PAIR_BITS-1:0]  group_pair;
+  logic [LANES-1:0]                 group_derotated_valid;
+  logic [LANES-1:0]                 group_steer_first;
+  logic [LANES-1:0]                 group_derotated_last;
+  logic [LANES-1:0]                 group_hold_first;
+  logic [7:0]                       load_period_less_8;
+  logic [3:0]                       load_length_less_1;
+
+  assign load_period_less_8 = 8'(load_period - PERIOD_BITS'(8));
+  assign load_length_less_1 = 4'(load_length - LENGTH_BITS'(1));
 
   for (genvar group = 0; group < LANES; group++) begin : g_group
     assign group_take[group] = load_a || (load_b && ((FIRST_BITS+1)'(8*group) >= {1'b0, load_first}));
 
-    acq_clock_gate u_gate_steer (
+    acq_slot_group #(
+      .GROUP(group),
+      .PAIR_BITS(PAIR_BITS)
+    ) u_group (
       .clk(clk_core),
-      .enable(group_take[group] || valid_q),
-      .force_open(!rst_n),
+      .rst_n(rst_n),
       .scan_en(scan_en),
-      .gated_clk(steer_clk[group])
+      .feed_valid(valid_q),
+      .feed_pairs(pairs),
+      .load(group_take[group]),
+      .load_b(load_b),
+      .load_base(load_base),
+      .load_first(load_first),
+      .load_end(load_end),
+      .load_period_less_8(load_period_less_8),
+      .load_length_less_1(load_length_less_1),
+      .load_segments(data_q[LD_NSEG +: SEGMENTS_BITS]),
+      .load_pattern(data_q[LD_PATTERN +: 64]),
+      .apply(apply),
+      .pilot_clk(pilot_clk[group]),
+      .pattern(group_pattern[group]),
+      .steer_valid(group_steer_valid[group]),
+      .pair(group_pair[group]),
+      .steer_first(group_steer_first[group]),
+      .derotated_valid(group_derotated_valid[group]),
+      .derotated_last(group_derotated_last[group]),
+      .hold_first(group_hold_first[group]),
+      .set_b(group_set_b[group])
     );
-
-    always_ff @(posedge tile_clk) begin
-      if (group_take[group]) begin
-        group_period_less_8_q[group] <= 8'(load_period - PERIOD_BITS'(8));
-        group_length_less_1_q[group] <= 4'(load_length - LENGTH_BITS'(1));
-        group_pattern_q[group] <= data_q[LD_PATTERN +: 64];
-      end
-    end
-
-    always_ff @(posedge clk_core) begin
-      if (!rst_n) begin
-        group_b_next_q[group] <= 1'b0;
-        group_b_q[group] <= 1'b0;
-      end else begin
-        if (group_take[group]) begin
-          group_b_next_q[group] <= load_b;
-        end
-        if (apply) begin
-          group_b_q[group] <= group_b_next_q[group];
-        end
-      end
-    end
   end
 
   // Shadow the report fields of both sets until the next replay beat
@@ -253,7 +259,6 @@ module acq_tile
   // Slots
   logic [2:0]                        visit_q;
   logic [SLOTS-1:0]                  hold_pending;
-  logic [SLOTS-1:0]                  hold_first;
   logic [SLOTS-1:0][SUM_BITS-1:0]    hold_i;
   logic [SLOTS-1:0][SUM_BITS-1:0]    hold_q;
   logic [SLOTS-1:0]                  hold_taken;
@@ -270,22 +275,21 @@ module acq_tile
       .PAIR_BITS(PAIR_BITS)
     ) u_slot (
       .clk(clk_core),
-      .steer_clk(steer_clk[slot/8]),
+      .pilot_clk(pilot_clk[slot/8]),
       .rst_n(rst_n),
       .scan_en(scan_en),
-      .feed_valid(valid_q),
-      .feed_pairs(pairs),
-      .period_less_8(group_period_less_8_q[slot/8]),
-      .length_less_1(group_length_less_1_q[slot/8]),
-      .pattern(group_pattern_q[slot/8]),
       .load(group_take[slot/8]),
-      .load_base(load_base),
+      .load_base_phase(load_base[3:0]),
       .load_first(load_first),
       .load_end(load_end),
-      .load_segments(data_q[LD_NSEG +: SEGMENTS_BITS]),
       .apply(apply),
+      .pattern(group_pattern[slot/8]),
+      .steer_valid(group_steer_valid[slot/8]),
+      .pair(group_pair[slot/8]),
+      .steer_first(group_steer_first[slot/8]),
+      .derotated_valid(group_derotated_valid[slot/8]),
+      .derotated_last(group_derotated_last[slot/8]),
       .hold_pending(hold_pending[slot]),
-      .hold_first(hold_first[slot]),
       .hold_i(hold_i[slot]),
       .hold_q(hold_q[slot]),
       .segment_end(segment_end[slot]),
@@ -314,7 +318,7 @@ module acq_tile
       .scan_en(scan_en),
       .visit(visit_q),
       .hold_pending(hold_pending[8*lane +: 8]),
-      .hold_first(hold_first[8*lane +: 8]),
+      .hold_first(group_hold_first[lane]),
       .hold_i(hold_i[8*lane +: 8]),
       .hold_q(hold_q[8*lane +: 8]),
       .hold_taken(hold_taken[8*lane +: 8]),
@@ -362,7 +366,7 @@ module acq_tile
 
   always_ff @(posedge tile_clk) begin
     if (sample_now) begin
-      sample_b_q <= group_b_q;
+      sample_b_q <= group_set_b;
       sample_trace_q <= applied_trace_q;
     end
   end

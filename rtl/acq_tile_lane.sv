@@ -9,7 +9,7 @@ module acq_tile_lane
 
   // Holding registers of the eight slots
   input  logic [7:0]                        hold_pending,
-  input  logic [7:0]                        hold_first,
+  input  logic                              hold_first,
   input  logic [7:0][SUM_BITS-1:0]          hold_i,
   input  logic [7:0][SUM_BITS-1:0]          hold_q,
   output logic [7:0]                        hold_taken,
@@ -59,7 +59,7 @@ module acq_tile_lane
 
   always_ff @(posedge visit_clk) begin
     visit_slot_q <= visit;
-    visit_first_q <= hold_first[visit];
+    visit_first_q <= hold_first;
     magnitude_i_q <= magnitude_i;
     magnitude_q_q <= magnitude_q;
   end
