@@ -61,7 +61,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=cases",
+      "+test=after_reset",
+      "+test=core_reset +seed=1",
+      "+test=cfg_reset +seed=2",
+      "+test=both_resets +seed=3",
+      "+test=transfer_sweep",
+      "+test=registers"
     ],
     "instance": "dut.g_tile[0].u_tile"
   },
