@@ -122,3 +122,6 @@ clean-top:
 
 # Top level after synthesis
 -include flow/top.mk
+
+# Continuous integration
+-include flow/ci.mk

@@ -1,0 +1,35 @@
+# Top floorplan and scan targets
+
+# Outline a 2:1 rectangle, long edges west and east
+set outline_ratio 2.0
+set outline_ratio_tolerance 0.01
+
+# Utilization of the top's own free area
+set max_check_utilization 70.0
+
+# Pin sides, first match wins
+set pin_sides {
+  {scan_* north}
+  {reg_* south}
+  {clk_cfg south}
+  {rst_cfg_n south}
+  {* west}
+}
+
+# Macro orientations: history R0 with pins west, tile column A mirrored, column B as drawn
+set macro_orientations {
+  {u_history_ram_\d R0}
+  {g_tile\[[0246]\] MY}
+  {g_tile\[[1357]\] R0}
+}
+set macro_keepout 4.0
+
+# Channels between tiles
+set channel_max 12.0
+
+# Routing layers
+set max_signal_layer M7
+
+# Scan chains of the top's own flops
+set scan_chains 24
+set max_chain_length 300
