@@ -53,7 +53,7 @@ $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.stamp $(LIB_DIR)/.unpacked
 	@echo "synth: $(1)"
 	@$$($(1)_ENV) RTL_FILES="$$($(1)_RTL)" $$(call run,$$($(1)_DIR)/logs/1_synth.log,$(YOSYS) -c flow/scripts/synth.tcl)
 
-$$($(1)_DIR)/2_scan.stamp: $$($(1)_DIR)/1_synth.v flow/scripts/scan_swap.tcl $$($(1)_CONFIG) $$($(1)_SCAN_LEFS) FORCE
+$$($(1)_DIR)/2_scan.stamp: $$($(1)_DIR)/1_synth.v flow/scripts/scan_swap.tcl $$($(1)_CONFIG) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $$($(1)_DIR)/2_scan.odb: $$($(1)_DIR)/2_scan.stamp
@@ -94,11 +94,8 @@ acq_tile_PIN_SCRIPT := flow/scripts/pins_tile.tcl
 acq_tile_FLOORPLAN_SCRIPTS := flow/scripts/bit_slices.tcl $(acq_tile_PIN_SCRIPT)
 $(eval $(call level_stages,acq_tile,tile))
 
-# Top, which links the tile by its floorplan abstract until the tile is routed
-kidwelly_acq_SCAN_LEFS := $(BUILD)/acq_tile/3_floorplan.lef
+# Top
 $(eval $(call level_stages,kidwelly_acq,top))
-
-$(BUILD)/acq_tile/3_floorplan.lef: $(BUILD)/acq_tile/3_floorplan.odb
 
 # Targets by stage
 .PHONY: synth-tile scan-tile floorplan-tile pdn-tile global-place-tile place-tile synth-top scan-top ci-place

@@ -19,10 +19,9 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 # Place the slot registers as bit slices
 source flow/scripts/bit_slices.tcl
 
-# Save the floorplan, its abstract, and a picture without the power grid
+# Save the floorplan, and a picture without the power grid
 report_design_area
 write_db $build/3_floorplan.odb
-write_abstract_lef $build/3_floorplan.lef
 set hidden {}
 foreach layer {M1 M2 M5 M6 V1 V2 V3 V4 V5} {
   lappend hidden -display_option [list Layers/$layer false]
