@@ -423,7 +423,7 @@ writes and are acknowledged. Unlisted bits read 0 and ignore writes.
      - read
      - see fields
      - ``[31:16]`` 0x4B41, ``[15:8]`` 0x01, ``[7:0]`` slots per tile (SLOTS). It reads
-       0x4B410120 with 32 slots.
+       0x4B410118 with 24 slots.
    * - 0x0001
      - CONTROL
      - write, reads 0
@@ -630,7 +630,7 @@ a reset on one register or resource.
 Throughput
 ----------
 
-A search runs in passes. Each pass tests ``8 * SLOTS`` hypotheses (256 with 32 slots)
+A search runs in passes. Each pass tests ``8 * SLOTS`` hypotheses (192 with 24 slots)
 in 528 ``clk_core`` cycles, and consecutive passes start 528 cycles apart. The
 configurations of a search are packed into the passes without gaps, so with ``H``
 the sum of ``16*P`` over the searched configurations::

@@ -32,7 +32,9 @@ Levels and hierarchy
      - SLOTS correlator slots (``g_slot[s].u_slot``), SLOTS/8 squarer lanes
        (``g_lane[l].u_lane``), the per-set compare trees and the report port.
 
-SLOTS is set in ``acq_pkg``. It is 32 now, and 24 or 40 are also accepted. The
+SLOTS is set in ``acq_pkg``. It is 24, chosen at the first synthesis (see Size), and 32
+or 40 are also accepted. The slots of each group of eight share their steering in
+``g_group[m].u_group``, because they always hold the same offset. The
 instances of the top follow the floorplan, so the flow can find each stage by name.
 
 .. list-table::
@@ -451,6 +453,11 @@ estimate of 25,000 cells and 3,600 um2 of cell area, the core needs
 is 75.95 um, and the outline rounds to 76.03 um (1,408 sites) by 91.26 um
 (338 rows).
 
+The first synthesis at 24 slots gave 33,032 cells with 5,401 flops, and the scan
+netlist sized the outline at 90.3 um by 107.9 um (height over width 1.195). The top
+below is derived from that outline by the floorplan script, which reads it from the
+placed tile, and gives 250.0 um by 500.0 um.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 80
@@ -705,7 +712,25 @@ Size
      - about 210,000
 
 SLOTS is set after the first synthesis to bring the tile nearest 24,000 cells, and
-the hypotheses per pass scale with it.
+the hypotheses per pass scale with it. The first synthesis is recorded in the runs
+folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - First synthesis (delay-mapped at SS)
+     - Cells
+   * - Tile at 32 slots, each slot with its own steering
+     - 51,618
+   * - Tile at 32 slots, steering shared by groups of eight
+     - 43,934
+   * - Tile at 24 slots, steering shared (SLOTS = 24 from then on)
+     - 33,032
+   * - Top's own logic (fit about 14,000, search best 3,900, capture 3,100)
+     - 24,476
+
+With 24 slots a full pass tests 192 hypotheses in 528 cycles.
 
 
 RTL freeze

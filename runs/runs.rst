@@ -1,0 +1,23 @@
+Runs
+====
+
+Each row is one flow run of the real design at full size. Slack is at the slow corner
+(SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty) with ideal clocks, hold at the fast
+corner, all before the clock tree. Overflow and DRC counts come after routing, which
+no run has reached yet.
+
+=====  ========  ======  ===============  ========  =====  ========  ========  ====  ==============================
+run    commit    level   stage reached    WNS ps    TNS    hold ps   overflow  DRC   cells and area
+=====  ========  ======  ===============  ========  =====  ========  ========  ====  ==============================
+r01    7cba76e   tile    placement        +76.6     0      -9.4      n/a       n/a   51,618 synthesized, 49,244 placed, 51.4%, 32 slots
+r02    5a3d44d*  tile    placement        +108.8    0      -9.4      n/a       n/a   43,934 synthesized, 42,056 placed, 51.3%, 32 slots, shared steering
+r03    5a3d44d   tile    placement        +81.0     0      -9.4      n/a       n/a   33,032 synthesized, 31,584 placed, 51.3%, 24 slots, 90.3 x 107.9 um
+r04    5a3d44d   top     scan swap        n/a       n/a    n/a       n/a       n/a   24,476 own cells synthesized (SLVT 13.5%)
+=====  ========  ======  ===============  ========  =====  ========  ========  ====  ==============================
+
+\* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit.
+
+Records
+-------
+
+- ``records/r01-tile-first-synthesis.rst``: r01 to r03, the cell count and the slot count.
