@@ -29,9 +29,9 @@ if {[info commands read_db] ne ""} {
   lappend libs_FF ${tile_views}_ff.lib
 }
 
-# Floorplan columns, west to east, in um
-# The die is twice as high as it is wide. When the tile rows need more
-# height than that gives, the west strip and the spine take the extra width.
+# Floorplan columns and gaps, in um
+# The die is twice as high as it is wide. Where the tile rows need more
+# height than that, the west strip and the spine share the extra width.
 set core_margin 1.08
 set west_strip 12.0
 set spine 10.0
@@ -39,18 +39,20 @@ set channel 12.0
 set row_gap 12.0
 set history_gap 4.0
 set south_band 26.0
+set north_band 4.0
 set macro_halo {2.16 1.08}
 set pin_script flow/scripts/pins_top.tcl
 
 # Power grid
 set rail_pitch 0.54
 set strap_pitch 5.4
-set tile_strap_pitch 10.8
+set upper_strap_pitch 10.8
 set mesh_pitch 21.6
 
 # Placement
+# Repair counts the macros, which fill about three quarters of the core.
 set place_density 0.55
 set routing_layers M2-M7
 set clock_routing_layers M4-M7
 set setup_margin 0
-set max_utilization 70
+set max_utilization 90

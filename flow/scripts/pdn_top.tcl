@@ -1,0 +1,55 @@
+# Top power grid
+
+source flow/config/platform.tcl
+source flow/config/$::env(LEVEL).tcl
+set build $::env(BUILD_DIR)
+read_db $build/3_floorplan.odb
+
+# Connect cell, SRAM and tile supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build rails on M1 and M2 in the top's rows, and M5 and M6 straps over its cells and the SRAMs
+# The tiles obstruct M1 to M6, so these layers stop at the tile edges.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# Build M7 straps over the whole core, and the M8 and M9 mesh with the supply pins on M9
+# The M6 to M7 vias keep a wider cut pitch, because the default array
+# breaks the via spacing rule, and so do the M8 to M9 vias.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch $upper_strap_pitch -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.0 -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.0 -pitch $mesh_pitch -offset 2.0
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Join the SRAMs' M4 supply pins to the M5 straps over them
+define_pdn_grid -macro -name sram -voltage_domains CORE -cells {fakeram7_64x256 fakeram7_128x64}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# Land the M7 straps on the tiles' M6 supply pins
+define_pdn_grid -macro -name tile -voltage_domains CORE -cells acq_tile
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+
+# Give M8 and M9 the resistance of the extraction rules, which the kit's
+# layers lack, so that the grid check can build its network
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Check that every supply pin reaches the grid
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+write_db $build/4_pdn.odb
