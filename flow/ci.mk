@@ -28,3 +28,9 @@ ci-floorplan: ci-place
 
 ci: ci-function-top ci-function-tile ci-early-tile ci-early-top ci-floorplan
 	@echo "ci: PASS"
+
+# Hold the placed top to its targets, outside CI
+.PHONY: check-floorplan-top
+check-floorplan-top: place-top
+	@echo "check: floorplan targets, kidwelly_acq"
+	$(call CHECK_FLOORPLAN,kidwelly_acq,$(BUILD)/kidwelly_acq/5_place.odb)

@@ -1,4 +1,4 @@
-# Top-level build: tile abstract, floorplan, power grid and placement
+# Top-level stages and tile abstract
 
 # Tile abstract, from the placed tile until the tile is routed
 TILE_ABSTRACT_SOURCE ?= 5_place

@@ -18,9 +18,9 @@ set pin_sides {
 
 # Macro orientations: history R0 with pins west, tile column A mirrored, column B as drawn
 set macro_orientations {
-  {u_history_ram_\d R0}
-  {g_tile\[[0246]\] MY}
-  {g_tile\[[1357]\] R0}
+  {^u_history_[0-5] R0}
+  {^g_tile[^0-9]+[0246][^0-9] MY}
+  {^g_tile[^0-9]+[1357][^0-9] R0}
 }
 set macro_keepout 4.0
 

@@ -54,6 +54,9 @@ judge utilization [expr {$utilization <= $max_check_utilization}] \
 set misplaced {}
 foreach port [$block getBTerms] {
   set name [$port getName]
+  if {[[$port getNet] isSpecial]} {
+    continue
+  }
   set side ""
   foreach rule $pin_sides {
     if {[string match [lindex $rule 0] $name]} {
@@ -80,13 +83,18 @@ judge pin_sides [expr {[llength $misplaced] == 0}] \
 # Check macro orientation and keep-outs
 set wrong {}
 set close {}
+array set matched {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set name [$inst getName]
   foreach rule $macro_orientations {
-    if {[regexp [lindex $rule 0] $name] && [$inst getOrient] ne [lindex $rule 1]} {
+    if {![regexp [lindex $rule 0] $name]} {
+      continue
+    }
+    incr matched([lindex $rule 0])
+    if {[$inst getOrient] ne [lindex $rule 1]} {
       lappend wrong "$name:[$inst getOrient]"
     }
   }
@@ -104,7 +112,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
-judge macro_orientation [expr {[llength $wrong] == 0}] "wrong: [lrange $wrong 0 9]"
+foreach rule $macro_orientations {
+  if {![info exists matched([lindex $rule 0])]} {
+    lappend wrong "[lindex $rule 0]:no macro"
+  }
+}
+judge macro_orientation [expr {[llength $wrong] == 0}] "[array size matched] rules matched, wrong: [lrange $wrong 0 9]"
 judge macro_keepout [expr {[llength $close] == 0}] "gaps under $macro_keepout um: [lrange $close 0 9]"
 
 # Check channels between tiles
@@ -118,7 +131,10 @@ if {[info exists channel_max]} {
       set b [$other getBBox]
       set gap_x [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax]) / double($units)}]
       set gap_y [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax]) / double($units)}]
-      if {($gap_x > 0 && $gap_y < 0 && $gap_x > $channel_max) || ($gap_y > 0 && $gap_x < 0 && $gap_y > $channel_max)} {
+      set facing_x [expr {$gap_x > 0 && $gap_y < 0}]
+      set facing_y [expr {$gap_y > 0 && $gap_x < 0}]
+      set neighbour [expr {($facing_x && $gap_x < 2 * $channel_max + 1) || ($facing_y && $gap_y < [$a getDY] / double($units))}]
+      if {$neighbour && max($facing_x * $gap_x, $facing_y * $gap_y) > $channel_max} {
         lappend wide "[$one getName]/[$other getName]"
       }
     }

@@ -43,7 +43,9 @@ foreach macro $macros {
   }
   foreach other $macros {
     set other_box [$other getBBox]
-    if {$other ne $macro && [$box overlaps $other_box]} {
+    set apart [expr {[$box xMax] <= [$other_box xMin] || [$other_box xMax] <= [$box xMin] ||
+      [$box yMax] <= [$other_box yMin] || [$other_box yMax] <= [$box yMin]}]
+    if {$other ne $macro && !$apart} {
       lappend problems "overlaps [$other getName]"
     }
   }
