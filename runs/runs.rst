@@ -13,6 +13,7 @@ r01    7cba76e   tile    placement        +76.6     0      -9.4      n/a       n
 r02    5a3d44d*  tile    placement        +108.8    0      -9.4      n/a       n/a   43,934 synthesized, 42,056 placed, 51.3%, 32 slots, shared steering
 r03    5a3d44d   tile    placement        +81.0     0      -9.4      n/a       n/a   33,032 synthesized, 31,584 placed, 51.3%, 24 slots, 90.3 x 107.9 um
 r04    5a3d44d   top     scan swap        n/a       n/a    n/a       n/a       n/a   24,476 own cells synthesized (SLVT 13.5%)
+r05    37a0fde   top     placement        +36.1     0      -15.7     0 (GR)    n/a   25,140 own cells placed, 250.0 x 500.0 um, 14.9% of the row area
 =====  ========  ======  ===============  ========  =====  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit.
@@ -21,3 +22,4 @@ Records
 -------
 
 - ``records/r01-tile-first-synthesis.rst``: r01 to r03, the cell count and the slot count.
+- ``records/r05-top-first-placement.rst``: r05, the top's outline and its first placement.

@@ -7,7 +7,7 @@ frequency and phase to the best hypothesis. The 64-bit result goes to carrier re
 It is built on ASAP7 at 1.0 GHz with its own Yosys and OpenROAD flow, in two levels:
 the tile `acq_tile`, hardened once and placed eight times, and the top `kidwelly_acq`.
 
-![Placed tile](runs/acq_tile_place.png)
+![Placed tile](runs/acq_tile_place.png) ![Placed top](runs/kidwelly_acq_place.png)
 
 The design is **not signed off**. It has been synthesized and placed at full size;
 clock trees, routing, GDS and the sign-off runs are still to come. Open items stand in
@@ -17,14 +17,14 @@ clock trees, routing, GDS and the sign-off runs are still to come. Open items st
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +81.0 ps after placement, ideal clocks | r03, 5a3d44d |
-| hold at FF, 8 ps uncertainty | slack >= 0 | tile -9.4 ps before the clock tree (input ports, for repair after CTS) | r03, 5a3d44d |
+| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +81.0 ps, top +36.1 ps after placement, ideal clocks | r03, 5a3d44d; r05, 37a0fde |
+| hold at FF, 8 ps uncertainty | slack >= 0 | tile -9.4 ps, top -15.7 ps before the clock tree (repair after CTS) | r03, r05 |
 | throughput | at most 528 cycles a pass | 528 cycles a pass, 176 hypotheses a pass in the workload (192 in a full pass at 24 slots) | bench workload, c0030f1 |
 | tile size | about 24,000 cells (ceiling 48,000) | 33,032 synthesized, 31,584 placed, at SLOTS = 24 | r03, 5a3d44d |
 | top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized | r04, 5a3d44d |
 | tile outline and utilization | near-square at 52% | 90.3 x 107.9 um (1.20), 52.5% in the floorplan, 51.3% placed | r03, 5a3d44d |
-| top outline | 2:1 | 250.0 x 500.0 um floorplan | floorplan only, not yet placed |
-| SLVT share | at most 28% of cells at each level | tile 18.5% placed, top 13.5% synthesized | r03, r04 |
+| top outline and channels | 2:1, channels at most 12 um | 250.0 x 500.0 um, channels 11.5 and 12.0 um | r05, 37a0fde |
+| SLVT share | at most 28% of cells at each level | tile 18.5%, top 9.7%, placed | r03, r05 |
 | scan chains | at most 300 flops | 5,401 tile flops for 24 chains; not stitched yet | r03 |
 | tap and result budgets | 650 ps in and out | constrained; not measured before the clock tree | |
 | register port budgets | 1.8 ns in and out | constrained; not measured before the clock tree | |
