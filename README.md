@@ -7,7 +7,7 @@ frequency and phase to the best hypothesis. The 64-bit result goes to carrier re
 It is built on ASAP7 at 1.0 GHz with its own Yosys and OpenROAD flow, in two levels:
 the tile `acq_tile`, hardened once and placed eight times, and the top `kidwelly_acq`.
 
-![Placed tile](runs/acq_tile_place.png) ![Placed top](runs/kidwelly_acq_place.png)
+![Placed top with its eight tiles](runs/kidwelly_acq_place.png)
 
 The design is **not signed off**. It has been synthesized and placed at full size;
 clock trees, routing, GDS and the sign-off runs are still to come. Open items stand in
