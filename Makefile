@@ -13,6 +13,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 STAMP := flow/scripts/stamp.sh
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS := yosys
+PYTHON_EXE ?= python3
 
 # Run a tool into its log, and show the end of the log if it fails
 run = $(2) > $(1) 2>&1 || { tail -n 20 $(1); exit 1; }
@@ -81,30 +82,89 @@ $$($(1)_DIR)/5_1_global_place.odb: $$($(1)_DIR)/5_1_global_place.stamp
 	@echo "global placement: $(1)"
 	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/5_1_global_place.log,$(OPENROAD) flow/scripts/global_place.tcl)
 
-$$($(1)_DIR)/5_place.stamp: $$($(1)_DIR)/5_1_global_place.odb flow/scripts/place.tcl flow/scripts/timing_setup.tcl $$(SDC_$(1)) $$($(1)_CONFIG) FORCE
+$$($(1)_DIR)/5_2_scan_stitch.stamp: $$($(1)_DIR)/5_1_global_place.odb flow/scripts/scan_stitch.tcl flow/config/$(1).targets.tcl $$($(1)_CONFIG) FORCE
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
+
+$$($(1)_DIR)/5_2_scan_stitch.odb: $$($(1)_DIR)/5_2_scan_stitch.stamp
+	@echo "scan stitch: $(1)"
+	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/5_2_scan_stitch.log,$(OPENROAD) flow/scripts/scan_stitch.tcl)
+
+$$($(1)_DIR)/5_place.stamp: $$($(1)_DIR)/5_2_scan_stitch.odb flow/scripts/place.tcl flow/scripts/report_stage.tcl flow/scripts/timing_setup.tcl $$(SDC_$(1)) $$($(1)_CONFIG) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $$($(1)_DIR)/5_place.odb: $$($(1)_DIR)/5_place.stamp
 	@echo "placement: $(1)"
 	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/5_place.log,$(OPENROAD) flow/scripts/place.tcl)
+
+$(1)_ROUTE_CONFIG := $$($(1)_CONFIG) flow/config/$(1).route.tcl
+$(1)_TIMING := flow/scripts/timing_setup.tcl flow/scripts/report_stage.tcl $$(SDC_$(1))
+
+$$($(1)_DIR)/6_1_cts.stamp: $$($(1)_DIR)/5_place.odb flow/scripts/cts.tcl $$($(1)_CTS_SCRIPTS) $$($(1)_TIMING) $$($(1)_ROUTE_CONFIG) FORCE
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
+
+$$($(1)_DIR)/6_1_cts.odb: $$($(1)_DIR)/6_1_cts.stamp
+	@echo "clock tree: $(1)"
+	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_1_cts.log,$(OPENROAD) flow/scripts/cts.tcl)
+
+$$($(1)_DIR)/6_2_global_route.stamp: $$($(1)_DIR)/6_1_cts.odb flow/scripts/global_route.tcl $$($(1)_TIMING) $$($(1)_ROUTE_CONFIG) FORCE
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
+
+$$($(1)_DIR)/6_2_global_route.odb: $$($(1)_DIR)/6_2_global_route.stamp
+	@echo "global route: $(1)"
+	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_2_global_route.log,$(OPENROAD) flow/scripts/global_route.tcl)
+
+$$($(1)_DIR)/6_3_route.stamp: $$($(1)_DIR)/6_2_global_route.odb flow/scripts/detail_route.tcl $$($(1)_TIMING) $$($(1)_ROUTE_CONFIG) FORCE
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
+
+$$($(1)_DIR)/6_3_route.odb: $$($(1)_DIR)/6_3_route.stamp
+	@echo "detailed route: $(1)"
+	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_3_route.log,$(OPENROAD) flow/scripts/detail_route.tcl)
+
+$$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/6_3_route.odb flow/scripts/final.tcl $$($(1)_TIMING) $$($(1)_ROUTE_CONFIG) FORCE
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
+
+$$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
+	@echo "final: $(1)"
+	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_final.log,$(OPENROAD) flow/scripts/final.tcl)
+
+$$($(1)_DIR)/6_final.spef $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.sdc: $$($(1)_DIR)/6_final.odb ;
+
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/scripts/stream_gds.py $$($(1)_GDS)
+	@echo "stream: $(1)"
+	@$$($(1)_ENV) GDS_FILES="$$($(1)_GDS)" GDS_ALLOW_EMPTY="$$($(1)_GDS_ALLOW_EMPTY)" $$(call run,$$($(1)_DIR)/logs/6_gds.log,$(PYTHON_EXE) flow/scripts/stream_gds.py)
 endef
 
+# Cell layouts
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
 # Tile
+acq_tile_GDS := $(CELL_GDS)
 acq_tile_PIN_SCRIPT := flow/scripts/pins_tile.tcl
 acq_tile_FLOORPLAN_SCRIPTS := flow/scripts/bit_slices.tcl $(acq_tile_PIN_SCRIPT)
 $(eval $(call level_stages,acq_tile,tile))
 
 # Top
+kidwelly_acq_CTS_SCRIPTS := flow/scripts/cts_macros_detach.tcl flow/scripts/cts_macros_attach.tcl
+kidwelly_acq_GDS := $(CELL_GDS) $(BUILD)/acq_tile/6_final.gds
+# The kit's SRAMs come with an abstract and no layout
+kidwelly_acq_GDS_ALLOW_EMPTY := fakeram7_.*
 $(eval $(call level_stages,kidwelly_acq,top))
 
 # Targets by stage
-.PHONY: synth-tile scan-tile floorplan-tile pdn-tile global-place-tile place-tile synth-top scan-top ci-place
+.PHONY: synth-tile scan-tile floorplan-tile pdn-tile global-place-tile place-tile stitch-tile cts-tile
+.PHONY: global-route-tile route-tile final-tile synth-top scan-top ci-place
 synth-tile: $(BUILD)/acq_tile/1_synth.v
 scan-tile: $(BUILD)/acq_tile/2_scan.odb
 floorplan-tile: $(BUILD)/acq_tile/3_floorplan.odb
 pdn-tile: $(BUILD)/acq_tile/4_pdn.odb
 global-place-tile: $(BUILD)/acq_tile/5_1_global_place.odb
 place-tile: $(BUILD)/acq_tile/5_place.odb
+stitch-tile: $(BUILD)/acq_tile/5_2_scan_stitch.odb
+cts-tile: $(BUILD)/acq_tile/6_1_cts.odb
+global-route-tile: $(BUILD)/acq_tile/6_2_global_route.odb
+route-tile: $(BUILD)/acq_tile/6_3_route.odb
+final-tile: $(BUILD)/acq_tile/6_final.odb $(BUILD)/acq_tile/6_final.gds
 synth-top: $(BUILD)/kidwelly_acq/1_synth.v
 scan-top: $(BUILD)/kidwelly_acq/2_scan.odb
 
@@ -122,3 +182,7 @@ clean-top:
 
 # Continuous integration
 -include flow/ci.mk
+
+# Sign-off and the project's own checks
+-include flow/signoff.mk
+-include flow/checks.mk

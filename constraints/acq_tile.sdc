@@ -15,6 +15,11 @@ create_clock -name clk_core -period $period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
+# Clock-path slew at every corner
+# Sign-off holds clock pins to 60 ps at typical, so 80 ps at the slow corner
+# keeps the tree close to that.
+set_max_transition -clock_path 80 [get_clocks clk_core]
+
 # Propagated clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -63,8 +68,16 @@ set_output_delay {*}$outside -min 0 $report
 
 # Scan, 40% of the period each way
 set scan_budget [expr {0.4 * $period}]
-set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
+
+# Scan enable
+# The flow times scan_en at the functional period, which sign-off never
+# does (the functional mode holds it at 0, and shift runs at 10 ns). Give it
+# 100 ps there, so that repair does not spend cells on its tree.
+set scan_enable_budget [expr {$mode eq "flow" ? 100 : $scan_budget}]
+set_input_delay {*}$outside -max $scan_enable_budget [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

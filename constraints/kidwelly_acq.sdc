@@ -21,6 +21,11 @@ create_clock -name clk_cfg -period $cfg_period [get_ports clk_cfg]
 set_clock_uncertainty -setup 120 [get_clocks clk_cfg]
 set_clock_uncertainty -hold 8 [get_clocks clk_cfg]
 
+# Clock-path slew at every corner
+# Sign-off holds clock pins to 60 ps at typical, so 80 ps at the slow corner
+# keeps the tree close to that.
+set_max_transition -clock_path 80 [all_clocks]
+
 # Propagated clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -80,10 +85,10 @@ set_output_delay {*}$cfg_outside -min 0 $register_outputs
 
 # Scan enable, on both clocks
 # Time scan_en against both clocks, since it reaches the flops of both, with
-# one budget for the two. The flow times it at the 1 ns functional period, so
-# it gets 200 ps there, which leaves about 200 ps to cross the top and still
-# meet the 400 ps that the tiles' own constraints allow outside them.
-set scan_enable_budget [expr {$mode eq "shift" ? 0.4 * $core_period : 200}]
+# one budget for the two. The flow times it at the 1 ns functional period,
+# which sign-off never does (the functional mode holds it at 0, and shift
+# runs at 10 ns), so it gets 100 ps there to keep repair off its tree.
+set scan_enable_budget [expr {$mode eq "flow" ? 100 : 0.4 * $core_period}]
 set_input_delay {*}$core_outside -max $scan_enable_budget [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$cfg_outside -max $scan_enable_budget [get_ports scan_en] -add_delay
@@ -114,7 +119,11 @@ set_output_delay {*}$cfg_outside -min 0 [get_ports "scan_out\[$cfg_chain\]"]
 # Asynchronous resets
 # Bound each reset input to its synchronizers' first stages instead of
 # timing it to a clock, because it is asserted and released at any time.
+# Each reset gets an arrival at its own clock's edge, so that the bound has
+# a start point and the synchronizers' first stages are timed.
 set resets [get_ports {rst_core_n rst_cfg_n}]
+set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
+set_input_delay {*}$cfg_outside 0 [get_ports rst_cfg_n]
 set_max_delay 1000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 

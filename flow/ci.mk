@@ -17,7 +17,7 @@ ci-function-tile:
 ci-early-tile: ci-place
 	@echo "ci: early, acq_tile"
 	signoff run signoff/acq_tile.toml --early $(BUILD)/acq_tile/5_1_global_place.odb --out $(SIGNOFF_CI)/acq_tile.early
-ci-early-top: scan-top
+ci-early-top: synth-top
 	@echo "ci: early, kidwelly_acq"
 	signoff run signoff/kidwelly_acq.toml --early $(BUILD)/kidwelly_acq/1_synth.v --out $(SIGNOFF_CI)/kidwelly_acq.early
 

@@ -34,3 +34,7 @@ set routing_layers M2-M6
 set clock_routing_layers M4-M6
 set setup_margin 0
 set max_utilization 70
+
+# Scan chains, first and last port of each clock's chains
+set scan_chain_ranges {0 23 clk_core}
+set sync_first_stage {\.stage_1\$}

@@ -56,3 +56,8 @@ set routing_layers M2-M7
 set clock_routing_layers M4-M7
 set setup_margin 0
 set max_utilization 90
+
+# Scan chains of the top's own flops, first and last port of each clock's chains
+# The tiles' chains run straight from scan_in[24t + c] to scan_out[24t + c].
+set scan_chain_ranges {192 214 clk_core 215 215 clk_cfg}
+set sync_first_stage {\.stage_1\$}

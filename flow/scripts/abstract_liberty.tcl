@@ -23,12 +23,18 @@ foreach lib [concat [set libs_$corner] $macro_libs] {
 if {![info exists ::env(TIMING_VIEW)] || $::env(TIMING_VIEW) ne "1"} {
   error "timing view: run with TIMING_VIEW=1"
 }
+set routed [expr {$::env(ABSTRACT_SOURCE) eq "6_final"}]
+set ::clock_tree_built $routed
 read_sdc $::env(SDC_FILE)
 
-# Estimate wires from the placement
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $routing_layers -clock $clock_routing_layers
-estimate_parasitics -placement
+# Read the extracted wires of the routed tile, or estimate them from the placement
+if {$routed} {
+  read_spef $build/6_final.spef
+} else {
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+  estimate_parasitics -placement
+}
 
 # Write the view
 set view $build/${top}_[string tolower $corner].lib

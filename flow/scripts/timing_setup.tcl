@@ -16,13 +16,16 @@ foreach lib [concat $libs_FF $macro_libs] {
 
 # Read the constraints, and stop on a command warning, such as a name that matches nothing
 # The Liberty and netlist readers' own warnings are numbered from 1000 up.
-utl::teeStringBegin
-read_sdc $::env(SDC_FILE)
-set sdc_messages [utl::teeStringEnd]
-set sdc_warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-0\d+\].*$} $sdc_messages]
-if {$sdc_warnings ne {}} {
-  error "constraints: [join $sdc_warnings "\n"]"
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::env(SDC_FILE)
+  set messages [utl::teeStringEnd]
+  set warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-0\d+\].*$} $messages]
+  if {$warnings ne {}} {
+    error "constraints: [join $warnings "\n"]"
+  }
 }
+read_constraints
 
 # Apply 5% OCV on cells and wires
 set_timing_derate -early 0.95

@@ -1,0 +1,127 @@
+# SRAM clock gates on the register tree
+
+# Find the arrival of a clock edge at a pin, midway between early and late, at one corner
+proc clock_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  set arrivals [::clock_arrival::at_vertex $vertex rise 1]
+  dict for {clock corners} $arrivals {
+    if {[dict exists $corners $corner]} {
+      return [expr {[dict get $corners $corner] * 1e12}]
+    }
+  }
+  error "clock tree: no clock arrival at [get_full_name $pin]"
+}
+
+# Find the timing pin of a database pin
+proc timing_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Find the flop behind a pin, through buffers and inverters only
+proc launching_flop {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return ""
+    }
+    set iterm [$inst findITerm A]
+  }
+}
+
+# Collect the nets of the ungated tree, from the root through buffers
+set block [ord::get_db_block]
+set tree_nets [list [[$block findBTerm clk_core] getNet]]
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+  foreach pin [[lindex $tree_nets $index] getITerms] {
+    set inst [$pin getInst]
+    if {[$pin isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend tree_nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+puts "clock tree: [llength $tree_nets] nets in the ungated clk_core tree"
+
+# Tap each gate on the tree net that leads the SRAM's launching flops by the
+# lead plus the gate's own delay at the fast corner, among nets near the gate
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne "NULL"} {
+    continue
+  }
+  set gate $inst
+  set gate_name [$gate getName]
+  foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$pin getInst] getMaster] isBlock]} {
+      set sram [$pin getInst]
+    }
+  }
+  set arrivals {}
+  foreach sram_pin [$sram getITerms] {
+    if {![$sram_pin isInputSignal] || [[$sram_pin getMTerm] getName] eq "clk"} {
+      continue
+    }
+    set flop [launching_flop $sram_pin]
+    if {$flop ne ""} {
+      lappend arrivals [clock_arrival [timing_pin [$flop findITerm CLK]] fast]
+    }
+  }
+  if {$arrivals eq {}} {
+    error "clock tree: no launching flop found for [$sram getName]"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+  # Pick the tap twice, the second time with the gate's delay as measured on the first
+  lassign [$gate getLocation] gate_x gate_y
+  set gate_delay 0.0
+  foreach attempt {1 2} {
+    set target [expr {$mean - $sram_clock_lead - $gate_delay}]
+    set best ""
+    set best_error 1e9
+    foreach net $tree_nets {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        set arrival 0.0
+        set distance 0.0
+      } else {
+        set arrival [clock_arrival [timing_pin $driver] fast]
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double([$block getDbUnitsPerMicron])}]
+      }
+      if {$distance > $sram_tap_distance} {
+        continue
+      }
+      set error [expr {abs($arrival - $target)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      error "clock tree: no tree net within $sram_tap_distance um of $gate_name"
+    }
+    set clock_pin [$gate findITerm CLK]
+    if {[$clock_pin getNet] ne "NULL"} {
+      $clock_pin disconnect
+    }
+    $clock_pin connect $best
+    estimate_parasitics -placement
+    set sram_clock [timing_pin [$sram findITerm clk]]
+    set gate_delay [expr {[clock_arrival $sram_clock fast] - [clock_arrival [timing_pin $clock_pin] fast]}]
+  }
+  set lead [expr {$mean - [clock_arrival $sram_clock fast]}]
+  puts [format "clock tree: %s on %s, launch mean %.1f ps, SRAM clock lead %.1f ps, gate %.1f ps (FF)" \
+    $gate_name [$best getName] $mean $lead $gate_delay]
+}

@@ -1,0 +1,37 @@
+# Fill, extraction and the final views
+
+source flow/config/platform.tcl
+source flow/config/$::env(LEVEL).tcl
+source flow/config/$::env(LEVEL).route.tcl
+set build $::env(BUILD_DIR)
+set reports $build/reports
+read_db $build/6_3_route.odb
+set ::clock_tree_built 1
+source flow/scripts/timing_setup.tcl
+
+# Fill the empty sites and join their rails
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Extract, and report timing on the extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+source flow/scripts/report_stage.tcl
+report_stage 6_final
+
+# Write the database, netlist, parasitics, constraints and DEF
+write_db $build/6_final.odb
+write_verilog -remove_cells $fill_cells $build/6_final.v
+write_spef $build/6_final.spef
+write_sdc -no_timestamp $build/6_final.sdc
+write_def $build/6_final.def
+set file [open $build/6_final.lefs w]
+puts $file [join [concat $tech_lef $cell_lefs $macro_lefs $block_lefs] "\n"]
+close $file
+
+# Save a picture without the power grid
+set hidden {}
+foreach layer {M1 V1} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -width 1200 {*}$hidden $build/6_final.png

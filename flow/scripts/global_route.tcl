@@ -1,0 +1,37 @@
+# Global route
+
+source flow/config/platform.tcl
+source flow/config/$::env(LEVEL).tcl
+source flow/config/$::env(LEVEL).route.tcl
+set build $::env(BUILD_DIR)
+set reports $build/reports
+read_db $build/6_1_cts.odb
+set ::clock_tree_built 1
+source flow/scripts/timing_setup.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Route with the layers' capacity reduced, and fail on any overflow
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+global_route -guide_file $build/6_2_route.guide -congestion_iterations 100 \
+  -congestion_report_file $reports/6_2_congestion.rpt -verbose
+
+# Repair what the routes change, at both corners, rerouting only what moved
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
+  -max_buffer_percent $max_hold_buffer_percent
+detailed_placement
+global_route -end_incremental -guide_file $build/6_2_route.guide \
+  -congestion_report_file $reports/6_2_congestion_repair.rpt
+
+# Report timing on the routes
+estimate_parasitics -global_routing
+source flow/scripts/report_stage.tcl
+report_stage 6_2_global_route
+
+write_db $build/6_2_global_route.odb

@@ -1,0 +1,35 @@
+# Sign-off of every level
+
+SIGNOFF_OUT := $(BUILD)/signoff
+FLAT_DIR := $(BUILD)/flat
+FLAT_MODES := func shift
+FLAT_CORNERS := SS TT FF
+
+.PHONY: signoff signoff-tile signoff-top flat-timing
+
+# Run the sign-off command on each level, the tile first
+# A failing verdict does not stop the run, so that every level and check
+# reports. The last step lists the verdicts.
+signoff-tile: final-tile views
+	@echo "signoff: acq_tile"
+	-signoff run signoff/acq_tile.toml --out $(SIGNOFF_OUT)/acq_tile > $(BUILD)/signoff-acq_tile.log 2>&1
+	@tail -n 3 $(BUILD)/signoff-acq_tile.log
+signoff-top: final-top views signoff-tile
+	@echo "signoff: kidwelly_acq"
+	-signoff run signoff/kidwelly_acq.toml --out $(SIGNOFF_OUT)/kidwelly_acq > $(BUILD)/signoff-kidwelly_acq.log 2>&1
+	@tail -n 3 $(BUILD)/signoff-kidwelly_acq.log
+
+# Time both levels flat, one corner and mode a session
+flat-timing: final-top final-tile
+	@mkdir -p $(FLAT_DIR)
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  echo "flat timing: $$mode $$corner"; \
+	  SIGNOFF_MODE=$$mode CORNER=$$corner FLAT_DIR=$(FLAT_DIR) sta -no_init -exit -threads $(THREADS) \
+	    flow/scripts/flat_timing.tcl > $(FLAT_DIR)/flat_$${mode}_$$corner.log 2>&1 || \
+	    { tail -n 20 $(FLAT_DIR)/flat_$${mode}_$$corner.log; exit 1; }; \
+	  cat $(FLAT_DIR)/flat_$${mode}_$$corner.summary.txt; \
+	done; done
+
+# Rebuild every level, sign it off, and run the project's own checks
+signoff: signoff-tile signoff-top flat-timing checks-acq_tile checks-kidwelly_acq
+	@for level in acq_tile kidwelly_acq; do echo "signoff: $$level $$(tail -n 1 $(BUILD)/signoff-$$level.log)"; done
