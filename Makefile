@@ -46,7 +46,12 @@ $(1)_RTL = $$(if $$(wildcard $$(DESIGN_JSON_$(1))),$$(shell jq -r '.files[]' $$(
 $(1)_CONFIG := flow/config/platform.tcl flow/config/$(1).tcl
 $(1)_ENV = LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) SDC_FILE=$$(SDC_$(1))
 
-$$($(1)_DIR)/1_synth.stamp: $$(DESIGN_JSON_$(1)) $$($(1)_RTL) flow/scripts/synth.tcl $$($(1)_CONFIG) FORCE
+# Synthesis reads the design's top and files, not its bench settings
+$$($(1)_DIR)/synth_design.json: FORCE
+	@mkdir -p $$(@D)
+	@jq -S '{top, files, inc}' $$(DESIGN_JSON_$(1)) > $$@
+
+$$($(1)_DIR)/1_synth.stamp: $$($(1)_DIR)/synth_design.json $$($(1)_RTL) flow/scripts/synth.tcl $$($(1)_CONFIG) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.stamp $(LIB_DIR)/.unpacked
@@ -120,7 +125,14 @@ $$($(1)_DIR)/6_3_route.odb: $$($(1)_DIR)/6_3_route.stamp
 	@echo "detailed route: $(1)"
 	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_3_route.log,$(OPENROAD) flow/scripts/detail_route.tcl)
 
-$$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/6_3_route.odb flow/scripts/final.tcl $$($(1)_TIMING) $$($(1)_ROUTE_CONFIG) FORCE
+$$($(1)_DIR)/6_4_eco.stamp: $$($(1)_DIR)/6_3_route.odb $$($(1)_DIR)/6_3_route.spef flow/scripts/eco.tcl $$($(1)_TIMING) $$($(1)_ROUTE_CONFIG) FORCE
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
+
+$$($(1)_DIR)/6_4_eco.odb: $$($(1)_DIR)/6_4_eco.stamp
+	@echo "hold repair on the routes: $(1)"
+	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_4_eco.log,$(OPENROAD) flow/scripts/eco.tcl)
+
+$$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/6_4_eco.odb flow/scripts/final.tcl flow/config/fill.tcl $$($(1)_TIMING) $$($(1)_ROUTE_CONFIG) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
@@ -128,6 +140,8 @@ $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
 	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_final.log,$(OPENROAD) flow/scripts/final.tcl)
 
 $$($(1)_DIR)/6_final.spef $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.sdc: $$($(1)_DIR)/6_final.odb ;
+
+$$($(1)_DIR)/6_3_route.spef: $$($(1)_DIR)/6_3_route.odb ;
 
 $$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/scripts/stream_gds.py $$($(1)_GDS)
 	@echo "stream: $(1)"
@@ -145,7 +159,8 @@ acq_tile_FLOORPLAN_SCRIPTS := flow/scripts/bit_slices.tcl $(acq_tile_PIN_SCRIPT)
 $(eval $(call level_stages,acq_tile,tile))
 
 # Top
-kidwelly_acq_CTS_SCRIPTS := flow/scripts/cts_macros_detach.tcl flow/scripts/cts_macros_attach.tcl
+kidwelly_acq_CTS_SCRIPTS := flow/scripts/cts_macros_detach.tcl flow/scripts/cts_macros_attach.tcl \
+  flow/scripts/cts_gates_balance.tcl flow/scripts/cts_top_after.tcl
 kidwelly_acq_GDS := $(CELL_GDS) $(BUILD)/acq_tile/6_final.gds
 # The kit's SRAMs come with an abstract and no layout
 kidwelly_acq_GDS_ALLOW_EMPTY := fakeram7_.*

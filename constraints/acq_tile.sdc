@@ -73,11 +73,13 @@ set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 
 # Scan enable
-# The flow times scan_en at the functional period, which sign-off never
-# does (the functional mode holds it at 0, and shift runs at 10 ns). Give it
-# 100 ps there, so that repair does not spend cells on its tree.
-set scan_enable_budget [expr {$mode eq "flow" ? 100 : $scan_budget}]
-set_input_delay {*}$outside -max $scan_enable_budget [get_ports scan_en]
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
+if {$mode eq "flow"} {
+    # The flow times scan_en at the functional period. Take no setup check on
+    # it there, because the functional mode holds it at 0 and shift runs at
+    # 10 ns, both timed at sign-off. Its hold check stays for the chains.
+    set_false_path -setup -from [get_ports scan_en]
+}
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -83,16 +83,19 @@ set_input_delay {*}$cfg_outside -min 0 $register_inputs
 set_output_delay {*}$cfg_outside -max $register_budget $register_outputs
 set_output_delay {*}$cfg_outside -min 0 $register_outputs
 
-# Scan enable, on both clocks
-# Time scan_en against both clocks, since it reaches the flops of both, with
-# one budget for the two. The flow times it at the 1 ns functional period,
-# which sign-off never does (the functional mode holds it at 0, and shift
-# runs at 10 ns), so it gets 100 ps there to keep repair off its tree.
-set scan_enable_budget [expr {$mode eq "flow" ? 100 : 0.4 * $core_period}]
+# Scan enable
+# Time scan_en against clk_core alone. In shift mode both clocks run at 10 ns
+# from the tester, so the clk_cfg flops see it as a 10 ns path from clk_core,
+# and a second input delay on clk_cfg would only add false crossings.
+set scan_enable_budget [expr {0.4 * $core_period}]
 set_input_delay {*}$core_outside -max $scan_enable_budget [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$cfg_outside -max $scan_enable_budget [get_ports scan_en] -add_delay
-set_input_delay {*}$cfg_outside -min 0 [get_ports scan_en] -add_delay
+if {$mode eq "flow"} {
+    # The flow times scan_en at the functional period. Take no setup check on
+    # it there, because the functional mode holds it at 0 and shift runs at
+    # 10 ns, both timed at sign-off. Its hold check stays for the chains.
+    set_false_path -setup -from [get_ports scan_en]
+}
 
 # Scan chains, 40% of their clock's period each way
 # Time the last chain on clk_cfg, because the stitching puts the register

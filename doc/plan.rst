@@ -581,6 +581,20 @@ pin earlier by the tile's insertion delay, taken from the tile's timing view, so
 tile flops and top flops see the same edge. Flat timing across both levels checks
 it. The ``clk_cfg`` tree serves only the register port in the south band.
 
+Both levels build their trees with OpenROAD's tree builder from ``BUFx4`` roots and
+``BUFx4`` to ``BUFx12`` buffers, with clock wires estimated on M5. Every root gets a
+``BUFx4``, a clock gate's output included, because a ``BUFx12`` loads an ``ICGx1``
+to over 110 ps of slew at SS. The tile's timing view is written from its routed
+layout with the tree propagated, so its ``max_clock_tree_path`` arc gives the top's
+tree builder the tile's insertion delay.
+
+The tree builder hangs each clock gate at a leaf of the tree above it and does not
+count the gate's own subtree, so the flops behind a gate come later than the
+ungated flops (about 190 ps at SS for a slot's holding registers in the tile). The
+flow repairs the hold paths that this skew opens with buffers. Moving each gate up
+the tree by its subtree's delay would remove most of those buffers and is not done
+yet.
+
 **SRAM clock lead.** The history SRAM inputs need 50 ps of hold in the typical view,
 55 ps with the 10% derate. At FF the fastest launch is an ``SDFHx1`` at about 33 ps
 after the early derate, and the hold uncertainty is 8 ps. With the macro clock
@@ -661,10 +675,14 @@ synchronizer that resolves late.
 Scan and clock gating
 ---------------------
 
-Full scan uses an odb script of the project, because ``scan_replace`` fails on
+Full scan uses odb scripts of the project, because ``scan_replace`` fails on
 ASAP7. Flops are swapped to ``SDFHx1`` right after synthesis and stitched by location
-after global placement, with at most 300 flops in a chain and no chain mixing
-clocks. Shift runs at 100 MHz on both clocks.
+after global placement. Each clock's flops are cut into strips by x, one strip a
+chain, and each strip is threaded down its west half and up its east half, so that a
+chain starts and ends near its pins on the north edge. A chain holds at most 300
+flops and one clock, and never ends on a synchronizer's first stage. ``SDFHx1`` has
+only ``QN``, so every flop inverts the bit that it passes on. Shift runs at 100 MHz on
+both clocks.
 
 .. list-table::
    :header-rows: 1
@@ -672,17 +690,18 @@ clocks. Shift runs at 100 MHz on both clocks.
 
    * - Level
      - Chains
-     - First estimate
+     - Stitched
    * - tile
      - 24
-     - About 5,200 flops at 32 slots, so about 217 a chain. 24 chains hold up to
-       7,200.
+     - 5,401 flops, 225 a chain, all on ``clk_core``
    * - top
      - 24
-     - The flops of the top itself, with the ``clk_cfg`` flops on separate chains.
+     - 5,730 flops of the top itself: 23 ``clk_core`` chains of 245 or 246 on ports
+       192 to 214, and the 93 ``clk_cfg`` flops on port 215
    * - ports
      - 216 each way
-     - 8 x 24 tile chains and 24 top chains, all on the north edge.
+     - Port ``24t + c`` runs straight through chain ``c`` of tile ``t``. All scan pins
+       are on the north edge.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``acq_clock_gate``, with
 ``scan_en`` as the test enable. Each gate is forced open while its domain is in

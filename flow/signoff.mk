@@ -10,11 +10,11 @@ FLAT_CORNERS := SS TT FF
 # Run the sign-off command on each level, the tile first
 # A failing verdict does not stop the run, so that every level and check
 # reports. The last step lists the verdicts.
-signoff-tile: final-tile views
+signoff-tile: views-tile
 	@echo "signoff: acq_tile"
 	-signoff run signoff/acq_tile.toml --out $(SIGNOFF_OUT)/acq_tile > $(BUILD)/signoff-acq_tile.log 2>&1
 	@tail -n 3 $(BUILD)/signoff-acq_tile.log
-signoff-top: final-top views signoff-tile
+signoff-top: views-top signoff-tile
 	@echo "signoff: kidwelly_acq"
 	-signoff run signoff/kidwelly_acq.toml --out $(SIGNOFF_OUT)/kidwelly_acq > $(BUILD)/signoff-kidwelly_acq.log 2>&1
 	@tail -n 3 $(BUILD)/signoff-kidwelly_acq.log

@@ -56,6 +56,8 @@ global-route-top: $(BUILD)/kidwelly_acq/6_2_global_route.odb
 route-top: $(BUILD)/kidwelly_acq/6_3_route.odb
 final-top: $(BUILD)/kidwelly_acq/6_final.odb $(BUILD)/kidwelly_acq/6_final.gds
 
-# Hand-off views of both levels
-.PHONY: views
-views: $(foreach level,acq_tile kidwelly_acq,$(addprefix $(BUILD)/$(level)/6_final.,gds v spef sdc) $($(level)_LEF) $($(level)_LIBS))
+# Hand-off views of each level
+.PHONY: views views-tile views-top
+views-tile: $(addprefix $(BUILD)/acq_tile/6_final.,gds v spef sdc) $(acq_tile_LEF) $(acq_tile_LIBS)
+views-top: $(addprefix $(BUILD)/kidwelly_acq/6_final.,gds v spef sdc) $(kidwelly_acq_LEF) $(kidwelly_acq_LIBS)
+views: views-tile views-top

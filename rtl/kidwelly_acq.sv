@@ -455,7 +455,9 @@ module kidwelly_acq
   );
 
   // Check that every replay read reaches the tile ports exactly five cycles
-  // after it is at the history SRAM pins
+  // after it is at the history SRAM pins. Skip the check while the reset
+  // input is low, because the synchronizer delivers it two cycles late and
+  // the flops hold any value before the first reset arrives.
   logic [4:0] read_delay_q;
 
   always_ff @(posedge clk_core) begin
@@ -464,7 +466,7 @@ module kidwelly_acq
     end else begin
       read_delay_q <= {read_delay_q[3:0], read_strobe};
       for (int row = 0; row < ROWS; row++) begin
-        assert (row_valid[row] == read_delay_q[4]);
+        assert (!rst_core_n || row_valid[row] == read_delay_q[4]);
       end
     end
   end

@@ -2,10 +2,14 @@
 include = "signoff/acq_tile.limits.toml"
 design = "designs/acq_tile.json"
 
+# Where the flow wrote the layout; a run can point it at a saved copy
+[vars]
+build = "build"
+
 [files]
-synth = "build/acq_tile/1_synth.v"
-odb = "build/acq_tile/6_final.odb"
-gds = "build/acq_tile/6_final.gds"
+synth = "$build/acq_tile/1_synth.v"
+odb = "$build/acq_tile/6_final.odb"
+gds = "$build/acq_tile/6_final.gds"
 
 [[mode]]
 name = "func"

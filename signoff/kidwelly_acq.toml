@@ -3,10 +3,14 @@ include = "signoff/kidwelly_acq.limits.toml"
 design = "design.json"
 patience = 4
 
+# Where the flow wrote the layout; a run can point it at a saved copy
+[vars]
+build = "build"
+
 [files]
-synth = "build/kidwelly_acq/1_synth.v"
-odb = "build/kidwelly_acq/6_final.odb"
-gds = "build/kidwelly_acq/6_final.gds"
+synth = "$build/kidwelly_acq/1_synth.v"
+odb = "$build/kidwelly_acq/6_final.odb"
+gds = "$build/kidwelly_acq/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -33,9 +37,9 @@ model = ["tb/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "acq_tile"
-lef = "build/acq_tile/acq_tile.lef"
-gds = "build/acq_tile/6_final.gds"
-lib = { slow = "build/acq_tile/acq_tile_ss.lib", typical = "build/acq_tile/acq_tile_tt.lib", fast = "build/acq_tile/acq_tile_ff.lib" }
+lef = "$build/acq_tile/acq_tile.lef"
+gds = "$build/acq_tile/6_final.gds"
+lib = { slow = "$build/acq_tile/acq_tile_ss.lib", typical = "$build/acq_tile/acq_tile_tt.lib", fast = "$build/acq_tile/acq_tile_ff.lib" }
 
 [[crossing]]
 scheme = "reset"

@@ -1,8 +1,10 @@
 # Correlator tile clock tree and routing settings
 
 # Clock tree
+# Every root, a clock gate's output included, gets a BUFx4, because a BUFx12
+# loads an ICGx1 to over 110 ps of slew at SS.
 set clock_wire_layer M5
-set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_root_buffer BUFx4_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 24
 set cts_cluster_diameter 20
@@ -13,7 +15,3 @@ set max_hold_buffer_percent 40
 
 # Global route capacity by layer
 set routing_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15}
-
-# Fill
-set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -16,13 +16,15 @@ if {[info exists cts_before_script]} {
   source $cts_before_script
 }
 
-# Build the tree without dummy loads, because the tree builder finds no
-# layout for its dummy inverter here (CTS-0118), and without non-default
-# rules, which stop the incremental global route (GRT-0183)
+# Build the tree with its levels balanced across the clock gates, because
+# otherwise a gate hangs at a leaf and its flops come about 190 ps late at SS.
+# Build it without dummy loads, because the tree builder finds no layout for
+# its dummy inverter here (CTS-0118), and without non-default rules, which
+# stop the incremental global route (GRT-0183).
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -dont_use_dummy_load \
-  -apply_ndr none
+  -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels \
+  -dont_use_dummy_load -apply_ndr none
 set_propagated_clock [all_clocks]
 write_db $build/6_1_cts_tree.odb
 

@@ -17,4 +17,7 @@ detailed_route \
 # Check antennas, although the kit's LEF gives no antenna rules
 check_antennas -report_file $reports/6_3_antennas.txt
 
+# Save the routes before extraction, which drops the wires' patches
 write_db $build/6_3_route.odb
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_3_route.spef

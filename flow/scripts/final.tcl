@@ -3,9 +3,10 @@
 source flow/config/platform.tcl
 source flow/config/$::env(LEVEL).tcl
 source flow/config/$::env(LEVEL).route.tcl
+source flow/config/fill.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
-read_db $build/6_3_route.odb
+read_db $build/6_4_eco.odb
 set ::clock_tree_built 1
 source flow/scripts/timing_setup.tcl
 
@@ -14,20 +15,20 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# Extract, and report timing on the extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-source flow/scripts/report_stage.tcl
-report_stage 6_final
-
-# Write the database, netlist, parasitics, constraints and DEF
+# Write the database, netlist, constraints and DEF, before extraction drops the wires' patches
 write_db $build/6_final.odb
 write_verilog -remove_cells $fill_cells $build/6_final.v
-write_spef $build/6_final.spef
 write_sdc -no_timestamp $build/6_final.sdc
 write_def $build/6_final.def
 set file [open $build/6_final.lefs w]
 puts $file [join [concat $tech_lef $cell_lefs $macro_lefs $block_lefs] "\n"]
 close $file
+
+# Extract, write the parasitics, and report timing on them
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_final.spef
+source flow/scripts/report_stage.tcl
+report_stage 6_final
 
 # Save a picture without the power grid
 set hidden {}

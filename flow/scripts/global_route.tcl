@@ -23,6 +23,7 @@ estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_design
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
   -max_buffer_percent $max_hold_buffer_percent
 detailed_placement

@@ -7,6 +7,25 @@ set reports $build/reports
 read_db $build/5_2_scan_stitch.odb
 source flow/scripts/timing_setup.tcl
 
+# Buffer every input that reaches logic other than flops, so that the port
+# sees one known load
+set block [ord::get_db_block]
+set buffered 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [string match clk_* [$port getName]]} {
+    continue
+  }
+  set loads [$net getITerms]
+  set logic [lmap pin $loads {expr {[string match SDFH* [[[$pin getInst] getMaster] getName]] ? [continue] : $pin}}]
+  if {$logic ne {}} {
+    insert_buffer -net [sta::find_net [$net getName]] -buffer_cell [lindex $buffer_cell 0] \
+      -buffer_name input_buffer_$buffered -net_name input_buffered_$buffered
+    incr buffered
+  }
+}
+puts "placement: $buffered input ports buffered"
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
