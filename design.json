@@ -80,7 +80,9 @@
       "+test=cfg_reset +seed=2",
       "+test=both_resets +seed=3",
       "+test=transfer_sweep",
-      "+test=registers"
+      "+test=registers",
+      "+test=planted +seed=4",
+      "+test=slot_sweep +seed=5"
     ]
   },
   "spec": "doc/interface.rst",

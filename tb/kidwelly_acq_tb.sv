@@ -117,6 +117,8 @@ module kidwelly_acq_tb;
   logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
 
   // Case data
+  string all_cases [11] = '{"workload", "basic", "single_segment", "zero_capture", "equal_peaks", "mixed_p_l",
+                            "partial_pass", "normalized", "same_period", "derotation", "frequency_limit"};
   string case_name = "";
   logic [63:0] case_pattern [128];
   logic [TAP_BITS-1:0] case_history [64];
@@ -560,6 +562,11 @@ module kidwelly_acq_tb;
     $display("bench: power-up reset released at %0.1f ns", $realtime);
   endtask
 
+  // Passes of 8 x SLOTS hypotheses
+  function automatic longint passes_for(input logic [63:0] total);
+    return longint'((total + 64'(8 * SLOTS - 1)) / 64'(8 * SLOTS));
+  endfunction
+
   // Case files
   task automatic require_file(input string path);
     int handle;
@@ -580,7 +587,7 @@ module kidwelly_acq_tb;
     $readmemh({folder, "history.hex"}, case_history);
     $readmemh({folder, "expect.hex"}, case_expect);
     case_name = name;
-    passes_expected = (case_expect[EXPECT_TOTAL] + 8 * SLOTS - 1) / (8 * SLOTS);
+    passes_expected = passes_for(case_expect[EXPECT_TOTAL]);
   endtask
 
   // Write the pattern store words that the search reads and that differ from what the store holds
@@ -641,6 +648,249 @@ module kidwelly_acq_tb;
     word[39:32] = 8'(remainder == 0 ? 0 : period - remainder);
     word[43:40] = 4'((phase + pilot_count) % 16);
     return word;
+  endfunction
+
+  // Bench model of the search and fit, for scenarios the bench builds itself
+  int model_field [4096][4];
+  longint model_angle_step [16];
+  longint model_runner_metric = 0;
+  longint model_runner_scale = 0;
+  bit frequency_tie = 1'b0;
+  bit phase_tie = 1'b0;
+
+  function automatic int clamp(input int value, input int low, input int high);
+    return value < low ? low : (value > high ? high : value);
+  endfunction
+
+  function automatic void model_config(input int index, output int period, output int seglen, output int segments);
+    period = clamp(int'(case_pattern[2 * index][8:0]), 16, 256);
+    seglen = clamp(int'(case_pattern[2 * index][20:16]), 4, 16);
+    segments = 4096 / (period * seglen);
+  endfunction
+
+  // Round a quotient to the nearest integer, ties to even
+  function automatic longint round_half_even(input longint numerator, input longint denominator);
+    longint quotient;
+    longint remainder;
+    if (denominator < 0) begin
+      numerator = -numerator;
+      denominator = -denominator;
+    end
+    quotient = numerator / denominator;
+    remainder = numerator % denominator;
+    if (remainder < 0) begin
+      quotient = quotient - 1;
+      remainder = remainder + denominator;
+    end
+    if (2 * remainder > denominator || (2 * remainder == denominator && quotient % 2 != 0)) begin
+      quotient = quotient + 1;
+    end
+    return quotient;
+  endfunction
+
+  // Quotient exactly halfway between two integers
+  function automatic bit is_tie(input longint numerator, input longint denominator);
+    longint remainder;
+    remainder = numerator % denominator;
+    return remainder != 0 && 2 * (remainder < 0 ? -remainder : remainder) == (denominator < 0 ? -denominator : denominator);
+  endfunction
+
+  // Segment sums of one hypothesis
+  function automatic void model_sums(input int index, input int hypothesis, output longint sum_i [64],
+                                     output longint sum_q [64], output int segments);
+    int period;
+    int seglen;
+    int offset;
+    int phase;
+    logic [63:0] pattern;
+    model_config(index, period, seglen, segments);
+    pattern = case_pattern[2 * index + 1];
+    offset = hypothesis >> 4;
+    phase = hypothesis & 15;
+    for (int segment = 0; segment < segments; segment++) begin
+      sum_i[segment] = 0;
+      sum_q[segment] = 0;
+      for (int pilot = segment * seglen; pilot < (segment + 1) * seglen; pilot++) begin
+        int symbol;
+        logic [3:0] signs;
+        int a_x;
+        int b_x;
+        int a_y;
+        int b_y;
+        symbol = offset + pilot * period;
+        signs = pattern[4 * ((phase + pilot) % 16) +: 4];
+        a_x = signs[0] ? -1 : 1;
+        b_x = signs[1] ? -1 : 1;
+        a_y = signs[2] ? -1 : 1;
+        b_y = signs[3] ? -1 : 1;
+
+        // Multiply by the conjugate of the pilot a + jb and add the polarizations
+        sum_i[segment] += a_x * model_field[symbol][0] + b_x * model_field[symbol][1]
+                        + a_y * model_field[symbol][2] + b_y * model_field[symbol][3];
+        sum_q[segment] += a_x * model_field[symbol][1] - b_x * model_field[symbol][0]
+                        + a_y * model_field[symbol][3] - b_y * model_field[symbol][2];
+      end
+    end
+  endfunction
+
+  // Angle of a segment sum, vectoring CORDIC in 2^20 units of a turn
+  function automatic longint model_angle(input longint sum_i, input longint sum_q);
+    longint x;
+    longint y;
+    longint z;
+    longint next_x;
+    if (sum_i == 0 && sum_q == 0) begin
+      return 0;
+    end
+    x = sum_i * 64;
+    y = sum_q * 64;
+    z = 0;
+    if (x < 0) begin
+      x = -x;
+      y = -y;
+      z = 64'sd524288;
+    end
+    for (int step = 0; step < 16; step++) begin
+      if (y >= 0) begin
+        next_x = x + (y >>> step);
+        y = y - (x >>> step);
+        z = z + model_angle_step[step];
+      end else begin
+        next_x = x - (y >>> step);
+        y = y + (x >>> step);
+        z = z - model_angle_step[step];
+      end
+      x = next_x;
+    end
+    return round_half_even(z, 16) & 65535;
+  endfunction
+
+  // Search every configuration, fit the winner and fill the expected values
+  function automatic void model_search(input int last_config);
+    longint sum_i [64];
+    longint sum_q [64];
+    longint angle [64];
+    longint unwrapped [64];
+    longint best_metric;
+    longint best_scale;
+    longint total;
+    longint frequency;
+    longint phase;
+    int best_config;
+    int best_hypothesis;
+    int segments;
+    int period;
+    int seglen;
+    longint frequency_numerator;
+    longint frequency_denominator;
+    longint phase_numerator;
+    bit single;
+
+    // Unpack the history
+    for (int symbol = 0; symbol < 4096; symbol++) begin
+      logic [23:0] word;
+      word = case_history[symbol / 64][24 * (symbol % 64) +: 24];
+      model_field[symbol][0] = int'($signed(word[5:0]));
+      model_field[symbol][1] = int'($signed(word[11:6]));
+      model_field[symbol][2] = int'($signed(word[17:12]));
+      model_field[symbol][3] = int'($signed(word[23:18]));
+    end
+
+    // Compare M / S by cross-multiplication, ties to the earlier hypothesis
+    best_metric = 0;
+    best_scale = 0;
+    model_runner_metric = 0;
+    model_runner_scale = 0;
+    best_config = 0;
+    best_hypothesis = 0;
+    total = 0;
+    for (int index = 0; index <= last_config; index++) begin
+      longint scale;
+      model_config(index, period, seglen, segments);
+      scale = segments * seglen * seglen;
+      total += 16 * period;
+      for (int hypothesis = 0; hypothesis < 16 * period; hypothesis++) begin
+        longint metric;
+        model_sums(index, hypothesis, sum_i, sum_q, segments);
+        metric = 0;
+        for (int segment = 0; segment < segments; segment++) begin
+          metric += sum_i[segment] * sum_i[segment] + sum_q[segment] * sum_q[segment];
+        end
+        if (best_scale == 0 || metric * best_scale > best_metric * scale) begin
+          model_runner_metric = best_metric;
+          model_runner_scale = best_scale;
+          best_metric = metric;
+          best_scale = scale;
+          best_config = index;
+          best_hypothesis = hypothesis;
+        end else if (model_runner_scale == 0 || metric * model_runner_scale > model_runner_metric * scale) begin
+          model_runner_metric = metric;
+          model_runner_scale = scale;
+        end
+      end
+    end
+
+    // Fit frequency and phase on the winner's segment angles
+    model_config(best_config, period, seglen, segments);
+    model_sums(best_config, best_hypothesis, sum_i, sum_q, segments);
+    for (int segment = 0; segment < segments; segment++) begin
+      angle[segment] = model_angle(sum_i[segment], sum_q[segment]);
+    end
+    single = segments == 1;
+    frequency_tie = 1'b0;
+    phase_tie = 1'b0;
+    if (single) begin
+      frequency = 0;
+      phase = angle[0];
+    end else begin
+      longint sum_x;
+      longint sum_xx;
+      longint sum_y;
+      longint sum_xy;
+      longint divisor;
+      unwrapped[0] = angle[0] >= 32768 ? angle[0] - 65536 : angle[0];
+      for (int segment = 1; segment < segments; segment++) begin
+        longint step;
+        step = (angle[segment] - angle[segment - 1]) & 65535;
+        if (step >= 32768) begin
+          step = step - 65536;
+        end
+        unwrapped[segment] = unwrapped[segment - 1] + step;
+      end
+      sum_x = 0;
+      sum_xx = 0;
+      sum_y = 0;
+      sum_xy = 0;
+      for (int segment = 0; segment < segments; segment++) begin
+        sum_x += segment;
+        sum_xx += segment * segment;
+        sum_y += unwrapped[segment];
+        sum_xy += segment * unwrapped[segment];
+      end
+      divisor = segments * sum_xx - sum_x * sum_x;
+      frequency_numerator = 64 * (segments * sum_xy - sum_x * sum_y);
+      frequency_denominator = divisor * seglen * period;
+      frequency = round_half_even(frequency_numerator, frequency_denominator);
+      if (frequency > 32767 || frequency < -32768) begin
+        fail($sformatf("bench model: frequency %0d out of range", frequency));
+      end
+      phase_numerator = sum_y * sum_xx - sum_x * sum_xy;
+      phase = round_half_even(phase_numerator, divisor) & 65535;
+      frequency_tie = is_tie(frequency_numerator, frequency_denominator);
+      phase_tie = is_tie(phase_numerator, divisor);
+    end
+
+    case_expect[EXPECT_CONFIG] = 64'(last_config);
+    case_expect[EXPECT_CFG] = 64'(best_config);
+    case_expect[EXPECT_HYP] = 64'(best_hypothesis);
+    case_expect[EXPECT_PERIOD] = 64'(period);
+    case_expect[EXPECT_SEGLEN] = 64'(seglen);
+    case_expect[EXPECT_RESULT] = 64'(frequency & 65535) | (64'(phase) << 16) | (64'(best_config) << 44)
+                               | (64'(single) << 50);
+    case_expect[EXPECT_METRIC] = 64'(best_metric);
+    case_expect[EXPECT_SCALE] = 64'(best_scale);
+    case_expect[EXPECT_TOTAL] = 64'(total);
+    passes_expected = passes_for(case_expect[EXPECT_TOTAL]);
   endfunction
 
   // Search steps
@@ -1343,6 +1593,13 @@ module kidwelly_acq_tb;
     watch_idle(300, "ABORT in IDLE");
     $display("bench: ABORT in IDLE: pass");
 
+    // Give word 3, which the basic case leaves unused, a known value, since
+    // gate-level runs start the store with random contents
+    write_register(ADDR_PATTERN + 16'(2 * 3), 32'h89ab_cdef);
+    write_register(ADDR_PATTERN + 16'(2 * 3 + 1), 32'h0123_4567);
+    store_shadow[3] = 64'h0123_4567_89ab_cdef;
+    store_known[3] = 1'b1;
+
     // Commands and pattern accesses refused during a search
     start_search("basic");
     check_register(ADDR_PATTERN + 16'(2 * 3), 32'h0, "PATTERN read in CAPTURE");
@@ -1412,6 +1669,457 @@ module kidwelly_acq_tb;
     full_search("partial_pass");
   endtask
 
+  // Searches with a planted winner and a runner-up a little below it
+  localparam int PLANT_PHASOR = 0;
+  localparam int PLANT_CORDIC = 1;
+  localparam int PLANT_PHASE_TIE = 2;
+  localparam int PLANT_FREQUENCY_TIE = 3;
+
+  // Segment that breaks an otherwise constant angle over 64 segments, and its step. With P 16 and L 4 they put
+  // Na / D, or 64 Nb / (D L P), exactly halfway between two integers. The phase step may change by 130 and the
+  // frequency step by its sign.
+  localparam int PHASE_TIE_SEGMENT = 37;
+  localparam int PHASE_TIE_STEP = 65;
+  localparam int FREQUENCY_TIE_SEGMENT = 51;
+  localparam int FREQUENCY_TIE_STEP = 560;
+
+  // Sum (68, 0) brings the CORDIC x to 7 * 2^10 exactly at step 10, so the lowest bit of x decides that step
+  localparam int CORDIC_EDGE_I = 68;
+  localparam int CORDIC_EDGE_Q = 0;
+
+  logic [23:0] scenario_symbol [4096];
+  int plant_configs = 1;
+  int plant_periods [4];
+  int plant_seglens [4];
+
+  function automatic real random_unit();
+    return real'(random32()) / 4294967296.0;
+  endfunction
+
+  function automatic int floor_divide(input int numerator, input int denominator);
+    return numerator >= 0 ? numerator / denominator : -((-numerator + denominator - 1) / denominator);
+  endfunction
+
+  function automatic int symbol_field(input real value);
+    return clamp(int'($floor(value + 0.5)) + random_range(-2, 2), -32, 31);
+  endfunction
+
+  function automatic logic [5:0] exact_field(input int value);
+    if (value < -32 || value > 31) begin
+      fail($sformatf("planted field %0d out of range", value));
+    end
+    return 6'(value);
+  endfunction
+
+  function automatic int config_start(input int index);
+    int start;
+    start = 0;
+    for (int earlier = 0; earlier < index; earlier++) begin
+      start += 16 * plant_periods[earlier];
+    end
+    return start;
+  endfunction
+
+  // Hypothesis of a configuration that lands in a given pass, tile and slot
+  function automatic int hypothesis_at(input int index, input int pass, input int tile, input int slot);
+    int hypothesis;
+    hypothesis = 8 * SLOTS * pass + SLOTS * tile + slot - config_start(index);
+    if (hypothesis < 0 || hypothesis >= 16 * plant_periods[index]) begin
+      fail($sformatf("pass %0d tile %0d slot %0d is outside configuration %0d", pass, tile, slot, index));
+    end
+    return hypothesis;
+  endfunction
+
+  // Draw the configurations and fill the history with payload
+  function automatic void plant_begin(input int configs, input int noise);
+    plant_configs = configs;
+    for (int index = 0; index < configs; index++) begin
+      case_pattern[2 * index] = {random32(), random32()};
+      case_pattern[2 * index + 1] = {random32(), random32()};
+
+      // Write a period of 16 and a length of 4 as raw values that clamp to them
+      case_pattern[2 * index][8:0] = 9'(plant_periods[index] == 16 ? random_range(0, 16) : plant_periods[index]);
+      case_pattern[2 * index][20:16] = 5'(plant_seglens[index] == 4 ? random_range(0, 4) : plant_seglens[index]);
+    end
+    for (int symbol = 0; symbol < 4096; symbol++) begin
+      scenario_symbol[symbol] = {6'(random_range(-noise, noise)), 6'(random_range(-noise, noise)),
+                                 6'(random_range(-noise, noise)), 6'(random_range(-noise, noise))};
+    end
+  endfunction
+
+  // Write pilot k of a hypothesis so that it derotates to (x_i, x_q) in X and (y_i, y_q) in Y
+  // Both x_i + x_q and y_i + y_q must be even, as in every derotated polarization.
+  function automatic void plant_pilot(input int index, input int hypothesis, input int pilot, input int x_i,
+                                      input int x_q, input int y_i, input int y_q);
+    int symbol;
+    logic [3:0] signs;
+    int a_x;
+    int b_x;
+    int a_y;
+    int b_y;
+    symbol = (hypothesis >> 4) + pilot * plant_periods[index];
+    signs = case_pattern[2 * index + 1][4 * (((hypothesis & 15) + pilot) % 16) +: 4];
+    a_x = signs[0] ? -1 : 1;
+    b_x = signs[1] ? -1 : 1;
+    a_y = signs[2] ? -1 : 1;
+    b_y = signs[3] ? -1 : 1;
+    scenario_symbol[symbol][5:0] = exact_field((a_x * x_i - b_x * x_q) / 2);
+    scenario_symbol[symbol][11:6] = exact_field((b_x * x_i + a_x * x_q) / 2);
+    scenario_symbol[symbol][17:12] = exact_field((a_y * y_i - b_y * y_q) / 2);
+    scenario_symbol[symbol][23:18] = exact_field((b_y * y_i + a_y * y_q) / 2);
+  endfunction
+
+  // Spread an exact segment sum over the two polarizations of its pilots
+  function automatic void plant_segment(input int index, input int hypothesis, input int segment, input int sum_i,
+                                        input int sum_q);
+    int parts;
+    int part_i [32];
+    int part_q [32];
+    int base_i;
+    int base_q;
+    int rest_i;
+    int rest_q;
+    int next;
+    parts = 2 * plant_seglens[index];
+    base_i = 2 * floor_divide(sum_i, 2 * parts);
+    base_q = 2 * floor_divide(sum_q, 2 * parts);
+    rest_i = sum_i - parts * base_i;
+    rest_q = sum_q - parts * base_q;
+    for (int part = 0; part < parts; part++) begin
+      part_i[part] = base_i;
+      part_q[part] = base_q;
+    end
+    next = 0;
+    while (rest_i >= 2) begin
+      part_i[next % parts] += 2;
+      rest_i -= 2;
+      next++;
+    end
+    while (rest_q >= 2) begin
+      part_q[next % parts] += 2;
+      rest_q -= 2;
+      next++;
+    end
+    if (rest_i == 1) begin
+      part_i[next % parts] += 1;
+      part_q[next % parts] += 1;
+    end
+    for (int pilot = 0; pilot < plant_seglens[index]; pilot++) begin
+      plant_pilot(index, hypothesis, segment * plant_seglens[index] + pilot, part_i[2 * pilot], part_q[2 * pilot],
+                  part_i[2 * pilot + 1], part_q[2 * pilot + 1]);
+    end
+  endfunction
+
+  // Find a segment sum of radius 120 to 300 with exactly this CORDIC angle
+  function automatic bit sum_at_angle(input longint angle, output int sum_i, output int sum_q);
+    real turn;
+    turn = 6.283185307179586 * real'(angle & 65535) / 65536.0;
+    for (int radius = 120; radius <= 300; radius++) begin
+      for (int step = 0; step < 9; step++) begin
+        int candidate_i;
+        int candidate_q;
+        candidate_i = int'($floor(real'(radius) * $cos(turn) + 0.5)) + step % 3 - 1;
+        candidate_q = int'($floor(real'(radius) * $sin(turn) + 0.5)) + step / 3 - 1;
+        if ((candidate_i + candidate_q) % 2 == 0 && model_angle(candidate_i, candidate_q) == (angle & 65535)) begin
+          sum_i = candidate_i;
+          sum_q = candidate_q;
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Plant the winner's pilots
+  function automatic void plant_winner(input int style, input int index, input int hypothesis);
+    int period;
+    int seglen;
+    int segments;
+    int sum_i;
+    int sum_q;
+    longint start_angle;
+    period = plant_periods[index];
+    seglen = plant_seglens[index];
+    segments = 4096 / (period * seglen);
+    case (style)
+      PLANT_CORDIC: begin
+        for (int segment = 0; segment < segments; segment++) begin
+          plant_segment(index, hypothesis, segment, CORDIC_EDGE_I, CORDIC_EDGE_Q);
+        end
+      end
+      PLANT_PHASE_TIE, PLANT_FREQUENCY_TIE: begin
+        int step;
+        int tie_segment;
+        int step_i;
+        int step_q;
+        bit found;
+        if (segments != 64) begin
+          fail("a planted tie needs 64 segments");
+        end
+
+        // Draw the constant angle until both it and the broken segment's angle have an exact sum
+        tie_segment = style == PLANT_PHASE_TIE ? PHASE_TIE_SEGMENT : FREQUENCY_TIE_SEGMENT;
+        do begin
+          start_angle = longint'(random_below(65536));
+          step = style == PLANT_PHASE_TIE ? PHASE_TIE_STEP + 130 * random_range(-3, 3)
+                                          : FREQUENCY_TIE_STEP * (2 * random_below(2) - 1);
+          found = sum_at_angle(start_angle, sum_i, sum_q) && sum_at_angle(start_angle + step, step_i, step_q);
+        end while (!found);
+        for (int segment = 0; segment < segments; segment++) begin
+          if (segment == tie_segment) begin
+            plant_segment(index, hypothesis, segment, step_i, step_q);
+          end else begin
+            plant_segment(index, hypothesis, segment, sum_i, sum_q);
+          end
+        end
+      end
+      default: begin
+        real amplitude;
+        real frequency;
+        real start;
+
+        // Turn at most a quarter turn a segment
+        amplitude = 12.0 + 8.0 * random_unit();
+        frequency = (random_unit() - 0.5) * 0.5 / real'(seglen * period);
+        start = 6.283185307179586 * random_unit();
+        for (int pilot = 0; pilot < segments * seglen; pilot++) begin
+          int symbol;
+          logic [3:0] signs;
+          real turn;
+          real cosine;
+          real sine;
+          real a_x;
+          real b_x;
+          real a_y;
+          real b_y;
+          symbol = (hypothesis >> 4) + pilot * period;
+          signs = case_pattern[2 * index + 1][4 * (((hypothesis & 15) + pilot) % 16) +: 4];
+          turn = 6.283185307179586 * frequency * real'(symbol) + start;
+          cosine = amplitude * $cos(turn);
+          sine = amplitude * $sin(turn);
+          a_x = signs[0] ? -1.0 : 1.0;
+          b_x = signs[1] ? -1.0 : 1.0;
+          a_y = signs[2] ? -1.0 : 1.0;
+          b_y = signs[3] ? -1.0 : 1.0;
+          scenario_symbol[symbol][5:0] = 6'(symbol_field(a_x * cosine - b_x * sine));
+          scenario_symbol[symbol][11:6] = 6'(symbol_field(a_x * sine + b_x * cosine));
+          scenario_symbol[symbol][17:12] = 6'(symbol_field(a_y * cosine - b_y * sine));
+          scenario_symbol[symbol][23:18] = 6'(symbol_field(a_y * sine + b_y * cosine));
+        end
+      end
+    endcase
+  endfunction
+
+  // Copy the winner's pilots to another offset of the same phase, with its first pilot a step weaker
+  function automatic void plant_runner_up(input int index, input int winner, input int runner);
+    int period;
+    int segments;
+    period = plant_periods[index];
+    segments = 4096 / (period * plant_seglens[index]);
+    if ((runner & 15) != (winner & 15) || (runner >> 4) == (winner >> 4) || runner >= 16 * period) begin
+      fail($sformatf("runner-up h %0d does not match winner h %0d", runner, winner));
+    end
+    for (int pilot = 0; pilot < segments * plant_seglens[index]; pilot++) begin
+      scenario_symbol[(runner >> 4) + pilot * period] = scenario_symbol[(winner >> 4) + pilot * period];
+    end
+    for (int field = 0; field < 4; field++) begin
+      logic signed [5:0] value;
+      value = scenario_symbol[runner >> 4][6 * field +: 6];
+      if (value > 0) begin
+        value = value - 6'sd1;
+      end else if (value < 0) begin
+        value = value + 6'sd1;
+      end
+      scenario_symbol[runner >> 4][6 * field +: 6] = value;
+    end
+  endfunction
+
+  // Place the runner-up 112 hypotheses after the winner, or before it when that leaves the configuration
+  // It then sits in another group of eight slots, so a fault in one slot of every tile lowers only the winner.
+  function automatic int runner_for(input int index, input int winner);
+    return winner + 112 < 16 * plant_periods[index] ? winner + 112 : winner - 112;
+  endfunction
+
+  // Search the planted history and check the result against the bench model
+  task automatic planted_search(input string label, input int style, input int index, input int winner);
+    int packed_index;
+    int tile;
+    int slot;
+    string set;
+    real margin;
+    case_name = label;
+    plant_winner(style, index, winner);
+    plant_runner_up(index, winner, runner_for(index, winner));
+    for (int symbol = 0; symbol < 4096; symbol++) begin
+      case_history[symbol / 64][24 * (symbol % 64) +: 24] = scenario_symbol[symbol];
+    end
+    model_search(plant_configs - 1);
+    if (case_expect[EXPECT_CFG] != 64'(index) || case_expect[EXPECT_HYP] != 64'(winner)) begin
+      fail($sformatf("bench model finds configuration %0d h %0d, not the planted %0d %0d", case_expect[EXPECT_CFG],
+                     case_expect[EXPECT_HYP], index, winner));
+    end
+    if (style == PLANT_PHASE_TIE && !phase_tie || style == PLANT_FREQUENCY_TIE && !frequency_tie) begin
+      fail("bench model sees no tie in the planted fit");
+    end
+    margin = 1.0 - real'(model_runner_metric * longint'(case_expect[EXPECT_SCALE]))
+                 / real'(longint'(case_expect[EXPECT_METRIC]) * model_runner_scale);
+
+    // Run the search
+    write_store();
+    write_register(ADDR_CONFIG, 32'(case_expect[EXPECT_CONFIG]));
+    config_value = 32'(case_expect[EXPECT_CONFIG]);
+    arm_search();
+    wait_result();
+    check_result(label);
+
+    packed_index = config_start(index) + winner;
+    tile = packed_index % (8 * SLOTS) / SLOTS;
+    slot = packed_index % SLOTS;
+    set = (index > 0 && packed_index - slot < config_start(index)) ? "B" : "A";
+    $display("bench: planted %s: winner pass %0d tile %0d slot %0d set %s (configuration %0d h %0d, P %0d, L %0d, metric %h), runner-up %0.2f%% below, %0d passes: pass, result %h",
+             label, packed_index / (8 * SLOTS), tile, slot, set, index, winner, case_expect[EXPECT_PERIOD],
+             case_expect[EXPECT_SEGLEN], case_expect[EXPECT_METRIC][31:0], 100.0 * margin, passes_expected,
+             result_word);
+  endtask
+
+  // One configuration with the winner in a given tile and slot of the first pass
+  function automatic int plant_slot(input int tile, input int slot, input int period, input int seglen,
+                                    input int noise);
+    plant_periods[0] = period;
+    plant_seglens[0] = seglen;
+    plant_begin(1, noise);
+    return hypothesis_at(0, 0, tile, slot);
+  endfunction
+
+  // Two configurations with the first ending at a split slot of a tile, and a random or given second one
+  function automatic int plant_split(input int first_period, input int tile, input int period, input int seglen,
+                                     input bit in_set_b, output int index);
+    plant_periods[0] = first_period;
+    plant_seglens[0] = random_range(4, 16);
+    plant_periods[1] = period > 0 ? period : random_range(16, 24);
+    plant_seglens[1] = seglen > 0 ? seglen : random_range(4, 16);
+    plant_begin(2, 6);
+    if (config_start(1) % (8 * SLOTS) / SLOTS != tile) begin
+      fail($sformatf("configuration 1 starts outside tile %0d", tile));
+    end
+    index = in_set_b ? 1 : 0;
+    return in_set_b ? random_below(8) : 16 * first_period - 1 - random_below(8);
+  endfunction
+
+  // Placements: single slots, with the scale 1024 of P 16 and L 4 for slot 9 of tile 7, then both sets of split
+  // tiles whose next pass is unsplit, then fit corners
+  localparam int PLANTED_ROWS = 14;
+
+  function automatic void plant_row(input int row, output string label, output int style, output int index,
+                                    output int winner);
+    style = PLANT_PHASOR;
+    index = 0;
+    case (row)
+      0: begin
+        label = "tile 1, third group, L 12";
+        winner = plant_slot(1, random_range(16, 23), random_range(17, 24), 12, 6);
+      end
+      1: begin
+        label = "tile 4, third group";
+        winner = plant_slot(4, random_range(16, 23), 16, 4, 6);
+      end
+      2: begin
+        label = "tile 7, slot 7";
+        winner = plant_slot(7, 7, random_range(16, 24), random_range(4, 16), 6);
+      end
+      3: begin
+        label = "tile 7, slot 9, scale 1024";
+        winner = plant_slot(7, 9, 16, 4, 6);
+      end
+      4: begin
+        label = "tile 7, slot 10";
+        winner = plant_slot(7, 10, random_range(16, 24), random_range(4, 16), 6);
+      end
+      5: begin
+        label = "tile 2, first group";
+        winner = plant_slot(2, random_range(0, 7), random_range(16, 24), random_range(4, 16), 6);
+      end
+      6: begin
+        label = "set B of tile 1, split at slot 8";
+        winner = plant_split(26, 1, 0, 0, 1'b1, index);
+      end
+      7: begin
+        label = "set B of tile 5, split at slot 8";
+        winner = plant_split(20, 5, 0, 0, 1'b1, index);
+      end
+      8: begin
+        label = "set B of tile 6, split at slot 16";
+        winner = plant_split(22, 6, 0, 0, 1'b1, index);
+      end
+      9: begin
+        label = "set B of tile 7, split at slot 8, scale 1024";
+        winner = plant_split(23, 7, 16, 4, 1'b1, index);
+      end
+      10: begin
+        label = "set A of tile 3, split at slot 8";
+        winner = plant_split(17, 3, 0, 0, 1'b0, index);
+      end
+      11: begin
+        label = "CORDIC edge";
+        style = PLANT_CORDIC;
+        winner = plant_slot(random_below(8), random_below(SLOTS), 16, 4, 2);
+      end
+      12: begin
+        label = "phase tie";
+        style = PLANT_PHASE_TIE;
+        winner = plant_slot(random_below(8), random_below(SLOTS), 16, 4, 2);
+      end
+      default: begin
+        label = "frequency tie";
+        style = PLANT_FREQUENCY_TIE;
+        winner = plant_slot(random_below(8), random_below(SLOTS), 16, 4, 2);
+      end
+    endcase
+  endfunction
+
+  // Sweep over every slot of tile 0, odd slots in the second pass
+  // Even slots use P 16 and L 4, the most segments, and odd slots a random configuration.
+  function automatic void plant_sweep_row(input int slot, output string label, output int winner);
+    plant_periods[0] = slot % 2 == 0 ? 16 : random_range(17, 24);
+    plant_seglens[0] = slot % 2 == 0 ? 4 : random_range(5, 16);
+    plant_begin(1, 6);
+    label = $sformatf("slot %0d of tile 0", slot);
+    winner = hypothesis_at(0, slot % 2, 0, slot);
+  endfunction
+
+  // Test: the placements above after a check of the bench model against the case files, or the slot sweep
+  task automatic test_planted(input bit sweep);
+    if (!sweep) begin
+      foreach (all_cases[index]) begin
+        logic [63:0] expected [9];
+        load_case(all_cases[index]);
+        expected = case_expect;
+        model_search(int'(expected[EXPECT_CONFIG]));
+        if (case_expect != expected) begin
+          fail($sformatf("bench model gives configuration %0d h %0d result %h, the case file %0d %0d %h",
+                         case_expect[EXPECT_CFG], case_expect[EXPECT_HYP], case_expect[EXPECT_RESULT],
+                         expected[EXPECT_CFG], expected[EXPECT_HYP], expected[EXPECT_RESULT]));
+        end
+      end
+      $display("bench: bench model agrees with the %0d case files", $size(all_cases));
+    end
+
+    for (int row = 0; row < (sweep ? SLOTS : PLANTED_ROWS); row++) begin
+      string label;
+      int style;
+      int index;
+      int winner;
+      if (sweep) begin
+        style = PLANT_PHASOR;
+        index = 0;
+        plant_sweep_row(row, label, winner);
+      end else begin
+        plant_row(row, label, style, index, winner);
+      end
+      planted_search(label, style, index, winner);
+    end
+  endtask
+
   // Main sequence
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1423,6 +2131,9 @@ module kidwelly_acq_tb;
     random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
     void'(random32());
     $display("bench: test %s, seed %0d", test_name, seed);
+    for (int step = 0; step < 16; step++) begin
+      model_angle_step[step] = longint'($floor(1048576.0 * $atan($pow(2.0, -step)) / 6.283185307179586 + 0.5));
+    end
     power_up();
 
     case (test_name)
@@ -1434,6 +2145,7 @@ module kidwelly_acq_tb;
       "both_resets": test_both_resets();
       "transfer_sweep": test_transfer_sweep();
       "registers": test_registers();
+      "planted", "slot_sweep": test_planted(test_name == "slot_sweep");
       default: fail({"unknown test ", test_name});
     endcase
 
