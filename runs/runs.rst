@@ -4,7 +4,7 @@ Runs
 Each row is one flow run of the real design at full size. Slack is at the slow corner
 (SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty), hold at the fast corner, as the flow
 reports them: with ideal clocks up to placement, and with the propagated tree and
-extracted wires after routing. Overflow is at global route and DRC at the end of
+extracted wires after routing. A row that reached sign-off gives sign-off's slack. Overflow is at global route and DRC at the end of
 detailed routing.
 
 =====  ========  ======  ===============  ========  =====  ========  ========  ====  ==============================
@@ -16,6 +16,7 @@ r03    5a3d44d   tile    placement        +81.0     0      -9.4      n/a       n
 r04    5a3d44d   top     scan swap        n/a       n/a    n/a       n/a       n/a   24,476 own cells synthesized (SLVT 13.5%)
 r05    37a0fde   top     placement        +36.1     0      -15.7     0 (GR)    n/a   25,140 own cells placed, 250.0 x 500.0 um, 14.9% of the row area
 r06    837d12b   tile    GDS              +119.9    0      -9.0      0         0     34,337 cells, 55.3%, 24 chains of 225 flops
+r07    6f02c6f   tile    sign-off         +33.7     0      +4.6      0         0     34,501 cells, 54.3%, 9,745.9 um2 die; sign-off slack, FAIL clocks (port skew)
 =====  ========  ======  ===============  ========  =====  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit.
@@ -26,3 +27,4 @@ Records
 - ``records/r01-tile-first-synthesis.rst``: r01 to r03, the cell count and the slot count.
 - ``records/r05-top-first-placement.rst``: r05, the top's outline and its first placement.
 - ``records/r06-tile-first-route.rst``: r06, the tile's first route and stream.
+- ``records/r07-tile-signoff.rst``: r07, the tile's second route and its sign-off.

@@ -9,6 +9,12 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 24
 set cts_cluster_diameter 20
 
+# Clock gates whose flops lag the ungated flops by more than 10 ps at SS move
+# up the tree, to a tap within 40 um
+set cts_after_script flow/scripts/cts_gates_balance.tcl
+set gate_tolerance 10
+set gate_tap_distance 40
+
 # Hold margin inside the tile, since flat hold reads a few ps worse than the tile alone
 set hold_margin 6
 set max_hold_buffer_percent 40

@@ -21,8 +21,11 @@ set gate_tolerance 15
 set gate_tap_distance 150
 
 # Hold margin
+# Repair adds at most 5% of the cells as hold buffers, because the tree
+# leaves the tiles' clock pins early enough that full repair took 14,867
+# buffers at the tile edges and still left 3,415 endpoints.
 set hold_margin 2
-set max_hold_buffer_percent 40
+set max_hold_buffer_percent 5
 
 # Global route capacity by layer
 set routing_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}

@@ -11,24 +11,22 @@ source flow/scripts/timing_setup.tcl
 # Estimate clock wires on M5, whose resistance is well under the platform's default
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Detach the clock pins that the tree must not balance, at the top
+# Detach the clock pins that the tree must not balance
 if {[info exists cts_before_script]} {
   source $cts_before_script
 }
 
-# Build the tree with its levels balanced across the clock gates, because
-# otherwise a gate hangs at a leaf and its flops come about 190 ps late at SS.
-# Build it without dummy loads, because the tree builder finds no layout for
-# its dummy inverter here (CTS-0118), and without non-default rules, which
-# stop the incremental global route (GRT-0183).
+# Build the tree without dummy loads, because the tree builder finds no
+# layout for its dummy inverter here (CTS-0118), and without non-default
+# rules, which stop the incremental global route (GRT-0183)
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
   -dont_use_dummy_load -apply_ndr none
 set_propagated_clock [all_clocks]
 write_db $build/6_1_cts_tree.odb
 
-# Hang the detached pins on the tree, at the top
+# Move clock gates and hang detached pins on the tree
 if {[info exists cts_after_script]} {
   source $cts_after_script
 }
@@ -43,8 +41,7 @@ detailed_placement
 # Repair setup, then hold with margin at both corners
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
-  -max_buffer_percent $max_hold_buffer_percent
+repair_hold
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -47,6 +47,7 @@ proc tree_nets {root} {
 }
 
 # Find each register's gate, the first one above its clock pin, or none
+estimate_parasitics -placement
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set gate_flops [dict create]

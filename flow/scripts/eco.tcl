@@ -11,8 +11,10 @@ source flow/scripts/timing_setup.tcl
 set block [ord::get_db_block]
 
 # Time the routed wires as extracted after routing, since extraction in
-# this session would drop the wires' patches
+# this session would drop the wires' patches, and read the constraints
+# again so that the port budgets follow the extracted tree
 read_spef $build/6_3_route.spef
+read_constraints
 puts [format "eco: before, setup %.1f ps (SS), hold %.1f ps (FF)" [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 
 # Note every cell and its master, and lock them, so that legalizing moves only new cells
@@ -30,8 +32,7 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
-  -max_buffer_percent $max_hold_buffer_percent
+repair_hold
 
 # Put a buffer before each endpoint that repair left under the margin at either corner
 for {set round 1} {$round <= 3} {incr round} {
@@ -86,5 +87,6 @@ detailed_route -output_drc $reports/6_4_eco_drc.rpt -verbose 1
 # Save the routes, then report timing on the extracted wires
 write_db $build/6_4_eco.odb
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_constraints
 source flow/scripts/report_stage.tcl
 report_stage 6_4_eco

@@ -24,9 +24,11 @@ set file [open $build/6_final.lefs w]
 puts $file [join [concat $tech_lef $cell_lefs $macro_lefs $block_lefs] "\n"]
 close $file
 
-# Extract, write the parasitics, and report timing on them
+# Extract, write the parasitics, and report timing on them with the port
+# budgets taken from the extracted tree
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/6_final.spef
+read_constraints
 source flow/scripts/report_stage.tcl
 report_stage 6_final
 

@@ -18,20 +18,22 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 global_route -guide_file $build/6_2_route.guide -congestion_iterations 100 \
   -congestion_report_file $reports/6_2_congestion.rpt -verbose
 
-# Repair what the routes change, at both corners, rerouting only what moved
+# Repair what the routes change, at both corners, rerouting only what moved,
+# with the port budgets taken from the routed tree
 estimate_parasitics -global_routing
+read_constraints
 repair_design
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 repair_design
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
-  -max_buffer_percent $max_hold_buffer_percent
+repair_hold
 detailed_placement
 global_route -end_incremental -guide_file $build/6_2_route.guide \
   -congestion_report_file $reports/6_2_congestion_repair.rpt
 
 # Report timing on the routes
 estimate_parasitics -global_routing
+read_constraints
 source flow/scripts/report_stage.tcl
 report_stage 6_2_global_route
 

@@ -35,3 +35,18 @@ set_timing_derate -late 1.05
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_dont_use $dont_use
+
+# Repair hold with margin at both corners, and go on when repair reaches its
+# buffer limit, so that the run still reaches the layout and sign-off reports
+# what is left
+proc repair_hold {} {
+  global hold_margin max_utilization max_hold_buffer_percent
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
+      -max_buffer_percent $max_hold_buffer_percent} message]} {
+    if {![string match "*RSZ-0060*" $message]} {
+      error $message
+    }
+    puts "hold repair: stopped at the limit of $max_hold_buffer_percent% buffers, \
+      [format %.1f [worst_slack -min]] ps left"
+  }
+}
