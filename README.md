@@ -11,7 +11,7 @@ the tile `acq_tile`, hardened once and placed eight times, and the top `kidwelly
 
 The design is **not signed off**. It has been synthesized and placed at full size;
 clock trees, routing, GDS and the sign-off runs are still to come. Open items stand in
-`signoff/pending` and `tb/pending`.
+`signoff/pending`.
 
 ## Targets and measured results
 
@@ -31,7 +31,7 @@ clock trees, routing, GDS and the sign-off runs are still to come. Open items st
 | routing layers | tile M1 to M6, top M1 to M7 | set in the flow; not routed yet | |
 | static IR drop | 1% in the tile, 2% at the top | not run | |
 | bit slices | every register within 1 um of its site | placed FIRM at their sites; the routed check is not written yet | r03 |
-| sign-off | SIGNOFF PASS at every level | bench passes at both levels; mutants open (tb/pending); the other checks not run | c0030f1 |
+| sign-off | SIGNOFF PASS at every level | bench passes at both levels; mutants open (signoff/pending); the other checks not run | c0030f1 |
 
 ## Using the repository
 
