@@ -123,10 +123,12 @@ set_output_delay {*}$cfg_outside -min 0 [get_ports "scan_out\[$cfg_chain\]"]
 # Bound each reset input to its synchronizers' first stages instead of
 # timing it to a clock, because it is asserted and released at any time.
 # Each reset gets an arrival at its own clock's edge, so that the bound has
-# a start point and the synchronizers' first stages are timed.
+# a start point and the synchronizers' first stages are timed. The arrival
+# is at the clock's source and not at the mean arrival, because the bound
+# ignores clock latency.
 set resets [get_ports {rst_core_n rst_cfg_n}]
-set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
-set_input_delay {*}$cfg_outside 0 [get_ports rst_cfg_n]
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_cfg 0 [get_ports rst_cfg_n]
 set_max_delay 1000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 

@@ -98,8 +98,10 @@ the block's power is in the implementation plan, section Power.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff/`` from the final routed
-database.
+``make views-top`` writes the views of the top into ``build/kidwelly_acq/`` from the
+final routed database, and ``make views-tile`` those of the tile into
+``build/acq_tile/``. Each Liberty view is written in a session with its corner alone,
+from constraints without port drivers.
 
 .. list-table::
    :header-rows: 1
@@ -108,18 +110,23 @@ database.
    * - View
      - Content
    * - GDS
-     - Layout of the whole block, tiles and SRAM abstracts included.
+     - ``6_final.gds``, the layout of the whole block with the tiles' layout. The
+       kit's SRAMs have an abstract and no layout, so their cells are empty.
    * - LEF
-     - Abstract with the outline, pins, obstructions on M1 to M7 and supply straps
-       on M9.
+     - ``kidwelly_acq.lef``, the abstract with the outline, pins, obstructions on
+       the layers that the block uses and supply straps on M9.
    * - Liberty
-     - Timing views at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C).
+     - ``kidwelly_acq_ss.lib``, ``_tt.lib`` and ``_ff.lib``, timing views at SS
+       (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), with the clock
+       tree propagated.
    * - Netlist
-     - Verilog netlist of the top and the tile after routing.
+     - ``6_final.v`` of the top and of the tile after routing, without fill.
    * - SPEF
-     - Parasitics extracted from the routed block.
+     - ``6_final.spef`` of each level, extracted with the kit's OpenRCX rules.
    * - SDC
-     - Constraints of the block in the ``func`` and ``shift`` modes.
+     - ``6_final.sdc``, the flow's constraints as written after routing. The
+       sign-off constraints of the ``func`` and ``shift`` modes are
+       ``constraints/kidwelly_acq.sdc`` with ``SIGNOFF_MODE`` set.
 
 
 Estimates

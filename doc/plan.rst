@@ -755,6 +755,30 @@ With 24 slots a full pass tests 192 hypotheses in 528 cycles.
 RTL freeze
 ----------
 
-The tile and top outlines are fixed at RTL freeze. Until then they follow the first
-synthesis, and the figures above are replaced by its numbers. RTL freeze has not
-happened yet.
+The RTL is frozen from commit 99e3d5e on. The first full pass through layout called
+for one change only, in a simulation check (the D11 assertion now skips cycles while
+the reset input is low), and none in the logic. A later change to the RTL needs a
+reason from a report, a review or a failing test. Coverage runs in CI from the
+freeze on (lines 99.8% and branches 99.8% at the top, against 90%).
+
+The outlines are fixed with the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - Die
+     - Area
+     - Derivation
+   * - tile
+     - 90.3 x 107.9 um
+     - 9,745.9 um2
+     - Core sized from the 24-slot scan netlist at 52% utilization with height over
+       width 1.2, plus a 1.08 um margin all round.
+   * - top
+     - 250.0 x 500.0 um
+     - 125,020 um2
+     - Two tile columns with the central channel, the history column, the spine
+       and the west strip across, four tile rows with their gaps and the south and
+       north bands down, then widened to 2:1 (section Top).

@@ -5,13 +5,13 @@ CHECK_FLOORPLAN = LEVEL=$(1) CHECK_DB=$(2) $(OPENROAD) flow/scripts/check_floorp
 
 .PHONY: ci ci-function-top ci-function-tile ci-early-tile ci-early-top ci-floorplan
 
-# Run the bench and its mutants at both levels
+# Run the bench, its mutants and its coverage at both levels
 ci-function-top:
 	@echo "ci: function, kidwelly_acq"
-	signoff run signoff/kidwelly_acq.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/kidwelly_acq
+	signoff run signoff/kidwelly_acq.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/kidwelly_acq
 ci-function-tile:
 	@echo "ci: function, acq_tile"
-	signoff run signoff/acq_tile.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/acq_tile
+	signoff run signoff/acq_tile.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/acq_tile
 
 # Hold each level's constraints to its limits before routing
 ci-early-tile: ci-place

@@ -17,6 +17,7 @@ r04    5a3d44d   top     scan swap        n/a       n/a    n/a       n/a       n
 r05    37a0fde   top     placement        +36.1     0      -15.7     0 (GR)    n/a   25,140 own cells placed, 250.0 x 500.0 um, 14.9% of the row area
 r06    837d12b   tile    GDS              +119.9    0      -9.0      0         0     34,337 cells, 55.3%, 24 chains of 225 flops
 r07    6f02c6f   tile    sign-off         +33.7     0      +4.6      0         0     34,501 cells, 54.3%, 9,745.9 um2 die; sign-off slack, FAIL clocks (port skew)
+r08    99e3d5e+  top     global route     -194.4    -6886  -242.0    0         n/a   28,132 own cells after the tree; tiles clocked early
 =====  ========  ======  ===============  ========  =====  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit.
@@ -28,3 +29,4 @@ Records
 - ``records/r05-top-first-placement.rst``: r05, the top's outline and its first placement.
 - ``records/r06-tile-first-route.rst``: r06, the tile's first route and stream.
 - ``records/r07-tile-signoff.rst``: r07, the tile's second route and its sign-off.
+- ``records/r08-top-first-route.rst``: r08, the top's first clock tree and route.

@@ -27,5 +27,11 @@ set gate_tap_distance 150
 set hold_margin 2
 set max_hold_buffer_percent 5
 
+# No repair on the global routes or on the routed database yet, because the
+# incremental global route stopped with GRT-0229 (an edge usage of 65535) in
+# the first repair, and the hold misses that the tree leaves need a better
+# tree rather than buffers
+set routed_repair 0
+
 # Global route capacity by layer
 set routing_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}

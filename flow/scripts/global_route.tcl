@@ -22,14 +22,16 @@ global_route -guide_file $build/6_2_route.guide -congestion_iterations 100 \
 # with the port budgets taken from the routed tree
 estimate_parasitics -global_routing
 read_constraints
-repair_design
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_design
-repair_hold
-detailed_placement
-global_route -end_incremental -guide_file $build/6_2_route.guide \
-  -congestion_report_file $reports/6_2_congestion_repair.rpt
+if {$routed_repair} {
+  repair_design
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+  repair_design
+  repair_hold
+  detailed_placement
+  global_route -end_incremental -guide_file $build/6_2_route.guide \
+    -congestion_report_file $reports/6_2_congestion_repair.rpt
+}
 
 # Report timing on the routes
 estimate_parasitics -global_routing

@@ -7,39 +7,52 @@ frequency and phase to the best hypothesis. The 64-bit result goes to carrier re
 It is built on ASAP7 at 1.0 GHz with its own Yosys and OpenROAD flow, in two levels:
 the tile `acq_tile`, hardened once and placed eight times, and the top `kidwelly_acq`.
 
-![Placed top with its eight tiles](runs/kidwelly_acq_place.png)
+![Routed correlator tile](runs/acq_tile_route.png)
 
-The design is **not signed off**. It has been synthesized and placed at full size;
-clock trees, routing, GDS and the sign-off runs are still to come. Open items stand in
-`signoff/pending`.
+The design is **not signed off**. Both levels have been taken through scan
+stitching, clock trees, routing and GDS once. The tile's sign-off fails only on
+clock port skew. The top's first pass has a clock tree that leaves the tiles early and
+misses setup and hold at the tile edges, and its sign-off is open. The RTL is frozen
+(`doc/plan.rst`, section RTL freeze). Every miss stands in `signoff/pending` with
+its figure and cause.
 
 ## Targets and measured results
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +81.0 ps, top +36.1 ps after placement, ideal clocks | r03, 5a3d44d; r05, 37a0fde |
-| hold at FF, 8 ps uncertainty | slack >= 0 | tile -9.4 ps, top -15.7 ps before the clock tree (repair after CTS) | r03, r05 |
-| throughput | at most 528 cycles a pass | 528 cycles a pass, 176 hypotheses a pass in the workload (192 in a full pass at 24 slots) | bench workload, c0030f1 |
-| tile size | about 24,000 cells (ceiling 48,000) | 33,032 synthesized, 31,584 placed, at SLOTS = 24 | r03, 5a3d44d |
-| top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized | r04, 5a3d44d |
-| tile outline and utilization | near-square at 52% | 90.3 x 107.9 um (1.20), 52.5% in the floorplan, 51.3% placed | r03, 5a3d44d |
+| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +33.7 ps at sign-off; top -194.4 ps at global route (scan inputs to the tiles, with the tiles clocked early) | r07, 6f02c6f; r08 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | tile +4.6 ps at sign-off; top -242.0 ps at global route (tile edges) | r07; r08 |
+| clock port skew | port registers within 50 ps of the mean | tile 71.6 ps at SS, 50.7 ps at TT (open) | r07 |
+| throughput | at most 528 cycles a pass | 528 cycles a pass, 176 hypotheses a pass in the workload (192 in a full pass at 24 slots) | bench workload, c2f08c2 |
+| tile size | about 24,000 cells (ceiling 48,000) | 33,032 synthesized, 34,501 routed, at SLOTS = 24 | r03, r07 |
+| top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized, 28,132 after the clock tree | r04, r08 |
+| tile outline and utilization | near-square at 52% | 90.3 x 107.9 um (1.20), 52.5% in the floorplan, 54.3% routed | r07 |
 | top outline and channels | 2:1, channels at most 12 um | 250.0 x 500.0 um, channels 11.5 and 12.0 um | r05, 37a0fde |
-| SLVT share | at most 28% of cells at each level | tile 18.5%, top 9.7%, placed | r03, r05 |
-| scan chains | at most 300 flops | 5,401 tile flops for 24 chains; not stitched yet | r03 |
-| tap and result budgets | 650 ps in and out | constrained; not measured before the clock tree | |
-| register port budgets | 1.8 ns in and out | constrained; not measured before the clock tree | |
-| routing layers | tile M1 to M6, top M1 to M7 | set in the flow; not routed yet | |
-| static IR drop | 1% in the tile, 2% at the top | not run | |
-| bit slices | every register within 1 um of its site | placed FIRM at their sites; the routed check is not written yet | r03 |
-| sign-off | SIGNOFF PASS at every level | bench passes at both levels; mutants open (signoff/pending); the other checks not run | c0030f1 |
+| SLVT share | at most 28% of cells at each level | tile 16.9% routed, top 9.8% after the clock tree | r07; r08 |
+| scan chains | at most 300 flops, one clock each | tile 24 chains of 225; top 23 clk_core chains of 245 or 246 and one clk_cfg chain of 93 | r07; r08 |
+| static IR drop | 1% in the tile, 2% at the top | tile passes at sign-off; top not run yet | r07 |
+| tile power | reported | 6.81 mW at TT from the workload | r07 |
+| bit slices | every register within 1 um of its site | 2,016 registers, none moved, on the routed tile | r07 |
+| mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 26 and 13 (open, the seven survivors argued in `signoff/pending`) | c2f08c2 |
+| coverage | 90% of lines and branches | top 99.8% lines, 99.8% branches | c2f08c2 |
+| sign-off | SIGNOFF PASS at every level | tile FAIL on clocks only (port skew, open); top open | r07; r08 |
+
+The r07 figures come from `signoff run` on a saved copy of the tile's layout of
+commit 6f02c6f; later commits changed the flow scripts, so a rebuild gives a new
+tile. The r08 figures are the flow's own reports (`build/kidwelly_acq/reports/`),
+not sign-off's. `runs/runs.rst` lists every run.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
 | `make ci` | the checks that CI runs (the test command) |
-| `make place-tile` | the tile from RTL through placement, in `build/acq_tile/` |
-| `make place-top` | the top through placement, in `build/kidwelly_acq/` |
+| `make place-tile`, `make final-tile` | the tile through placement, or to its routed database and GDS, in `build/acq_tile/` |
+| `make views-tile`, `make views-top` | a level's hand-off views: GDS, LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF |
+| `make final-top` | the top to its routed database and GDS, in `build/kidwelly_acq/` |
+| `make signoff` | every level from the sources to GDS, `signoff run` on each, flat timing and the project's own checks |
+| `make checks-acq_tile`, `make checks-kidwelly_acq` | the project's own checks on a level's final layout |
+| `make checks-selftest` | feeds each own check a bad input, and passes only if every one fails |
 | `python3 model/acq_model.py tests/cases/*` | recomputes every test case with the reference model |
 | `python3 model/gen_cases.py` | regenerates the test cases |
 
@@ -48,8 +61,9 @@ writes its database under `build/LEVEL/` and is redone when the content of its i
 changes.
 
 Tools needed: Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus
-Verilog, KLayout, Python 3 with NumPy, `jq`, the ASAP7 platform of OpenROAD-flow-scripts
-under `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
+Verilog, KLayout with its Python module, Python 3 with NumPy, `jq`, the ASAP7
+platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the
+`signoff` command, which is the project's sign-off.
 
 ## Documents
 
