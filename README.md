@@ -9,12 +9,13 @@ the tile `acq_tile`, hardened once and placed eight times, and the top `kidwelly
 
 ![Routed correlator tile](runs/acq_tile_route.png)
 
-The design is **not signed off**. Both levels have been taken through scan
-stitching, clock trees, routing and GDS once. The tile's sign-off fails only on
-clock port skew. The top's first pass has a clock tree that leaves the tiles early and
-misses setup and hold at the tile edges, and its sign-off is open. The RTL is frozen
-(`doc/plan.rst`, section RTL freeze). Every miss stands in `signoff/pending` with
-its figure and cause.
+The design is **not signed off**. The tile has been taken through scan stitching,
+its clock tree, routing and GDS, and its sign-off fails only on clock port skew. The
+top has been stitched and its clock tree built, and it has reached global route with
+no overflow. Its tree leaves the tiles early and misses setup and hold at the tile
+edges, and its detailed route, GDS and sign-off are still to come. The RTL is frozen
+(`doc/plan.rst`, section RTL freeze). Every known miss stands in `signoff/pending`
+with its figure and cause.
 
 ## Targets and measured results
 
@@ -35,7 +36,7 @@ its figure and cause.
 | bit slices | every register within 1 um of its site | 2,016 registers, none moved, on the routed tile | r07 |
 | mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 26 and 13 (open, the seven survivors argued in `signoff/pending`) | c2f08c2 |
 | coverage | 90% of lines and branches | top 99.8% lines, 99.8% branches | c2f08c2 |
-| sign-off | SIGNOFF PASS at every level | tile FAIL on clocks only (port skew, open); top open | r07; r08 |
+| sign-off | SIGNOFF PASS at every level | tile FAIL on clocks only (port skew, listed as open); top not run yet | r07 |
 
 The r07 figures come from `signoff run` on a saved copy of the tile's layout of
 commit 6f02c6f; later commits changed the flow scripts, so a rebuild gives a new
