@@ -44,11 +44,33 @@ lib = { slow = "$build/acq_tile/acq_tile_ss.lib", typical = "$build/acq_tile/acq
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
-modes = ["func"]
 reason = "both resets are asynchronous inputs, each synchronized in the domains that use it"
+
+# Register port handshake between clk_cfg and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.acknowledge_level", "u_register_port.request_level"]
+reason = "four-phase request and acknowledge levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.held_address", "u_register_port.held_write", "u_register_port.held_write_data"]
+reason = "the request is held from before the request level rises until the acknowledge level returns, and the core reads it only once the synchronized request level is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.read_data"]
+to = ["u_register_port.reg_rdata"]
+reason = "the read data is held from before the acknowledge level rises until the request level falls, and the clk_cfg side takes it only once the synchronized acknowledge level is seen"
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# Reserved result bits
+[[allow]]
+what = "constant_output"
+names = ["res_data[51]", "res_data[52]", "res_data[53]", "res_data[54]", "res_data[55]", "res_data[56]", "res_data[57]", "res_data[58]", "res_data[59]", "res_data[60]", "res_data[61]", "res_data[62]", "res_data[63]"]
+reason = "res_data[63:51] are reserved and always 0 in the result word (interface specification, section Result)"

@@ -5,8 +5,6 @@ source flow/config/kidwelly_acq.tcl
 set corner $::env(CORNER)
 set mode $::env(SIGNOFF_MODE)
 set out $::env(FLAT_DIR)
-suppress_message STA 1212
-suppress_message STA 1111
 
 # Load one corner, and both levels' final netlists
 foreach lib [concat [set libs_$corner] $macro_libs] {

@@ -16,7 +16,7 @@ technology = db.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 with open(os.path.join(build, "6_final.lefs")) as file:
-    lefs = file.read().split()
+    lefs = [os.path.abspath(name) for name in file.read().split()]
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 print(f"stream: {len(lefs)} LEF files")
