@@ -7,18 +7,18 @@ reports them: with ideal clocks up to placement, and with the propagated tree an
 extracted wires after routing. A row that reached sign-off gives sign-off's slack. Overflow is at global route and DRC at the end of
 detailed routing.
 
-=====  ========  ======  ===============  ========  =====  ========  ========  ====  ==============================
-run    commit    level   stage reached    WNS ps    TNS    hold ps   overflow  DRC   cells and area
-=====  ========  ======  ===============  ========  =====  ========  ========  ====  ==============================
-r01    7cba76e   tile    placement        +76.6     0      -9.4      n/a       n/a   51,618 synthesized, 49,244 placed, 51.4%, 32 slots
-r02    5a3d44d*  tile    placement        +108.8    0      -9.4      n/a       n/a   43,934 synthesized, 42,056 placed, 51.3%, 32 slots, shared steering
-r03    5a3d44d   tile    placement        +81.0     0      -9.4      n/a       n/a   33,032 synthesized, 31,584 placed, 51.3%, 24 slots, 90.3 x 107.9 um
-r04    5a3d44d   top     scan swap        n/a       n/a    n/a       n/a       n/a   24,476 own cells synthesized (SLVT 13.5%)
-r05    37a0fde   top     placement        +36.1     0      -15.7     0 (GR)    n/a   25,140 own cells placed, 250.0 x 500.0 um, 14.9% of the row area
-r06    837d12b   tile    GDS              +119.9    0      -9.0      0         0     34,337 cells, 55.3%, 24 chains of 225 flops
-r07    6f02c6f   tile    sign-off         +33.7     0      +4.6      0         0     34,501 cells, 54.3%, 9,745.9 um2 die; sign-off slack, FAIL clocks (port skew)
-r08    99e3d5e+  top     global route     -194.4    -6886  -242.0    0         n/a   28,132 own cells after the tree; tiles clocked early
-=====  ========  ======  ===============  ========  =====  ========  ========  ====  ==============================
+=====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
+run    commit    level   stage reached    WNS ps    TNS     hold ps   overflow  DRC   cells and area
+=====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
+r01    7cba76e   tile    placement        +76.6     0       -9.4      n/a       n/a   51,618 synthesized, 49,244 placed, 51.4%, 32 slots
+r02    5a3d44d*  tile    placement        +108.8    0       -9.4      n/a       n/a   43,934 synthesized, 42,056 placed, 51.3%, 32 slots, shared steering
+r03    5a3d44d   tile    placement        +81.0     0       -9.4      n/a       n/a   33,032 synthesized, 31,584 placed, 51.3%, 24 slots, 90.3 x 107.9 um
+r04    5a3d44d   top     scan swap        n/a       n/a     n/a       n/a       n/a   24,476 own cells synthesized (SLVT 13.5%)
+r05    37a0fde   top     placement        +36.1     0       -15.7     0 (GR)    n/a   25,140 own cells placed, 250.0 x 500.0 um, 14.9% of the row area
+r06    837d12b   tile    GDS              +119.9    0       -9.0      0         0     34,337 cells, 55.3%, 24 chains of 225 flops
+r07    6f02c6f   tile    sign-off         +33.7     0       +4.6      0         0     34,501 cells, 54.3%, 9,745.9 um2 die; sign-off slack, FAIL clocks (port skew)
+r08    7640d30   top     sign-off         -297.6    -10410  -235.4    0         10    28,132 own cells, 125,020 um2 die; tiles clocked early, FAIL slack and 9 more
+=====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit.
 

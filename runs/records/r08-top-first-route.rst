@@ -1,8 +1,8 @@
 Top first route
 ===============
 
-The top was taken past placement for the first time at commit 99e3d5e and the
-commits after it, on the views of the r07 tile. Its stages from the clock tree on ran
+The top was taken past placement for the first time, from commit 99e3d5e to
+7640d30, on the views of the r07 tile. Its stages from the clock tree on ran
 from the stage scripts directly, since ``make`` would first rebuild the tile, whose
 scripts had changed since r07. Timing below is the flow's own.
 
@@ -47,5 +47,53 @@ that is clocked 580 ps before the top's mean arrival at SS. The next tree should
 detach the tile clock pins, as it does the SRAM gates, and tap each at the arrival
 that the tile's insertion delay asks for.
 
-Not run yet when this record was written: detailed routing (started), the top's
-sign-off, flat timing and the own checks on the top.
+Detailed routing took 46 min 35 s on 6 threads and left 10 violations after its
+stubborn-tile passes. The hold repair stage ran without repair, fill and extraction
+followed, and the stream merged the tile's GDS (the first stream lost the tile's LEF,
+because KLayout counts LEF paths from the DEF's folder, so the script now names
+them in full). The flow then reported +102.3 ps setup at SS and -125.0 ps hold at FF.
+
+Sign-off on the final database failed ``slack``, ``clocks``, ``electrical``,
+``routing``, ``drc``, ``lvs``, ``gatesim``, ``structure``, ``crossings`` and
+``levels``, and passed 18 checks, among them ``equiv``, ``rtl``, ``bench``,
+``coverage``, ``ir``, ``power`` (39.4 mW), ``macros`` and ``sdc``:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.29756 ns (at least 0), scan_in[163] to g_tile[6].u_tile/scan_in[19]; 83 of 14902 endpoints miss
+   fail hold/func/SS: -0.33632 ns (at least 0), g_tile[1].u_tile/rep_data[59] to g_report[0].u_report.rep_data[59]$_DFF_P_/D; 3090 of 14897 endpoints miss
+   fail port_skew/func/SS/clk_core: 0.099663 ns (at most 0.05), u_gather.feed_data[10]$_DFF_P_/CLK at 0.9276, mean 0.828
+   fail slew/func/SS: 111 pins over; worst _39054_/A 1.841 ns (at most 0.32)
+   fail shorts: 1 shorts: VSS to net1067 to net1415
+   fail synth/test=workload: fails from seed1, seed2, seed3, ones: %Error: acq_slot.sv:205: Assertion failed
+
+The slew misses sit on one TIELO that drives 14 port buffers across the die (the
+reserved result bits), which a tie-fanout repair at placement would split. The
+short, the two M5 bend markers and four of the routing violations lie where M5
+signal wires meet a VSS strap at y = 255.25 um. The slot assertion fired before the
+first reset reached the tiles in runs from random and all-ones starts, and now
+waits for a reset signature. The reserved result bits are now allowed as constant
+outputs and the register port's crossings are listed, and a rerun of those two
+checks on the same layout passed them (structure 7 of 7, crossings 8 of 8).
+
+Flat timing of both levels' final netlists and parasitics in sta, one corner and
+mode a session:
+
+.. code-block:: text
+
+   mode   corner   setup WNS    hold WNS
+   func   SS       -377.0 ps    -327.2 ps
+   func   TT       -240.9 ps    -266.5 ps
+   func   FF       -145.8 ps    -228.6 ps
+   shift  SS       +127.4 ps    -327.2 ps
+   shift  TT       +395.7 ps    -266.5 ps
+   shift  FF       +547.2 ps    -228.6 ps
+
+The project's own checks on the top: four-state, scan shift (216 chains, 48,938
+flops), chains (5,730 flops, longest 246), SLVT (9.8%) and the floorplan passed.
+Clock slew failed at every corner (354 to 416 pins over 80 ps, worst 309.5 ps at TT
+at ``u_history_0.u_gate.u_icg/GCLK``).
+
+The next pass should detach the tile clock pins before the tree and tap each at the
+arrival that the tile's insertion delay asks for, split the tie fanout, keep M5
+signal wires off the VSS strap at y = 255.25 um, and buffer the ports.
