@@ -72,7 +72,8 @@ reserved result bits), which a tie-fanout repair at placement would split. The
 short, the two M5 bend markers and four of the routing violations lie where M5
 signal wires meet a VSS strap at y = 255.25 um. The slot assertion fired before the
 first reset reached the tiles in runs from random and all-ones starts, and now
-waits for a reset signature. The reserved result bits are now allowed as constant
+waits for a reset signature, with which a gate-level rerun on the same layout
+passed all 20 items. The reserved result bits are now allowed as constant
 outputs and the register port's crossings are listed, and a rerun of those two
 checks on the same layout passed them (structure 7 of 7, crossings 8 of 8).
 
