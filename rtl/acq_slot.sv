@@ -199,15 +199,9 @@ module acq_slot
   end
 
   // Check that the lane reads each holding register before the next segment end, which comes eight
-  // or more cycles later. The check waits for a reset to set its signature, because the flops hold
-  // any value, all ones included, before the first reset reaches the slot.
-  localparam logic [23:0] CHECK_SIGNATURE = 24'h5AC396;
-  logic [23:0] check_signature_q;
-
+  // or more cycles later
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      check_signature_q <= CHECK_SIGNATURE;
-    end else if (check_signature_q == CHECK_SIGNATURE) begin
+    if (rst_n) begin
       assert (!(ending && hold_pending_q && !hold_taken));
     end
   end
