@@ -71,9 +71,10 @@ The slew misses sit on one TIELO that drives 14 port buffers across the die (the
 reserved result bits), which a tie-fanout repair at placement would split. The
 short, the two M5 bend markers and four of the routing violations lie where M5
 signal wires meet a VSS strap at y = 255.25 um. The slot assertion fired before the
-first reset reached the tiles in runs from random and all-ones starts, and now
-waits for a reset signature, with which a gate-level rerun on the same layout
-passed all 20 items. The reserved result bits are now allowed as constant
+first reset reached the tiles in runs from random and all-ones starts. A guard on a
+24-bit reset signature made a gate-level rerun on the same layout pass all 20
+items, but the tile's comparison of RTL and final netlist then matched 189
+registers wrongly, so the guard was taken out again and the miss stays open. The reserved result bits are now allowed as constant
 outputs and the register port's crossings are listed, and a rerun of those two
 checks on the same layout passed them (structure 7 of 7, crossings 8 of 8).
 
