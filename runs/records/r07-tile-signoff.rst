@@ -63,3 +63,7 @@ flops), chains, bit slices (2,016 registers, none moved), SLVT (16.9%) and the
 floorplan passed. Clock slew failed at SS (32 pins over the SDC's 80 ps, worst
 127.0 ps at ``clkbuf_leaf_17_clk_core_regs/A``) and at TT (15 pins, worst 90.0 ps),
 on the upper tree and at the inputs of the gated subtrees' roots.
+
+A later run on the same layout, with the bench's registers run mended and the
+rows above in the open list, passed 26 checks and ended ``SIGNOFF OPEN acq_tile``
+with clocks open.

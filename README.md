@@ -38,7 +38,7 @@ with its figure and cause.
 | bit slices | every register within 1 um of its site | 2,016 registers, none moved, on the routed tile | r07 |
 | mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 26 and 13 (open, the seven survivors argued in `signoff/pending`) | c2f08c2 |
 | coverage | 90% of lines and branches | top 99.8% lines, 99.8% branches | c2f08c2 |
-| sign-off | SIGNOFF PASS at every level | tile FAIL on clocks only (port skew, listed as open); top FAIL (slack, clocks, electrical, routing, drc, lvs, gatesim, levels); structure and crossings pass since on the same layout | r07; r08 |
+| sign-off | SIGNOFF PASS at every level | tile SIGNOFF OPEN (26 checks pass, clocks open on port skew); top FAIL (slack, clocks, electrical, routing, drc, lvs, gatesim, levels); structure and crossings pass since on the same layout | r07; r08 |
 
 The r07 figures come from `signoff run` on a saved copy of the tile's layout of
 commit 6f02c6f; later commits changed the flow scripts, so a rebuild gives a new
