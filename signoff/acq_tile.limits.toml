@@ -27,3 +27,8 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline fixed at RTL freeze: 90.3 x 107.9 um (9,745.9 um2), sized at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9746

@@ -84,3 +84,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_pass_cycles"
 max = 528
+
+# Outline fixed at RTL freeze: 250.02 x 500.04 um, a 2:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 125021

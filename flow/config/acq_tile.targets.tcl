@@ -4,6 +4,10 @@
 set outline_ratio 1.2
 set outline_ratio_tolerance 0.02
 
+# Outline fixed at RTL freeze, and the specification's area goal
+set fixed_die {90.3 107.928}
+set max_die_area 9746
+
 # Utilization of the scan netlist in the floorplan, 52% with one point of rounding
 set max_check_utilization 53.0
 

@@ -12,9 +12,12 @@ set block_libs {}
 set clock_period_ps 1000
 
 # Floorplan
-set core_utilization 52
-set aspect_ratio 1.2
-set core_margin 1.08
+# Outline fixed at RTL freeze (doc/plan.rst, RTL freeze): the core was sized
+# from the 24-slot scan netlist at 52% utilization with height over width 1.2,
+# plus a 1.08 um margin, and is now a figure, so that a netlist change moves
+# neither the tile nor its sites in the top
+set die_area {0 0 90.3 107.928}
+set core_area {1.08 1.08 89.22 106.848}
 set pin_script flow/scripts/pins_tile.tcl
 set pin_layer_horizontal M4
 set pin_layer_vertical M5

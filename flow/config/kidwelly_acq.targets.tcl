@@ -4,6 +4,10 @@
 set outline_ratio 2.0
 set outline_ratio_tolerance 0.01
 
+# Outline fixed at RTL freeze, and the specification's area goal
+set fixed_die {250.02 500.04}
+set max_die_area 125021
+
 # Utilization of the top's own free area
 set max_check_utilization 70.0
 

@@ -30,8 +30,10 @@ if {[info commands read_db] ne ""} {
 }
 
 # Floorplan columns and gaps, in um
-# The die is twice as high as it is wide. Where the tile rows need more
-# height than that, the west strip and the spine share the extra width.
+# The die, twice as high as it is wide, is fixed at RTL freeze (doc/plan.rst,
+# RTL freeze). The west strip and the spine share the width that the columns
+# leave.
+set die_size {250.02 500.04}
 set core_margin 1.08
 set west_strip 12.0
 set spine 10.0

@@ -46,6 +46,11 @@ foreach inst [$block getInsts] {
 set ratio [expr {$die_height / $die_width}]
 judge outline_ratio [expr {abs($ratio - $outline_ratio) <= $outline_ratio_tolerance}] \
   [format "height/width %.3f, target %.2f +- %.2f (%.1f x %.1f um)" $ratio $outline_ratio $outline_ratio_tolerance $die_width $die_height]
+lassign $fixed_die fixed_width fixed_height
+judge outline_fixed [expr {abs($die_width - $fixed_width) < 0.001 && abs($die_height - $fixed_height) < 0.001}] \
+  [format "%.3f x %.3f um, fixed at %.3f x %.3f um" $die_width $die_height $fixed_width $fixed_height]
+judge die_area [expr {$die_width * $die_height <= $max_die_area}] \
+  [format "%.1f um2, at most %.1f um2" [expr {$die_width * $die_height}] $max_die_area]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 judge utilization [expr {$utilization <= $max_check_utilization}] \
   [format "%.1f%% of the free core area, at most %.1f%%" $utilization $max_check_utilization]

@@ -5,9 +5,8 @@ source flow/config/$::env(LEVEL).tcl
 set build $::env(BUILD_DIR)
 read_db $build/2_scan.odb
 
-# Size the core from the scan netlist
-initialize_floorplan -utilization $core_utilization -aspect_ratio $aspect_ratio \
-  -core_space $core_margin -site $site
+# Fixed outline
+initialize_floorplan -die_area $die_area -core_area $core_area -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Place the pins

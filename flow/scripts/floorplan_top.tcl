@@ -48,13 +48,15 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
-# Size the die from the columns and the tile rows
-# The die width is a whole number of rows, so that the core holds whole
-# sites across and, at twice the height, whole rows.
+# The fixed die holds the columns and the tile rows; the west strip and the
+# spine share the spare width
 set width [expr {$west_strip + $history_width + $spine + 2 * $tile_width + $channel + 2 * $core_margin}]
 set height [expr {$south_band + 4 * $tile_height + 3 * $row_gap + $north_band + 2 * $core_margin}]
-set die_width [expr {ceil(max($width, $height / 2.0) / $row_height - 1e-9) * $row_height}]
-set die_height [expr {2 * $die_width}]
+lassign $die_size die_width die_height
+if {$width > $die_width + 1e-6 || $height > $die_height + 1e-6} {
+  error [format "floorplan: columns and rows need %.3f x %.3f um, more than the fixed %.3f x %.3f um" \
+    $width $height $die_width $die_height]
+}
 set spare [expr {$die_width - $width}]
 set west_strip [expr {$west_strip + $spare / 2}]
 set spine [expr {$spine + $spare / 2}]
