@@ -421,12 +421,15 @@ the tile input flops.
    * - ``T + 2``
      - Last derotated pilot, last segment end.
    * - ``T + 3`` to ``T + 10``
-     - Squarer lanes take the last holding registers.
-   * - ``T + 14``
-     - All metrics of the pass are final.
-   * - ``T + 15``
-     - Snapshot into the compare trees. Any cycle from ``T + 14`` to ``T + 17``
-       would do, and ``T + 15`` is fixed.
+     - Squarer lanes take the last holding registers. The visit counter runs
+       freely, so a slot can wait up to eight cycles for its turn.
+   * - ``T + 11`` to ``T + 15``
+     - The last visit passes the five lane stages (magnitudes, partial products,
+       squares, sum of squares, split metric add). The last metric is written at
+       the end of ``T + 15``.
+   * - ``T + 16``
+     - All metrics of the pass are final. Snapshot into the compare trees. The
+       snapshot may fall in ``T + 16`` or ``T + 17``, and ``T + 16`` is fixed.
    * - ``T + 17``
      - First replay beat of the next pass. Shadow registers applied, scored bits
        cleared.
