@@ -107,13 +107,14 @@ straight from a flop.
    * - ``scan_in``
      - in
      - 216
-     - both
+     - ``clk_core``, bit 215 ``clk_cfg``
      - Scan chain inputs, ignored in functional operation.
    * - ``scan_out``
      - out
      - 216
-     - both
-     - Scan chain outputs.
+     - ``clk_core``, bit 215 ``clk_cfg``
+     - Scan chain outputs. The chains and their lengths are listed in the
+       Kidwelly-ACQ integration notes.
 
 
 Tap format
@@ -187,7 +188,7 @@ The pattern store holds 64 configurations in 128 words of 64 bits. Configuration
 
 A sign bit of 0 means +1 and 1 means -1. If ``a`` is the in-phase sign and ``b`` the
 quadrature sign of a polarization, its pilot is the QPSK point ``a + jb``. All
-values below uses ``P`` and ``L`` after this clamping.
+values below use ``P`` and ``L`` after this clamping.
 
 A search covers configurations 0 to ``NCFG - 1``, where ``NCFG`` is the CONFIG
 register plus one.
@@ -213,7 +214,7 @@ of its pattern pilot, and the two polarizations are added. With signs ``aX``, ``
 Both lie in -128 to 128. For example, an X pilot of ``1 + j`` received as
 (XI, XQ) = (20, 20) with a zero Y polarization gives (40, 0).
 
-**Segments.** All hypotheses of configuration ``c`` counts the same number of
+**Segments.** All hypotheses of configuration ``c`` count the same number of
 segments::
 
    n_c = floor(4096 / (P*L))
@@ -232,10 +233,17 @@ hypothesis has all its segments. A segment sum lies in -2,048 to 2,048.
 which is below 2^28. The scale of its configuration is ``S_c = n_c * L^2``, at most
 4,096.
 
+**Search order.** A search tests configurations 0 to ``NCFG - 1`` in order of their
+index, and the hypotheses of each configuration in order of ``h``. This order does
+not depend on ``SLOTS`` or on how the hypotheses are packed into passes.
+
 **Winner.** The winner is the hypothesis with the largest ``M / S``. Hypothesis
 ``a`` beats hypothesis ``b`` when ``M_a * S_b > M_b * S_a``, compared as exact
-integers. Ties go to the earlier hypothesis in search order, which is the lower
-configuration index and then the lower ``h``. A search always has a winner.
+integers. A tie, including a tie between configurations of different scale, goes to
+the earlier hypothesis in search order, which is the lower configuration index and
+then the lower ``h``. A search always has a winner, because every hypothesis has at
+least one segment. When every metric is 0, the winner is ``h`` = 0 of
+configuration 0.
 
 
 The fit
@@ -400,11 +408,15 @@ Register port
 ``reg_ack`` is 1 for one cycle per transfer, and a read returns its data on
 ``reg_rdata`` in that cycle. You may keep ``reg_req`` high and present the next
 transfer from the following cycle. The request crosses to ``clk_core`` and back, so
-the number of cycles to ``reg_ack`` is not fixed, and you must wait for it.
+the number of cycles to ``reg_ack`` is not fixed, and you must wait for it. The port
+latches ``reg_write``, ``reg_addr`` and ``reg_wdata`` when it starts a transfer. If
+you withdraw a request before its ``reg_ack``, the outcome is free. A transfer that
+the port has already started is carried out and acknowledged, with ``reg_ack``
+coming while ``reg_req`` is low.
 
 All registers live in the ``clk_core`` domain. Transfers are carried out one at a
 time, in the order in which you present them, and each takes effect in one
-``clk_core`` cycle.
+``clk_core`` cycle. A read returns the value of that cycle.
 
 **Register map.** Addresses are word addresses. Unlisted addresses read 0, ignore
 writes and are acknowledged. Unlisted bits read 0 and ignore writes.
@@ -469,13 +481,16 @@ writes and are acknowledged. Unlisted bits read 0 and ignore writes.
 ARM clears PASSES and SEARCH_CYCLES, and the search counts them as it runs. After an
 ABORT they keep the count reached.
 
-**Pattern store access.** A write to the low half of a word goes to a 32-bit staging
-register. A write to the high half writes the high half and the staging register
-together into word ``w``. A read of either half reads word ``w`` and returns that
-half, so the staging register is never read back. You can reach the pattern store
-only while the state is IDLE. In any other state a PATTERN access is refused. A
-refused write has no effect, a refused read returns 0, and either one sets REFUSED.
-A write to STATUS with bit 4 set clears REFUSED.
+**Pattern store access.** A write to the low half of any word goes to one 32-bit
+staging register, and the word number of that write is not kept. A write to the
+high half of word ``w`` writes the high half and the staging register together into
+word ``w``. You therefore write the low half of a word first and its high half
+next. The staging register is unknown at power-up and keeps its value through both
+resets. A read of either half reads word ``w`` and returns that half, so the
+staging register is never read back. You can reach the pattern store only while the
+state is IDLE. In any other state a PATTERN access is refused. A refused write has
+no effect, a refused read returns 0, and either one sets REFUSED. A write to STATUS
+with bit 4 set clears REFUSED.
 
 
 Commands and states
@@ -511,8 +526,8 @@ State values 5 to 7 never appear.
 enters CAPTURE. The result of the previous search stays on ``res_data`` and in
 RESULT_LO and RESULT_HI until the next result. From the ``reg_ack`` of the ARM
 write on, each valid beat is captured until the history is full. A beat presented
-while that write is in progress may or may not become history beat 0. The engine waits in CAPTURE for as
-long as ``tap_valid`` stays low.
+while that write is in progress may or may not become history beat 0. The engine
+waits in CAPTURE for as long as ``tap_valid`` stays low.
 
 **The result.** At the end of the fit, ``res_valid`` pulses once, and RESULT_LO and
 RESULT_HI take the new value in the same cycle. In the next cycle DONE is set and
@@ -520,8 +535,8 @@ the state is IDLE, so a RESULT read that follows a STATUS read with DONE set ret
 the new result.
 
 **ABORT** in CAPTURE, SEARCH or FIT stops the engine without a result. DONE stays
-0, and the state is DRAIN for 128 ``clk_core`` cycles and then IDLE. The history is left partly
-written if the ABORT came during CAPTURE.
+0, and the state is DRAIN for 128 ``clk_core`` cycles and then IDLE. The history is
+left partly written if the ABORT came during CAPTURE.
 
 A command that does not apply in the present state is ignored. This covers ARM in
 any state other than IDLE and ABORT in IDLE or DRAIN. When one write sets both ARM
@@ -531,65 +546,81 @@ and ABORT, only ABORT acts.
 Resets
 ------
 
-Each reset is synchronized in its own domain and acts on clock edges, so its clock
-must run while it is low. A reset takes effect two cycles of its clock after its
-input falls and ends two cycles after its input rises. It must stay low for at least
-the length below.
+Each reset input passes a two-flop synchronizer in every clock domain that uses it,
+and then acts on the clock edges of that domain. ``rst_core_n`` is synchronized in
+``clk_core``, and also in ``clk_cfg`` for the register port, so both clocks must run
+during a core reset. ``rst_cfg_n`` needs only ``clk_cfg``. Both inputs may fall and
+rise at any time.
+
+Edges are counted from the first rising edge of the clock after the input changes.
+The flops of a domain take their reset values at the third edge after the input
+falls, or at the fourth when the first synchronizer stage resolves late. They run
+again from the same edge after the input rises. The core reset reaches the tiles
+four ``clk_core`` cycles after the rest of the core, which no port shows. Every low
+pulse on a reset input must last at least the minimum length below. The lengths are
+derived in the Kidwelly-ACQ implementation plan, section Resets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 62
+   :widths: 16 26 58
 
    * - Reset
      - Minimum length
      - Scope
    * - ``rst_core_n``
-     - 16 ``clk_core`` cycles
-     - All registers and pipelines in the ``clk_core`` domain, the tiles included.
+     - 16 ``clk_core`` cycles, and at least 4 ``clk_cfg`` cycles
+     - All registers and pipelines in the ``clk_core`` domain, the tiles included,
+       and the register port's view of the core.
    * - ``rst_cfg_n``
      - 4 ``clk_cfg`` cycles
      - The ``clk_cfg`` side of the register port.
 
 **Core reset alone.** The engine stops and enters IDLE without a result. Each
-register takes its reset value, ``res_valid`` and ``res_data`` are 0, and no tap
-beat is captured while the reset lasts. The history SRAMs, the pattern store and the
-PATTERN staging register keep their contents. The ``clk_cfg`` side of the register
-port is not reset, and transfers follow the rules below.
+register takes its reset value, and ``res_valid`` and ``res_data`` are 0 from the
+edge at which the reset takes effect. No tap beat is captured while the reset lasts,
+and none after it until the next ARM. The history SRAMs, the pattern store and the
+PATTERN staging register keep their contents, so you need not reload the patterns.
+The ``clk_cfg`` side of the register port is not reset, and transfers follow the
+rules below.
 
 **Register port reset alone.** The ``clk_cfg`` side of the register port returns to
-idle, ``reg_ack`` and ``reg_rdata`` are 0, and a transfer in progress is abandoned.
-The engine and the registers keep running. When the reset ends, a ``reg_req`` that
+idle, ``reg_ack`` and ``reg_rdata`` are 0 from the edge at which the reset takes
+effect, and a transfer in progress is abandoned. The engine and the registers keep
+running, and a search goes on to its result. When the reset ends, a ``reg_req`` that
 is still high is taken as a new transfer.
 
-**Both resets.** The effects add. Only the SRAM contents and the staging register
-are kept.
+**Both resets.** Each input must meet its own minimum length, and the two may fall
+and rise in either order. The effects add. Only the SRAM contents and the staging
+register are kept.
 
-**Transfers and the core reset.** The port starts no transfer while the core is in
-reset. A request presented during a core reset waits and is carried out after the
-reset ends. A transfer that has started but has not been acknowledged when the core
-reset begins is acknowledged exactly once. Normally the port withdraws the request,
-waits for the core to leave reset and carries the transfer out again, so its effect
-and its read data come from after the reset. A core reset wipes the effect of the
-earlier attempt, so a register write takes effect once. A pattern store write is
-made twice with the same data, because the staging register keeps its value. If the
-core had already carried the transfer out, its ``reg_ack`` may instead arrive within
-3 ``clk_cfg`` cycles after ``rst_core_n`` falls, with read data from before the
-reset. Which of the two happens in that window is free. A transfer that has been
-acknowledged before the core reset is complete, and the reset then clears its effect
-like any other state.
+**Transfers and the core reset.** The port starts no transfer while it sees the core
+in reset. A request presented during a core reset waits, and is carried out after
+the reset ends. A transfer that has started but has not been acknowledged when the
+core reset begins is acknowledged exactly once. Normally the port withdraws the
+request, waits for the core to leave reset and carries the transfer out again, so
+its effect and its read data come from after the reset. A core reset wipes the
+effect of the earlier attempt, so a register write takes effect once. A pattern
+store write is made twice with the same data, because the staging register keeps
+its value. If the core had already carried the transfer out, its ``reg_ack`` may
+instead come in the first two ``clk_cfg`` cycles after ``rst_core_n`` falls, or the
+first three when the port's copy of the reset resolves late, with read data from
+before the reset. Which of the two happens in that window is free. A transfer that
+has been acknowledged before the core reset is complete, and the reset then clears
+its effect like any other state.
 
 **Transfers and the register port reset.** A transfer that has not been acknowledged
 when the reset takes effect is abandoned and never acknowledged. Whether the core
 carried it out is free. A ``reg_ack`` in the first two ``clk_cfg`` cycles after
-``rst_cfg_n`` falls completes its transfer normally.
+``rst_cfg_n`` falls, or the first three when its synchronizer resolves late,
+completes its transfer normally.
 
 
 Requests that meet
 ------------------
 
-The register port serves one transfer at a time, so two register requests do not
-meet at the core. The table gives the outcome wherever a request meets the engine or
-a reset on one register or resource.
+The register port serves one transfer at a time, so two register requests never
+meet at the core. The table gives the outcome wherever a request meets the engine,
+the result or a reset on one register or resource.
 
 .. list-table::
    :header-rows: 1
@@ -599,15 +630,21 @@ a reset on one register or resource.
      - Outcome
    * - PATTERN read or write in CAPTURE, SEARCH, FIT or DRAIN
      - Refused as described under Pattern store access. The search reads the
-       pattern store only outside IDLE, so a register write cannot meet the reads of
-       the pattern records by the search.
+       pattern store only outside IDLE, so a register access never meets the reads
+       of the pattern records by the search.
    * - CONFIG write while a search runs
      - The register changes at once and reads back the new value. The running search
        keeps the value taken at its ARM, and the next ARM uses the new one.
+   * - Tap beat while the ARM write is in progress
+     - The order is free. The beat may or may not become history beat 0. Every valid
+       beat from the ``reg_ack`` of the ARM write on is captured.
    * - ARM in CAPTURE, SEARCH, FIT or DRAIN
      - Ignored. The running search, the state and DONE are not affected.
    * - ABORT in CAPTURE, SEARCH or FIT
-     - No result. DRAIN for 128 cycles, then IDLE.
+     - No result. DRAIN for 128 cycles, then IDLE. This holds in the cycle in which
+       CAPTURE ends or SEARCH ends too.
+   * - ABORT in IDLE or DRAIN
+     - Ignored. A DRAIN in progress is not extended.
    * - ABORT near the end of the fit
      - The order is free. An ABORT carried out before the ``res_valid`` cycle stops
        the fit as above. One carried out in that cycle lets the result stand with
@@ -615,14 +652,32 @@ a reset on one register or resource.
        later finds IDLE and is ignored.
    * - ARM and ABORT in one write
      - ABORT acts and ARM is dropped. In IDLE the write has no effect.
-   * - RESULT_LO or RESULT_HI read in the cycle of ``res_valid``
-     - The order is free. The read returns the old or the new result.
+   * - STATUS, RESULT_LO or RESULT_HI read in the cycle of ``res_valid``
+     - The order is free. RESULT_LO and RESULT_HI return the old or the new result.
+       STATUS shows FIT with DONE 0 in that cycle and IDLE with DONE 1 from the
+       next.
+   * - RESULT_LO and RESULT_HI read while a result arrives
+     - They are two transfers, so the pair can hold halves of two results. Read them
+       after DONE is set.
    * - STATUS write that clears REFUSED and a refused access
      - They are separate transfers, so the later one wins.
    * - Register transfer while ``rst_core_n`` or ``rst_cfg_n`` is low
      - As described under Resets.
+   * - ARM or ABORT write caught by a core reset
+     - As for any transfer under Resets. If its ``reg_ack`` comes from after the
+       reset, the command acts after the reset, so an ARM starts a search from IDLE.
+       If it comes in the window at the start of the reset, its effect is wiped.
+   * - ARM write caught by a register port reset
+     - The order is free. The search may or may not start, and STATUS tells which.
+   * - Refused PATTERN write caught by a core reset
+     - If it is carried out again after the reset, it finds IDLE and writes the
+       word.
    * - Core reset during a PATTERN write
      - The word is written after the reset with the same data.
+   * - Core reset whose input falls shortly before ``res_valid``
+     - The order is free. A result due before the reset takes effect is sent, and
+       ``res_data``, RESULT_LO and RESULT_HI are cleared at the edge at which it
+       takes effect. Otherwise no result is sent.
    * - Tap beats outside CAPTURE
      - Not stored. From history beat 0 on they are counted for the reference beat.
 
