@@ -200,11 +200,19 @@ module acq_slot
 
   // Check that the lane reads each holding register before the next segment end, which comes eight
   // or more cycles later
+`ifndef SYNTHESIS
+  // Arm the check at the first reset that reaches the slot. rst_n is itself a staged flop, so before
+  // that it can read high over flops that hold any value.
+  bit check_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      check_armed <= 1'b1;
+    end else if (check_armed) begin
       assert (!(ending && hold_pending_q && !hold_taken));
     end
   end
+`endif
 
   assign hold_pending = hold_pending_q;
   assign hold_i = hold_i_q;
