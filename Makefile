@@ -195,6 +195,9 @@ clean-top:
 # Top level after synthesis
 -include flow/top.mk
 
+# Hand-off views of both levels
+-include flow/views.mk
+
 # Continuous integration
 -include flow/ci.mk
 

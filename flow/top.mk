@@ -55,9 +55,3 @@ cts-top: $(BUILD)/kidwelly_acq/6_1_cts.odb
 global-route-top: $(BUILD)/kidwelly_acq/6_2_global_route.odb
 route-top: $(BUILD)/kidwelly_acq/6_3_route.odb
 final-top: $(BUILD)/kidwelly_acq/6_final.odb $(BUILD)/kidwelly_acq/6_final.gds
-
-# Hand-off views of each level
-.PHONY: views views-tile views-top
-views-tile: $(addprefix $(BUILD)/acq_tile/6_final.,gds v spef sdc) $(acq_tile_LEF) $(acq_tile_LIBS)
-views-top: $(addprefix $(BUILD)/kidwelly_acq/6_final.,gds v spef sdc) $(kidwelly_acq_LEF) $(kidwelly_acq_LIBS)
-views: views-tile views-top
