@@ -406,6 +406,60 @@ def frequency_limit(seed):
                 [record(16, 4, pattern)], signal.history(), checks)
 
 
+def last_pilot(configuration, hypothesis):
+    counted = configuration.segment_count * configuration.segment_length
+    return hypothesis // model.PILOTS + (counted - 1) * configuration.period
+
+
+def slot_sweep(seed):
+    pattern = random.Random(seed).getrandbits(64)
+    winner = 16 * 11 + 7
+    runner = 16 * 3 + 7
+
+    # Put the winner's comb at offset 11, whose last counted pilot is in replay beat 511
+    signal = Signal(seed)
+    signal.add_payload()
+    signal.add_pilots(pattern, 16, winner // model.PILOTS, winner % model.PILOTS, 20)
+    signal.rotate(900, 1.3)
+    signal.add_noise(1.5, on_pilots=False)
+    history = signal.history()
+
+    # Copy the comb to offset 3, which ends in beat 510, with its first pilot a step weaker. The copy then
+    # wins if the winner's last segment is missing from its sampled metric.
+    for symbol in range(winner // model.PILOTS, model.HISTORY_SYMBOLS, 16):
+        history[symbol - 8] = history[symbol]
+    first = runner // model.PILOTS
+    history[first] -= np.sign(history[first])
+
+    def checks(outcome):
+        winner_is(outcome, 0, winner)
+        configuration = outcome.configurations[0]
+        metrics = outcome.search.metrics[0]
+        last_beat = model.HISTORY_SYMBOLS - model.FEED_SYMBOLS
+        assert last_pilot(configuration, winner) >= last_beat > last_pilot(configuration, runner)
+
+        # Check that the runner-up is second, and ahead of the winner without its last segment
+        others = np.delete(metrics, winner)
+        assert int(others.max()) == int(metrics[runner])
+        last_i, last_q = outcome.sums[-1]
+        assert outcome.search.winner.metric - (last_i * last_i + last_q * last_q) < int(metrics[runner])
+
+        # Check that a later pass follows the winner's at the RTL slot count
+        pass_number, tile = placement(outcome.configurations, SLOTS, 0, winner)
+        assert pass_number < len(outcome.search.layout) - 1
+        assert placement(outcome.configurations, SLOTS, 0, runner)[1] != tile
+
+    pass_number, tile = placement(decode_records([record(16, 4, 0)]), SLOTS, 0, winner)
+    return Case("slot_sweep",
+                f"P 16 and L 4 with the winner (h {winner}, pass {pass_number}, tile {tile}, slot "
+                f"{winner % SLOTS} at {SLOTS} slots) ending its last segment in the last replay beat, and a "
+                f"copy of its comb at h {runner} that ends a beat earlier with its first pilot one step weaker. "
+                "The bench repeats the search in each phase of the lanes' visit counter, so in one of them the "
+                "winner's last metric is written in the last cycle before the sample, and a sample taken one "
+                "cycle early lets the copy win.",
+                [record(16, 4, pattern)], history, checks)
+
+
 BUILDERS = [
     (workload, 101),
     (basic, 102),
@@ -418,6 +472,7 @@ BUILDERS = [
     (same_period, 109),
     (derotation, 110),
     (frequency_limit, 111),
+    (slot_sweep, 112),
 ]
 
 

@@ -117,8 +117,9 @@ module kidwelly_acq_tb;
   logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
 
   // Case data
-  string all_cases [11] = '{"workload", "basic", "single_segment", "zero_capture", "equal_peaks", "mixed_p_l",
-                            "partial_pass", "normalized", "same_period", "derotation", "frequency_limit"};
+  string all_cases [12] = '{"workload", "basic", "single_segment", "zero_capture", "equal_peaks", "mixed_p_l",
+                            "partial_pass", "normalized", "same_period", "derotation", "frequency_limit",
+                            "slot_sweep"};
   string case_name = "";
   logic [63:0] case_pattern [128];
   logic [TAP_BITS-1:0] case_history [64];
@@ -145,6 +146,9 @@ module kidwelly_acq_tb;
   longint history_start_cycle = 0;
   longint beats_through [16] = '{default: 0};
 
+  // Cycle, counted from the last core reset, in which the last history beat is sent (modulo 8), or -1 for any
+  int history_last_phase = -1;
+
   // Result port monitor state
   bit core_monitor_on = 1'b0;
   bit result_expected = 1'b0;
@@ -169,6 +173,7 @@ module kidwelly_acq_tb;
   bit core_reset_active = 1'b1;
   bit cfg_reset_active = 1'b1;
   longint core_reset_cycle = 0;
+  longint core_release_cycle = 0;
   longint cfg_reset_cycle = 0;
   real core_reset_end_ns = 0.0;
   real cfg_reset_end_ns = 0.0;
@@ -248,7 +253,9 @@ module kidwelly_acq_tb;
       #(DRIVE_NS + 10 * SETTLE_NS);
       case (tap_mode)
         TAP_HISTORY: begin
-          if (history_sent >= history_pause_at || (history_sent > 0 && !history_gap_last && random_below(10) == 0)) begin
+          if (history_sent >= history_pause_at || (history_sent > 0 && !history_gap_last && random_below(10) == 0)
+              || (history_sent == HISTORY_BEATS - 1 && history_last_phase >= 0
+                  && (core_cycle - core_release_cycle) % 8 != longint'(history_last_phase))) begin
             tap_valid = 1'b0;
             fill_tap_random();
             history_gap_last = 1'b1;
@@ -496,6 +503,7 @@ module kidwelly_acq_tb;
     rst_core_n = 1'b1;
     core_reset_active = 1'b0;
     core_reset_end_ns = $realtime;
+    core_release_cycle = core_cycle;
     config_value = '0;
     result_last = '0;
     done_expected = 1'b0;
@@ -543,6 +551,7 @@ module kidwelly_acq_tb;
         #(DRIVE_NS);
         rst_core_n = 1'b1;
         core_reset_active = 1'b0;
+        core_release_cycle = core_cycle;
         res_data_last = res_data;
         core_monitor_on = 1'b1;
       end
@@ -2087,6 +2096,19 @@ module kidwelly_acq_tb;
     winner = hypothesis_at(0, slot % 2, 0, slot);
   endfunction
 
+  // Search the slot_sweep case with its last history beat in each of eight consecutive cycles. The lanes' visit
+  // counter runs freely from the core reset and cannot be seen at the ports, so one of the eight searches puts
+  // the winner's last segment in the worst visit phase, with its metric written just before the sample.
+  task automatic test_visit_phases();
+    for (int phase = 0; phase < 8; phase++) begin
+      history_last_phase = phase;
+      full_search("slot_sweep");
+      $display("bench: slot_sweep with the last history beat in cycle %0d modulo 8 after the core reset: pass",
+               phase);
+    end
+    history_last_phase = -1;
+  endtask
+
   // Test: the placements above after a check of the bench model against the case files, or the slot sweep
   task automatic test_planted(input bit sweep);
     if (!sweep) begin
@@ -2102,6 +2124,10 @@ module kidwelly_acq_tb;
         end
       end
       $display("bench: bench model agrees with the %0d case files", $size(all_cases));
+    end
+
+    if (sweep) begin
+      test_visit_phases();
     end
 
     for (int row = 0; row < (sweep ? SLOTS : PLANTED_ROWS); row++) begin
