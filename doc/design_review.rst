@@ -5,10 +5,12 @@ The implementation plan of Kidwelly-ACQ was reviewed against the requirements by
 reading only, before any design work. Concrete cases were worked through it step by
 step, and its budgets were recomputed. Findings D1 to D11 come from that review. The
 changes to the architecture that followed were reviewed in the same way, which gave
-findings R1 to R5. Rows C1 to C5 record those changes against the plan.
+findings R1 to R5. Rows C1 to C5 record those changes against the plan. After the first
+full pass through layout, the changes and the top's first clock tree were reviewed
+again, which gave findings R6 to R8.
 
 Bench runs are named by their plusarg (``+test=cases`` and so on), with the test
-case in parentheses. A check marked planned does not exist yet.
+case in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +71,8 @@ case in parentheses. A check marked planned does not exist yet.
      - Each clock gate is forced open while its domain is in reset. Valid, load,
        last, busy and result-valid flops are not gated. The reset's minimum length
        counts the gate latch.
-     - ``+test=core_reset``, four-state simulation after reset (planned)
+     - ``+test=core_reset``, four-state simulation after reset
+       (``flow/checks/four_state.py``)
    * - D7
      - With ``scan_en`` held at 1 as the gates' test enable, static timing passes no
        clock through the gates. Shift-mode hold on more than half of the flops is
@@ -77,14 +80,16 @@ case in parentheses. A check marked planned does not exist yet.
      - medium
      - The flow leaves ``scan_en`` free. Sign-off holds it at 0 in ``func`` and
        times it as an input in ``shift``.
-     - Sign-off timing in ``shift`` at FF, scan shift simulation (both planned)
+     - Sign-off timing in ``shift`` at FF, scan shift simulation through every
+       chain (``flow/checks/scan_shift.py``)
    * - D8
      - Five registers per slot bit in one row make 160 ``SDFHx1`` (216 um) in a
        76 um tile, so legalization moves flops by tens of um.
      - high
      - One placement row per register bit, holding that bit of all slots. That is
        84 rows of 32 flops, 43.2 um by 22.7 um.
-     - Bit-slice check on the placed and the routed tile (planned)
+     - Bit-slice check of the routed tile against its floorplan sites
+       (``flow/checks/bit_slice.tcl``)
    * - D9
      - Sizing the tile at 52% before 5,200 flops are swapped to ``SDFHx1`` adds
        379 um2 and lands at 58%.
@@ -93,7 +98,7 @@ case in parentheses. A check marked planned does not exist yet.
        netlist. A square tile was also proposed. Height over width stays 1.2, which
        is near-square, because with square tiles the top's south band grows to
        94 um and is about 11% used, and the top grows by 11%.
-     - Floorplan check of tile utilization (planned)
+     - Floorplan check of tile utilization (``flow/scripts/check_floorplan.tcl``)
    * - D10
      - The SRAM Liberty gives 2.69 mW of clock power per macro clocked every cycle.
        Ungated, the pattern macro alone takes about 3.8 mW with the sign-off
@@ -101,7 +106,7 @@ case in parentheses. A check marked planned does not exist yet.
      - medium
      - Each SRAM wrapper gates the macro clock outside its accesses. The history
        clock lead is taken ahead of the gate.
-     - Sign-off power and IR drop at the top (planned)
+     - Sign-off power and IR drop at the top
    * - D11
      - Reading the six SRAMs once per 8 beats and holding the words makes beat 7
        reach the tiles 12 cycles after its read.
@@ -144,6 +149,42 @@ case in parentheses. A check marked planned does not exist yet.
      - medium
      - Tiles are numbered by rows, so row ``r`` holds tiles ``2r`` and ``2r + 1``.
      - ``+test=cases`` (equal_peaks)
+   * - R6
+     - The top tree taps each tile clock pin by the tile's latest sink, the gated
+       flops, which come about 190 ps after the ungated flops at SS. Every flop at
+       the tile edge is ungated, so the edge flops launch 190 ps (SS) and 95 ps (FF)
+       early. Hold into ``g_report`` at FF is 90 ps of data path, less 95 ps and
+       the 8 ps of uncertainty, which gives -13 ps, and -22 ps at SS, on 520
+       endpoints even with the rest of the tree right. r08 measured -336.3 ps on
+       this edge with its first tree.
+     - high
+     - Gated and ungated sinks are balanced inside the tile. The top taps each tile
+       by the latency of its edge flops, within the band that both SS setup and FF
+       hold allow. The tile's port budgets get hold (min) input delays, and flat
+       hold must pass at SS, TT and FF.
+     - Flat timing at SS, TT and FF (``make flat-timing``) and sign-off at both
+       levels, in the release run of ``make signoff`` (not run yet)
+   * - R7
+     - Each history SRAM's ``ICGx1`` drives the macro clock pin with no buffer. The
+       gates are hung on the tree after it is built, and the tree builder adds no
+       root buffer there. r08 measured 309.5 ps of slew at
+       ``u_history_0.u_gate.u_icg/GCLK`` at TT, against 80 ps.
+     - medium
+     - A buffer between the gate and the macro clock pin, placed at the pin by the
+       tree script. Its delay is counted in the lead tap.
+     - Clock-slew check at every corner (``flow/checks/clock_slew.tcl``)
+   * - R8
+     - The pass timeline of the plan had every metric final at ``T + 14`` and the
+       snapshot at ``T + 15``. The squarer lane has five stages, and with the visit
+       counter in its worst phase the last metric is written at the end of
+       ``T + 15``, so a snapshot at ``T + 14`` or ``T + 15`` would drop that slot's
+       last segment. The RTL samples at ``T + 16``, which is right.
+     - low
+     - The pass timeline now has the metrics final at ``T + 16``, a snapshot window
+       of ``T + 16`` to ``T + 17`` and five lane stages. The RTL is unchanged.
+     - ``+test=slot_sweep`` (slot_sweep, searched in each of the eight visit
+       phases, so that one search writes the winner's last metric at the end of
+       ``T + 15``)
    * - C1
      - The plan compared raw metrics in a compare stage at each tile row (R1).
      - change
