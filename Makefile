@@ -153,14 +153,20 @@ CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds
   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # Tile
+acq_tile_CTS_SCRIPTS := flow/scripts/cts_balance.tcl
 acq_tile_GDS := $(CELL_GDS)
 acq_tile_PIN_SCRIPT := flow/scripts/pins_tile.tcl
 acq_tile_FLOORPLAN_SCRIPTS := flow/scripts/bit_slices.tcl $(acq_tile_PIN_SCRIPT)
 $(eval $(call level_stages,acq_tile,tile))
 
 # Top
+# The top's tree taps each tile by the latency of the tile's port registers
+TILE_LATENCY := $(foreach corner,SS TT FF,$(BUILD)/acq_tile/clock_latency_$(corner).tcl)
+$(BUILD)/acq_tile/clock_latency_%.tcl: $(BUILD)/acq_tile/6_final.odb flow/scripts/clock_latency.tcl
+	@echo "clock latency: acq_tile $*"
+	@$(acq_tile_ENV) CORNER=$* CLOCK_PORT=clk_core $(call run,$(BUILD)/acq_tile/logs/clock_latency_$*.log,$(OPENROAD) flow/scripts/clock_latency.tcl)
 kidwelly_acq_CTS_SCRIPTS := flow/scripts/cts_macros_detach.tcl flow/scripts/cts_macros_attach.tcl \
-  flow/scripts/cts_gates_balance.tcl flow/scripts/cts_top_after.tcl
+  flow/scripts/cts_balance.tcl flow/scripts/cts_top_before.tcl flow/scripts/cts_top_after.tcl $(TILE_LATENCY)
 kidwelly_acq_GDS := $(CELL_GDS) $(BUILD)/acq_tile/6_final.gds
 # The kit's SRAMs come with an abstract and no layout
 kidwelly_acq_GDS_ALLOW_EMPTY := fakeram7_.*

@@ -9,11 +9,19 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 24
 set cts_cluster_diameter 20
 
-# Clock gates whose flops lag the ungated flops by more than 10 ps at SS move
-# up the tree, to a tap within 40 um
-set cts_after_script flow/scripts/cts_gates_balance.tcl
+# The tree is built without insertion delays and then balanced: each clock
+# gate is tapped where its registers meet one target arrival, and the
+# ungated registers are delayed to it by buffer levels (doc/plan.rst, Clock
+# tree)
+set cts_arguments -no_insertion_delay
+set cts_after_script flow/scripts/cts_balance.tcl
+set balance_clock clk_core
+set gate_tap_port 0
+set gate_tap_distance 25
+set block_tap_distance 25
+set tap_capacity 2
 set gate_tolerance 10
-set gate_tap_distance 40
+set balance_max_levels 4
 
 # Hold margin inside the tile, since flat hold reads a few ps worse than the tile alone
 set hold_margin 6

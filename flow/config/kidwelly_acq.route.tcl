@@ -9,16 +9,29 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 24
 set cts_cluster_diameter 20
 
-# SRAM clocks lead their launching flops by 60 ps at the fast corner
-set cts_before_script flow/scripts/cts_macros_detach.tcl
+# The tree is built without insertion delays. The tiles' clock pins and the
+# SRAM gates are detached first. After the tree, each tile is tapped where
+# its port registers, at their latency from the tile's final run, meet the
+# target arrival of the top's registers, and each clock gate where its
+# registers do (doc/plan.rst, Clock tree).
+set cts_arguments -no_insertion_delay
+set cts_before_script flow/scripts/cts_top_before.tcl
 set cts_after_script flow/scripts/cts_top_after.tcl
+set balance_clock clk_core
+set sram_gate_buffer BUFx4_ASAP7_75t_L
+set gate_tap_port 0
+set gate_tap_distance 25
+set block_tap_distance 300
+set tap_capacity 2
+set gate_tolerance 10
+set balance_max_levels 6
+foreach corner {SS TT FF} {
+  source $::env(BUILD)/acq_tile/clock_latency_$corner.tcl
+}
+
+# SRAM clocks lead their launching flops by 60 ps at the fast corner
 set sram_clock_lead 60
 set sram_tap_distance 80
-
-# Clock gates whose flops lag the ungated flops by more than 15 ps at SS move
-# up the tree, to a tap within 150 um
-set gate_tolerance 15
-set gate_tap_distance 150
 
 # Hold margin
 # Repair adds at most 5% of the cells as hold buffers, because the tree

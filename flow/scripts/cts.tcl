@@ -22,7 +22,7 @@ if {[info exists cts_before_script]} {
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
-  -dont_use_dummy_load -apply_ndr none
+  -dont_use_dummy_load -apply_ndr none {*}$cts_arguments
 set_propagated_clock [all_clocks]
 write_db $build/6_1_cts_tree.odb
 

@@ -63,9 +63,14 @@ foreach inst [$block getInsts] {
   }
   set gate $inst
   set gate_name [$gate getName]
-  foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[[[$pin getInst] getMaster] isBlock]} {
-      set sram [$pin getInst]
+  set loads [[[$gate findITerm GCLK] getNet] getITerms]
+  for {set index 0} {$index < [llength $loads]} {incr index} {
+    set pin [lindex $loads $index]
+    set load [$pin getInst]
+    if {[$pin isInputSignal] && [string match BUF* [[$load getMaster] getName]]} {
+      lappend loads {*}[[[$load findITerm Y] getNet] getITerms]
+    } elseif {[[$load getMaster] isBlock]} {
+      set sram $load
     }
   }
   set arrivals {}

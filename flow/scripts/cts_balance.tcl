@@ -1,0 +1,281 @@
+# Clock gates balanced against the ungated registers
+
+# The tree builder runs without insertion delays, so it hangs each clock gate
+# at a leaf and the registers behind the gate come late by the gate and its
+# own subtree. Pick one target arrival at the slow corner that the deepest
+# gate can reach from the tree's earliest tap, delay the ungated registers to
+# it by buffer levels above their clock pins, and tap each gate where its
+# registers reach the target.
+
+# Find the arrival of a rising clock edge at a pin, at one corner
+proc balance_arrival {pin {corner slow}} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  dict for {clock corners} $arrivals {
+    if {[dict exists $corners $corner]} {
+      return [expr {[dict get $corners $corner] * 1e12}]
+    }
+  }
+  error "clock balance: no clock arrival at [get_full_name $pin]"
+}
+
+proc balance_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc balance_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [balance_arrival [balance_pin $pin]]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Collect the nets of a tree from its root through buffers
+proc balance_tree {root} {
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach pin [[lindex $nets $index] getITerms] {
+      set inst [$pin getInst]
+      if {[$pin isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# Collect the register clock pins below a tree root, and the gates hung on it
+proc balance_sinks {root} {
+  set registers {}
+  set gates {}
+  foreach net [balance_tree $root] {
+    foreach pin [$net getITerms] {
+      set master [[$pin getInst] getMaster]
+      if {![$pin isInputSignal] || [string match BUF* [$master getName]]} {
+        continue
+      }
+      if {[string match ICG* [$master getName]]} {
+        lappend gates [$pin getInst]
+      } elseif {[$master isSequential]} {
+        lappend registers $pin
+      }
+    }
+  }
+  return [list $registers $gates]
+}
+
+# Find a tap's arrival at its loads, and where it drives from
+proc balance_tap {net} {
+  set arrival ""
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      set arrival [balance_arrival [balance_pin $pin]]
+      break
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] x y
+  } else {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  return [list $arrival $x $y]
+}
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set clock_root [[$block findBTerm $balance_clock] getNet]
+estimate_parasitics -placement
+
+# Find where a sink's registers come: behind a gate, measured, or inside a
+# hardened block, from its port registers' latency
+proc balance_sink_arrival {sink} {
+  global sink_kind sink_pins sink_depth
+  if {$sink_kind($sink) eq "gate"} {
+    return [balance_mean $sink_pins($sink)]
+  }
+  return [expr {[balance_arrival [balance_pin $sink]] + $sink_depth($sink)}]
+}
+
+# Drive a gate's load from a buffer beside the gate, because the gate's
+# small output stage loads slowly over a long wire
+proc balance_buffer_gate {gate cell} {
+  set net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend loads [balance_pin $pin]
+    }
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$gate getLocation] x y
+  insert_buffer -net [sta::find_net [$net getName]] -load_pins $loads -buffer_cell $cell \
+    -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+    -buffer_name [$gate getName]_drive -net_name [$net getName]_drive
+}
+
+# Measure the ungated registers, each gate's subtree and each block's latency
+lassign [balance_sinks $clock_root] ungated gates
+set reference [balance_mean $ungated]
+set sinks {}
+foreach gate $gates {
+  set pins [lindex [balance_sinks [[$gate findITerm GCLK] getNet]] 0]
+  if {$pins eq {}} {
+    continue
+  }
+  set sink [$gate findITerm CLK]
+  set sink_kind($sink) gate
+  set sink_pins($sink) $pins
+  set sink_depth($sink) [expr {[balance_mean $pins] - [balance_arrival [balance_pin $sink]]}]
+  lappend sinks $sink
+}
+if {[info exists balance_blocks]} {
+  foreach sink $balance_blocks {
+    set sink_kind($sink) block
+    set sink_depth($sink) [dict get $clock_latency [[[$sink getInst] getMaster] getName] SS]
+    lappend sinks $sink
+  }
+}
+set deepest 0.0
+foreach sink $sinks {
+  set deepest [expr {max($deepest, $sink_depth($sink))}]
+}
+
+# Pick the target from the earliest tap and the deepest sink
+set earliest 1e9
+foreach net [balance_tree $clock_root] {
+  if {$net eq $clock_root && !$gate_tap_port} {
+    continue
+  }
+  set earliest [expr {min($earliest, [lindex [balance_tap $net] 0])}]
+}
+set target [expr {max($reference, $earliest + $deepest)}]
+puts [format "clock balance: %d ungated registers at %.1f ps, %d sinks, deepest %.1f ps, earliest tap %.1f ps, target %.1f ps (slow corner)" \
+  [llength $ungated] $reference [llength $sinks] $deepest $earliest $target]
+
+# Delay the ungated registers by a buffer level at a time, each buffer beside its registers
+set level 0
+while {$target - $reference > $gate_tolerance && $level < $balance_max_levels} {
+  incr level
+  set loads [dict create]
+  foreach pin $ungated {
+    dict lappend loads [$pin getNet] $pin
+  }
+  set count 0
+  dict for {net pins} $loads {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[$pin getInst] getLocation] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set location [list [expr {$x / [llength $pins] / double($units)}] [expr {$y / [llength $pins] / double($units)}]]
+    set driver [[$net getFirstOutput] getInst]
+    insert_buffer -net [sta::find_net [$net getName]] -load_pins [lmap pin $pins {balance_pin $pin}] \
+      -buffer_cell [[$driver getMaster] getName] -location $location \
+      -buffer_name clkbuf_pad_${level}_$count -net_name clk_pad_${level}_$count
+    incr count
+  }
+  estimate_parasitics -placement
+  set reference [balance_mean $ungated]
+  puts [format "clock balance: padding level %d, %d buffers, ungated registers at %.1f ps" $level $count $reference]
+}
+
+# Tap each sink where its registers reach the target, then correct twice
+# A tap takes a few new sinks only, and a gate only a tap nearby, since each
+# sink's load and wire slow the tap for the others
+foreach pass {1 2 3} {
+  set taps {}
+  foreach net [balance_tree $clock_root] {
+    if {$net eq $clock_root && !$gate_tap_port} {
+      continue
+    }
+    set tap [balance_tap $net]
+    if {[lindex $tap 0] ne ""} {
+      lappend taps [concat [list $net] $tap]
+    }
+  }
+  set wanted [dict create]
+  foreach sink $sinks {
+    if {$pass == 1} {
+      dict set wanted $sink [expr {$target - $sink_depth($sink)}]
+      continue
+    }
+    set late [expr {[balance_sink_arrival $sink] - $target}]
+    if {abs($late) > $gate_tolerance} {
+      dict set wanted $sink [expr {[balance_arrival [balance_pin $sink]] - $late}]
+    }
+  }
+  set moved 0
+  set added [dict create]
+  dict for {sink arrival_wanted} $wanted {
+    if {[$sink getNet] ne "NULL" && abs([balance_arrival [balance_pin $sink]] - $arrival_wanted) <= $gate_tolerance} {
+      continue
+    }
+    set reach [expr {$sink_kind($sink) eq "gate" ? $gate_tap_distance : $block_tap_distance}]
+    set box [$sink getBBox]
+    set sink_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set sink_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_error 1e9
+    foreach tap $taps {
+      lassign $tap net arrival x y
+      if {(abs($x - $sink_x) + abs($y - $sink_y)) / double($units) > $reach ||
+          ([dict exists $added $net] && [dict get $added $net] >= $tap_capacity)} {
+        continue
+      }
+      if {abs($arrival - $arrival_wanted) < $best_error} {
+        set best $net
+        set best_error [expr {abs($arrival - $arrival_wanted)}]
+      }
+    }
+    if {$best eq "" && [$sink getNet] eq "NULL"} {
+      error "clock balance: no tap within $reach um of [[$sink getInst] getName]"
+    }
+    if {$best eq ""} {
+      continue
+    }
+    if {$best ne [$sink getNet]} {
+      if {[$sink getNet] ne "NULL"} {
+        $sink disconnect
+      }
+      $sink connect $best
+      dict incr added $best
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+  puts "clock balance: pass $pass moved $moved sinks"
+}
+
+# Remove the tree buffers that the moves left without loads
+set removed 0
+foreach net [lreverse [balance_tree $clock_root]] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getITerms]] > 1} {
+    continue
+  }
+  set inst [$driver getInst]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+}
+if {$removed > 0} {
+  estimate_parasitics -placement
+}
+puts "clock balance: removed $removed unloaded tree buffers"
+
+# Report each sink's lag behind the target
+set worst 0.0
+foreach sink $sinks {
+  set late [expr {[balance_sink_arrival $sink] - $target}]
+  if {abs($late) > abs($worst)} {
+    set worst $late
+  }
+}
+puts [format "clock balance: ungated registers at %.1f ps, worst sink %+.1f ps from the target %.1f ps (slow corner)" \
+  [balance_mean $ungated] $worst $target]
