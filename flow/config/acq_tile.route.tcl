@@ -18,7 +18,6 @@ set cts_after_script flow/scripts/cts_balance.tcl
 set balance_clock clk_core
 set gate_tap_port 0
 set gate_tap_distance 25
-set block_tap_distance 25
 set tap_capacity 2
 set gate_tolerance 10
 set balance_max_levels 4

@@ -9,11 +9,11 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 24
 set cts_cluster_diameter 20
 
-# The tree is built without insertion delays. The tiles' clock pins and the
-# SRAM gates are detached first. After the tree, each tile is tapped where
-# its port registers, at their latency from the tile's final run, meet the
-# target arrival of the top's registers, and each clock gate where its
-# registers do (doc/plan.rst, Clock tree).
+# The tree is built without insertion delays. The SRAM gates are detached
+# first, and the tiles' clock pins get a tree of their own from a buffer at
+# the clock port. After the tree, the top's registers are delayed to meet the
+# tiles' port registers, at their latency from the tile's final run, and each
+# clock gate is tapped where its registers do (doc/plan.rst, Clock tree).
 set cts_arguments -no_insertion_delay
 set cts_before_script flow/scripts/cts_top_before.tcl
 set cts_after_script flow/scripts/cts_top_after.tcl
@@ -21,7 +21,7 @@ set balance_clock clk_core
 set sram_gate_buffer BUFx4_ASAP7_75t_L
 set gate_tap_port 0
 set gate_tap_distance 25
-set block_tap_distance 300
+set tile_root_buffer BUFx12_ASAP7_75t_L
 set tap_capacity 2
 set gate_tolerance 10
 set balance_max_levels 6

@@ -3,8 +3,9 @@
 # The tree builder runs without insertion delays, so it hangs each clock gate
 # at a leaf and the registers behind the gate come late by the gate and its
 # own subtree. Pick one target arrival at the slow corner that the deepest
-# gate can reach from the tree's earliest tap, delay the ungated registers to
-# it by buffer levels above their clock pins, and tap each gate where its
+# gate can reach from the tree's earliest tap, and that the port registers of
+# hardened blocks reach on their own tree, delay the ungated registers to it
+# by buffer levels above their clock pins, and tap each gate where its
 # registers reach the target.
 
 # Find the arrival of a rising clock edge at a pin, at one corner
@@ -27,6 +28,14 @@ proc balance_mean {pins} {
   set sum 0.0
   foreach pin $pins {
     set sum [expr {$sum + [balance_arrival [balance_pin $pin]]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc balance_mean_fast {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [balance_arrival [balance_pin $pin] fast]}]
   }
   return [expr {$sum / [llength $pins]}]
 }
@@ -132,29 +141,43 @@ foreach gate $gates {
   set sink_depth($sink) [expr {[balance_mean $pins] - [balance_arrival [balance_pin $sink]]}]
   lappend sinks $sink
 }
-if {[info exists balance_blocks]} {
-  foreach sink $balance_blocks {
-    set sink_kind($sink) block
-    set sink_depth($sink) [dict get $clock_latency [[[$sink getInst] getMaster] getName] SS]
-    lappend sinks $sink
-  }
-}
 set deepest 0.0
 foreach sink $sinks {
   set deepest [expr {max($deepest, $sink_depth($sink))}]
 }
 
+# Find where the hardened blocks' port registers come, on their own tree
+set blocks_latest 0.0
+if {[info exists balance_blocks]} {
+  foreach pin $balance_blocks {
+    set sink_kind($pin) block
+    set sink_depth($pin) [dict get $clock_latency [[[$pin getInst] getMaster] getName] SS]
+    set blocks_latest [expr {max($blocks_latest, [balance_sink_arrival $pin])}]
+  }
+}
+
+# Keep gates off the root net, unless allowed, and off the blocks' own tree
+set kept_off [dict create]
+if {!$gate_tap_port} {
+  dict set kept_off $clock_root 1
+}
+if {[info exists balance_blocks_root]} {
+  foreach net [balance_tree [[$balance_blocks_root findITerm Y] getNet]] {
+    dict set kept_off $net 1
+  }
+}
+
 # Pick the target from the earliest tap and the deepest sink
 set earliest 1e9
 foreach net [balance_tree $clock_root] {
-  if {$net eq $clock_root && !$gate_tap_port} {
+  if {[dict exists $kept_off $net]} {
     continue
   }
   set earliest [expr {min($earliest, [lindex [balance_tap $net] 0])}]
 }
-set target [expr {max($reference, $earliest + $deepest)}]
-puts [format "clock balance: %d ungated registers at %.1f ps, %d sinks, deepest %.1f ps, earliest tap %.1f ps, target %.1f ps (slow corner)" \
-  [llength $ungated] $reference [llength $sinks] $deepest $earliest $target]
+set target [expr {max($reference, $earliest + $deepest, $blocks_latest)}]
+puts [format "clock balance: %d ungated registers at %.1f ps, %d gates, deepest %.1f ps, earliest tap %.1f ps, blocks' port registers by %.1f ps, target %.1f ps (slow corner)" \
+  [llength $ungated] $reference [llength $sinks] $deepest $earliest $blocks_latest $target]
 
 # Delay the ungated registers by a buffer level at a time, each buffer beside its registers
 set level 0
@@ -191,7 +214,7 @@ while {$target - $reference > $gate_tolerance && $level < $balance_max_levels} {
 foreach pass {1 2 3} {
   set taps {}
   foreach net [balance_tree $clock_root] {
-    if {$net eq $clock_root && !$gate_tap_port} {
+    if {[dict exists $kept_off $net]} {
       continue
     }
     set tap [balance_tap $net]
@@ -216,7 +239,7 @@ foreach pass {1 2 3} {
     if {[$sink getNet] ne "NULL" && abs([balance_arrival [balance_pin $sink]] - $arrival_wanted) <= $gate_tolerance} {
       continue
     }
-    set reach [expr {$sink_kind($sink) eq "gate" ? $gate_tap_distance : $block_tap_distance}]
+    set reach $gate_tap_distance
     set box [$sink getBBox]
     set sink_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set sink_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -271,6 +294,14 @@ puts "clock balance: removed $removed unloaded tree buffers"
 
 # Report each sink's lag behind the target
 set worst 0.0
+if {[info exists balance_blocks]} {
+  foreach pin $balance_blocks {
+    set fast_lag [expr {[balance_arrival [balance_pin $pin] fast] + [dict get $clock_latency [[[$pin getInst] getMaster] getName] FF] \
+      - [balance_mean_fast $ungated]}]
+    puts [format "clock balance: %s port registers %+.1f ps from the target (slow corner), %+.1f ps from the registers' mean (fast corner)" \
+      [[$pin getInst] getName] [expr {[balance_sink_arrival $pin] - $target}] $fast_lag]
+  }
+}
 foreach sink $sinks {
   set late [expr {[balance_sink_arrival $sink] - $target}]
   if {abs($late) > abs($worst)} {
