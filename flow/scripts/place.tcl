@@ -26,6 +26,11 @@ foreach port [$block getBTerms] {
 }
 puts "placement: $buffered input ports buffered"
 
+# Give every load of a tie cell its own tie beside it
+foreach tie [list $tie_low $tie_high] {
+  repair_tie_fanout [lindex $tie 0]/[lindex $tie 1]
+}
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
