@@ -18,16 +18,19 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 global_route -guide_file $build/6_2_route.guide -congestion_iterations 100 \
   -congestion_report_file $reports/6_2_congestion.rpt -verbose
 
-# Repair what the routes change, at both corners, rerouting only what moved,
-# with the port budgets taken from the routed tree
+# Repair what the routes change, at both corners, with the port budgets
+# taken from the routed tree, then reroute what moved
+# Repair runs before the incremental route starts. A buffer removed by
+# repair_timing while the route is incremental can take an edge's usage
+# below zero, and the router then stops with GRT-0229 (a usage of 65535).
 estimate_parasitics -global_routing
 read_constraints
 if {$routed_repair} {
   repair_design
-  global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
   repair_design
   repair_hold
+  global_route -start_incremental
   detailed_placement
   global_route -end_incremental -guide_file $build/6_2_route.guide \
     -congestion_report_file $reports/6_2_congestion_repair.rpt
