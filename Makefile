@@ -166,7 +166,8 @@ $(BUILD)/acq_tile/clock_latency_%.tcl: $(BUILD)/acq_tile/6_final.odb flow/script
 	@echo "clock latency: acq_tile $*"
 	@$(acq_tile_ENV) CORNER=$* CLOCK_PORT=clk_core $(call run,$(BUILD)/acq_tile/logs/clock_latency_$*.log,$(OPENROAD) flow/scripts/clock_latency.tcl)
 kidwelly_acq_CTS_SCRIPTS := flow/scripts/cts_macros_detach.tcl flow/scripts/cts_macros_attach.tcl \
-  flow/scripts/cts_balance.tcl flow/scripts/cts_top_before.tcl flow/scripts/cts_top_after.tcl $(TILE_LATENCY)
+  flow/scripts/cts_balance.tcl flow/scripts/cts_tile_tree.tcl flow/scripts/cts_top_before.tcl flow/scripts/cts_top_after.tcl \
+  $(TILE_LATENCY)
 kidwelly_acq_GDS := $(CELL_GDS) $(BUILD)/acq_tile/6_final.gds
 # The kit's SRAMs come with an abstract and no layout
 kidwelly_acq_GDS_ALLOW_EMPTY := fakeram7_.*

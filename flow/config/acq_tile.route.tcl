@@ -28,6 +28,7 @@ set max_hold_buffer_percent 40
 
 # Repair on the global routes and on the routed database
 set routed_repair 1
+set eco_repair 1
 
 # Global route capacity by layer
 set routing_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15}

@@ -54,8 +54,10 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
 }
 puts "clock tree: [llength $tree_nets] nets in the ungated clk_core tree"
 
-# Tap each gate on the tree net that leads the SRAM's launching flops by the
-# lead plus the gate's own delay at the fast corner, among nets near the gate
+# Tap each gate on the latest tree net near the gate that leads the SRAM's
+# launching flops by the lead plus the gate's own delay at the fast corner,
+# or failing that on the earliest one, so that a lead falls short rather than
+# turning negative
 estimate_parasitics -placement
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne "NULL"} {
@@ -108,7 +110,7 @@ foreach inst [$block getInsts] {
       if {$distance > $sram_tap_distance} {
         continue
       }
-      set error [expr {abs($arrival - $target)}]
+      set error [expr {$arrival <= $target ? $target - $arrival : 1000.0 + $arrival - $target}]
       if {$error < $best_error} {
         set best $net
         set best_error $error

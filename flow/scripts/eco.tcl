@@ -17,7 +17,7 @@ read_spef $build/6_3_route.spef
 read_constraints
 puts [format "eco: before, setup %.1f ps (SS), hold %.1f ps (FF)" [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 
-if {$routed_repair} {
+if {$eco_repair} {
   # Note every cell and its master, and lock them, so that legalizing moves only new cells
   set before [dict create]
   foreach inst [$block getInsts] {
