@@ -30,6 +30,10 @@ flat-timing: final-top final-tile
 	  cat $(FLAT_DIR)/flat_$${mode}_$$corner.summary.txt; \
 	done; done
 
+# Run the project's own checks on each level's final layout
+checks-acq_tile: final-tile views-tile
+checks-kidwelly_acq: final-top views-top
+
 # Rebuild every level, sign it off, and run the project's own checks
 signoff: signoff-tile signoff-top flat-timing checks-acq_tile checks-kidwelly_acq
 	@for level in acq_tile kidwelly_acq; do echo "signoff: $$level $$(tail -n 1 $(BUILD)/signoff-$$level.log)"; done
