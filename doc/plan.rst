@@ -337,7 +337,7 @@ Each slot holds one hypothesis and runs these stages.
    with a flag that marks the first segment of the pass. Only segments ``j`` below
    ``n_c`` are counted.
 5. Metric. Each squarer lane serves 8 slots in turn and adds ``I^2 + Q^2`` into the
-   slot's 32-bit ``metric_q`` over three stages. The first segment of a pass
+   slot's 32-bit ``metric_q`` over five stages. The first segment of a pass
    overwrites the metric and sets the slot's scored bit. A slot ends a segment at
    most once in 8 cycles (``P`` = 16 with ``L`` = 4), so its holding register is
    always read before it is written again.
@@ -578,25 +578,53 @@ only power.
 Clock tree
 ----------
 
-The ``clk_core`` pin is at mid-height on the west edge, and the tree is rooted at
-the centre of the tile array. The top tree delivers the clock to each tile's clock
-pin earlier by the tile's insertion delay, taken from the tile's timing view, so that
-tile flops and top flops see the same edge. Flat timing across both levels checks
-it. The ``clk_cfg`` tree serves only the register port in the south band.
+The ``clk_core`` pin is at mid-height on the west edge. The top delivers the clock
+to each tile's clock pin earlier by the latency of the tile's port registers, so
+that the registers at both sides of a tile edge see the same edge. Flat timing
+across both levels checks it. The ``clk_cfg`` tree serves only the register port
+in the south band.
 
 Both levels build their trees with OpenROAD's tree builder from ``BUFx4`` roots and
-``BUFx4`` to ``BUFx12`` buffers, with clock wires estimated on M5. Every root gets a
-``BUFx4``, a clock gate's output included, because a ``BUFx12`` loads an ``ICGx1``
-to over 110 ps of slew at SS. The tile's timing view is written from its routed
-layout with the tree propagated, so its ``max_clock_tree_path`` arc gives the top's
-tree builder the tile's insertion delay.
+``BUFx4`` to ``BUFx12`` buffers, with clock wires estimated on M5, and without the
+builder's insertion delays. With them, the builder padded every branch with delay
+buffers to the deepest gated subtree and still left the subtrees 90 ps apart (tile
+insertion delay 395 ps at SS in r07). Each clock gate's registers come later than
+the ungated registers by the gate and the gate's own subtree, 75 ps for a gate
+with two registers and 183 ps for the tile gate with 1,164 registers, at SS with
+placement parasitics.
 
-The tree builder hangs each clock gate at a leaf of the tree above it and does not
-count the gate's own subtree, so the flops behind a gate come later than the
-ungated flops (about 190 ps at SS for a slot's holding registers in the tile). The
-flow repairs the hold paths that this skew opens with buffers. Moving each gate up
-the tree by its subtree's delay would remove most of those buffers and is not done
-yet.
+**Tile.** The target insertion delay is the earliest arrival that every register
+can reach: the arrival at the loads of the root buffer (86 ps at SS) plus the
+deepest gated subtree (183 ps), about 270 ps at SS. The ungated registers are
+delayed to it by four buffer levels beside them (23 ps each), and each gate is
+tapped on the tree net whose arrival leads the target by the gate's subtree.
+Taps are limited to two new gates each and to 25 um from the gate, because every
+new load slows the tap for the registers already on it. Two correcting passes
+follow. The skew budget at the port registers is the sign-off's 50 ps from their
+mean at SS and TT. Within it, the tap spacing (about 23 ps) leaves up to 12 ps,
+the gate tolerance 10 ps, the spread inside one subtree up to 10 ps, and the
+difference between placement and routed parasitics the rest. On the r07
+placement the port registers fell within 37.8 ps of their mean, against 50.3 ps
+with the builder's own balancing.
+
+**Top.** The tiles' clock pins are detached before the tree and fed after it by a
+tree of their own: a trunk from a buffer at the clock port to the middle of the
+central channel, which all eight clock pins face, then halves down the channel
+to one ``BUFx16f`` at each tile row, with a repeater at most every 150 um. The
+tile's latency is taken at its port registers, not at its latest register, from
+the tile's final netlist and parasitics at each corner (``clock_latency.tcl``).
+The top's target arrival is the latest tile's pin arrival plus that latency at
+SS. The top's registers are delayed to it by buffer levels, and the top's clock
+gates are tapped as in the tile. The tiles' and the top's trees are both chains
+of buffers with short wires, so they scale alike across corners, and the tile
+edge is judged at FF by the same figures (reported by the balance script) and by
+flat timing.
+
+The tile edges need the tiles' port registers within the setup and hold budgets
+of the paths between the levels. Setup at SS allows the tile to come up to the
+slack of the top-to-tile paths late. Hold at FF allows it to come up to the hold
+slack of the tile-to-top paths early, less the 8 ps of hold uncertainty. The
+release run's figures are in the run records.
 
 **SRAM clock lead.** The history SRAM inputs need 50 ps of hold in the typical view,
 55 ps with the 10% derate. At FF the fastest launch is an ``SDFHx1`` at about 33 ps
