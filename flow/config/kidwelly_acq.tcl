@@ -50,6 +50,11 @@ set rail_pitch 0.54
 set strap_pitch 5.4
 set upper_strap_pitch 10.8
 set mesh_pitch 21.6
+# Straps keep 0.3 um clear of each tile's north edge. A scan pin under an M5
+# strap needs 0.18 um to reach M4: the first M4 track clear of the tile's
+# obstruction at 0.084 um, the via's M5 enclosure and the 0.072 um spacing
+# to a wide strap.
+set tile_pin_clearance 0.3
 
 # Placement
 # Repair counts the macros, which fill about three quarters of the core.

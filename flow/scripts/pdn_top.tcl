@@ -37,7 +37,12 @@ define_pdn_grid -macro -name sram -voltage_domains CORE -cells {fakeram7_64x256 
 add_pdn_connect -grid sram -layers {M4 M5}
 
 # Land the M7 straps on the tiles' M6 supply pins
-define_pdn_grid -macro -name tile -voltage_domains CORE -cells acq_tile
+# The halo keeps the top's straps off each tile's north edge, where the scan
+# pins leave on M5. Without it an M6 strap ran 0.1 um above tiles 4 and 5,
+# with M5 straps dropped onto it over some of those pins, and the router
+# shorted two of them to VSS for want of room for a via to M4.
+define_pdn_grid -macro -name tile -voltage_domains CORE -cells acq_tile \
+  -halo [list 0 0 0 $tile_pin_clearance]
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
