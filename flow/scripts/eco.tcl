@@ -83,7 +83,33 @@ if {$eco_repair} {
   # and reports congestion around the new cells, so it is allowed here, and the
   # detailed route settles it.
   global_route -end_incremental -allow_congestion -guide_file $build/6_4_eco.guide
-  detailed_route -output_drc $reports/6_4_eco_drc.rpt -verbose 1
+
+  # Route again after removing the wires of a net whose pin the router finds
+  # no access to (DRT-1231), since that pin can sit on a net that the repair
+  # did not touch, between wires that leave it no room
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/6_4_eco_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {$pins eq {} || $attempt == 3} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "eco: no pin $pin in the database"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: no access to $pin, wires of [$net getName] removed"
+    }
+  }
 }
 
 # Save the routes, then report timing on the extracted wires
