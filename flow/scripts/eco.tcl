@@ -13,7 +13,8 @@ set block [ord::get_db_block]
 # Time the routed wires as extracted after routing, since extraction in
 # this session would drop the wires' patches, and read the constraints
 # again so that the port budgets follow the extracted tree
-read_spef $build/6_3_route.spef
+read_spef -corner slow $build/6_3_route.spef
+read_spef -corner fast $build/6_3_route.spef
 read_constraints
 puts [format "eco: before, setup %.1f ps (SS), hold %.1f ps (FF)" [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 
@@ -115,6 +116,9 @@ if {$eco_repair} {
 # Save the routes, then report timing on the extracted wires
 write_db $build/6_4_eco.odb
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_4_eco.spef
+read_spef -corner slow $build/6_4_eco.spef
+read_spef -corner fast $build/6_4_eco.spef
 read_constraints
 source flow/scripts/report_stage.tcl
 report_stage 6_4_eco
