@@ -160,11 +160,17 @@ acq_tile_FLOORPLAN_SCRIPTS := flow/scripts/bit_slices.tcl $(acq_tile_PIN_SCRIPT)
 $(eval $(call level_stages,acq_tile,tile))
 
 # Top
-# The top's tree taps each tile by the latency of the tile's port registers
+# Port registers' clock latency of each level at each corner
+# The top's tree taps each tile by the tile's.
+define level_latency
+$(BUILD)/$(1)/clock_latency_%.tcl: $(BUILD)/$(1)/6_final.odb flow/scripts/clock_latency.tcl
+	@echo "clock latency: $(1) $$*"
+	@$$($(1)_ENV) CORNER=$$* CLOCK_PORT=clk_core $$(call run,$(BUILD)/$(1)/logs/clock_latency_$$*.log,$(OPENROAD) flow/scripts/clock_latency.tcl)
+endef
+$(eval $(call level_latency,acq_tile))
+$(eval $(call level_latency,kidwelly_acq))
 TILE_LATENCY := $(foreach corner,SS TT FF,$(BUILD)/acq_tile/clock_latency_$(corner).tcl)
-$(BUILD)/acq_tile/clock_latency_%.tcl: $(BUILD)/acq_tile/6_final.odb flow/scripts/clock_latency.tcl
-	@echo "clock latency: acq_tile $*"
-	@$(acq_tile_ENV) CORNER=$* CLOCK_PORT=clk_core $(call run,$(BUILD)/acq_tile/logs/clock_latency_$*.log,$(OPENROAD) flow/scripts/clock_latency.tcl)
+TOP_LATENCY := $(foreach corner,SS TT FF,$(BUILD)/kidwelly_acq/clock_latency_$(corner).tcl)
 kidwelly_acq_CTS_SCRIPTS := flow/scripts/cts_macros_detach.tcl flow/scripts/cts_macros_attach.tcl \
   flow/scripts/cts_balance.tcl flow/scripts/cts_tile_tree.tcl flow/scripts/cts_top_before.tcl flow/scripts/cts_top_after.tcl \
   $(TILE_LATENCY)

@@ -35,5 +35,5 @@ checks-acq_tile: final-tile views-tile
 checks-kidwelly_acq: final-top views-top
 
 # Rebuild every level, sign it off, and run the project's own checks
-signoff: signoff-tile signoff-top flat-timing checks-acq_tile checks-kidwelly_acq
+signoff: signoff-tile signoff-top flat-timing checks-acq_tile checks-kidwelly_acq $(TOP_LATENCY)
 	@for level in acq_tile kidwelly_acq; do echo "signoff: $$level $$(tail -n 1 $(BUILD)/signoff-$$level.log)"; done

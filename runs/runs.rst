@@ -18,9 +18,15 @@ r05    37a0fde   top     placement        +36.1     0       -15.7     0 (GR)    
 r06    837d12b   tile    GDS              +119.9    0       -9.0      0         0     34,337 cells, 55.3%, 24 chains of 225 flops
 r07    6f02c6f   tile    sign-off         +33.7     0       +4.6      0         0     34,501 cells, 54.3%, 9,745.9 um2 die; sign-off slack, FAIL clocks (port skew)
 r08    7640d30   top     sign-off         -297.6    -10410  -235.4    0         10    28,132 own cells, 125,020 um2 die; tiles clocked early, FAIL slack and 9 more
+r09    aa6f1bd   both    clock tree only  n/a       n/a     n/a       n/a       n/a   tree step alone on the r07 and r08 placements, nine tile and three top trees
+r10    75d8e1c   tile    sign-off         +32.1     0       +4.8      0         0     34,506 cells, 1,854 hold buffers; make signoff, stopped at the top; OPEN, port skew 72.6 ps
+r11    aa6f1bd*  tile    GDS              +53.4     0       +5.8      0         0     34,538 cells, 1,270 hold buffers; balanced tree, port registers 274.7 to 364.4 ps at SS
 =====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
 
-\* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit.
+\* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit. r11
+ran with the port buffers of the placement script then in progress, committed
+with small edits in 156f6cc; its slack is from OpenSTA with each corner's parasitics
+read on their own, since the flow's final report then read them once.
 
 Records
 -------
@@ -30,3 +36,4 @@ Records
 - ``records/r06-tile-first-route.rst``: r06, the tile's first route and stream.
 - ``records/r07-tile-signoff.rst``: r07, the tile's second route and its sign-off.
 - ``records/r08-top-first-route.rst``: r08, the top's first clock tree and route.
+- ``records/r09-clock-balance.rst``: r09 and r11, the balanced clock trees of both levels.

@@ -25,6 +25,17 @@ and its after-script, not flow runs, so they have no row in the table of runs.
 Tile
 ----
 
+The first ``make signoff`` from a clean checkout (r10, commit 75d8e1c, stopped once
+the tile was signed off) still moved late gates up the builder's tree with the
+script of the last session. Sign-off read the port registers 72.6 ps from their
+mean at SS and 52.2 ps at TT, no better than r07, with 1,854 hold buffers:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk_core: 0.072558 ns (at most 0.05), shadow_scale_q[0][11]$_DFFE_PP_/CLK at 0.3194, mean 0.392; 62 of 546 port registers over
+   SIGNOFF OPEN acq_tile (not signed off): 26 passed; open: clocks
+
+
 Without insertion delays the tree is faster, but the gated registers come 75 to
 195 ps after the ungated ones, the gate and its own subtree (``-no_insertion_delay``
 below). ``cts_balance.tcl`` then picks a target from the deepest subtree and the
