@@ -21,7 +21,7 @@ set cts_after_script flow/scripts/cts_top_after.tcl
 set balance_clock clk_core
 set sram_gate_buffer BUFx4_ASAP7_75t_L
 set gate_tap_port 0
-set gate_tap_distance 200
+set gate_tap_distance 100
 set tile_tree_root {INVx6_ASAP7_75t_L INVx13_ASAP7_75t_L}
 set tile_tree_cell BUFx16f_ASAP7_75t_L
 set tile_tree_span 150
@@ -34,7 +34,7 @@ foreach corner {SS TT FF} {
 
 # SRAM clocks lead their launching flops by 60 ps at the fast corner
 set sram_clock_lead 60
-set sram_tap_distance 200
+set sram_tap_distance 120
 
 # Hold margin
 # Repair may add up to 15% of the cells as hold buffers. With the tiles'
