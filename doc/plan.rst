@@ -605,7 +605,10 @@ mean at SS and TT. Within it, the tap spacing (about 23 ps) leaves up to 12 ps,
 the gate tolerance 10 ps, the spread inside one subtree up to 10 ps, and the
 difference between placement and routed parasitics the rest. On the r07
 placement the port registers fell within 37.8 ps of their mean, against 50.3 ps
-with the builder's own balancing.
+with the builder's own balancing. Routed in r12, they lie within the sign-off's
+50 ps at SS, TT and FF, with a mean latency of 308.9 ps at SS, 220.9 ps at TT and
+171.4 ps at FF from the clock pin, and hold repair at the tree added 1,270 buffers
+(1,837 in r07).
 
 **Top.** The tiles' clock pins are detached before the tree and fed after it by a
 tree of their own: a trunk from a buffer at the clock port to the middle of the

@@ -21,6 +21,7 @@ r08    7640d30   top     sign-off         -297.6    -10410  -235.4    0         
 r09    aa6f1bd   both    clock tree only  n/a       n/a     n/a       n/a       n/a   tree step alone on the r07 and r08 placements, nine tile and three top trees
 r10    75d8e1c   tile    sign-off         +32.1     0       +4.8      0         0     34,506 cells, 1,854 hold buffers; make signoff, stopped at the top; OPEN, port skew 72.6 ps
 r11    aa6f1bd*  tile    GDS              +53.4     0       +5.8      0         0     34,538 cells, 1,270 hold buffers; balanced tree, port registers 274.7 to 364.4 ps at SS
+r12    d4e4aaa   tile    sign-off         +53.1     0       +0.5      0         0     34,546 cells, 9,745.9 um2 die; make signoff, clean checkout; OPEN, scan-enable slew
 =====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit. r11
@@ -36,4 +37,5 @@ Records
 - ``records/r06-tile-first-route.rst``: r06, the tile's first route and stream.
 - ``records/r07-tile-signoff.rst``: r07, the tile's second route and its sign-off.
 - ``records/r08-top-first-route.rst``: r08, the top's first clock tree and route.
-- ``records/r09-clock-balance.rst``: r09 and r11, the balanced clock trees of both levels.
+- ``records/r09-clock-balance.rst``: r09 to r11, the balanced clock trees of both levels.
+- ``records/r12-release-run.rst``: r12, the release run from a clean checkout.

@@ -9,43 +9,43 @@ the tile `acq_tile`, hardened once and placed eight times, and the top `kidwelly
 
 ![Routed correlator tile](runs/acq_tile_route.png)
 
-The design is **not signed off**. Both levels have been taken through scan
-stitching, clock trees, routing and GDS once, and `signoff` has run on each. The
-tile's sign-off fails only on clock port skew. The top's first tree leaves the tiles
-early, so the top misses setup and hold at the tile edges (flat timing agrees), and
-it has one short to VSS and ten routing violations. The RTL is frozen
-(`doc/plan.rst`, section RTL freeze). Every known miss stands in `signoff/pending`
-with its figure and cause.
-
-![Routed top with its eight tiles](runs/kidwelly_acq_route.png)
+The design is **not signed off**. The release run r12 (`make signoff` in a clean
+checkout, commits a4b490a to d4e4aaa, `runs/records/r12-release-run.rst`) rebuilt
+the tile with its clock tree balanced by `flow/scripts/cts_balance.tcl`. The tile
+now passes sign-off's clock port skew, slack, DRC, LVS, IR and every functional
+check, and ends `SIGNOFF OPEN` on one item: the scan-enable nets' slew after
+routing (362.7 ps against 320 ps at SS). The top's stages of r12 are still to be
+judged, so its figures below are from r08, where its old tree clocked the tiles
+early. The RTL is frozen (`doc/plan.rst`, section RTL freeze). Every known miss
+stands in `signoff/pending` with its figure and cause.
 
 ## Targets and measured results
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +33.7 ps; top -297.6 ps (scan inputs into tiles clocked early); flat -377.0 ps | r07, 6f02c6f; r08 |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +4.6 ps; top -235.4 ps at FF, -336.3 ps at SS (tile reports into the report stage); flat -228.6 ps at FF | r07; r08 |
-| clock port skew | port registers within 50 ps of the mean | tile 71.6 ps at SS, 50.7 ps at TT (open) | r07 |
-| throughput | at most 528 cycles a pass | 528 cycles a pass, 176 hypotheses a pass in the workload (192 in a full pass at 24 slots) | bench workload, c2f08c2 |
-| tile size | about 24,000 cells (ceiling 48,000) | 33,032 synthesized, 34,501 routed, at SLOTS = 24 | r03, r07 |
+| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +53.1 ps; top -297.6 ps, flat -377.0 ps (r08 tree) | r12, d4e4aaa; r08 |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +0.5 ps at FF, +8.6 ps at SS; top -235.4 ps at FF (r08 tree) | r12; r08 |
+| clock port skew | port registers within 50 ps of the mean | tile 43.9 ps at SS, 32.7 at TT, 26.8 at FF | r12 |
+| clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 50.9 ps at TT at register pins; 39 pins over 80 ps at SS and 6 at TT on gate outputs (open) | r12 |
+| throughput | at most 528 cycles a pass | 528 cycles a pass, 176 hypotheses a pass in the workload (192 in a full pass at 24 slots) | bench workload, r12 |
+| tile size | about 24,000 cells (ceiling 48,000) | 33,375 synthesized, 34,546 routed, at SLOTS = 24 | r12 |
 | top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized, 28,132 routed | r04, r08 |
-| tile outline and utilization | near-square at 52% | 90.3 x 107.9 um (1.20), 52.5% in the floorplan, 54.3% routed | r07 |
+| tile outline and utilization | near-square at 52% | 90.3 x 107.9 um (1.20, 9,745.9 um2), 52.8% in the floorplan (held there, at most 53%), 54.4% routed | r12 |
 | top outline and channels | 2:1, channels at most 12 um | 250.0 x 500.0 um, channels 11.5 and 12.0 um | r05, 37a0fde |
-| SLVT share | at most 28% of cells at each level | tile 16.9% routed, top 9.8% after the clock tree | r07; r08 |
-| scan chains | at most 300 flops, one clock each | tile 24 chains of 225; top 23 clk_core chains of 245 or 246 and one clk_cfg chain of 93 | r07; r08 |
-| static IR drop | 1% in the tile, 2% at the top | passes at both levels (top fed at its 12 M9 pins) | r07; r08 |
-| tile power | reported | 6.81 mW at TT from the workload | r07 |
-| bit slices | every register within 1 um of its site | 2,016 registers, none moved, on the routed tile | r07 |
-| mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 26 and 13 (open, the seven survivors argued in `signoff/pending`) | c2f08c2 |
-| coverage | 90% of lines and branches | top 99.8% lines, 99.8% branches | c2f08c2 |
-| sign-off | SIGNOFF PASS at every level | tile SIGNOFF OPEN (26 checks pass, clocks open on port skew); top FAIL (slack, clocks, electrical, routing, drc, lvs, gatesim, levels); structure and crossings pass since on the same layout | r07; r08 |
+| SLVT share | at most 28% of cells at each level | tile 17.1% routed, top 9.8% after the clock tree | r12; r08 |
+| scan chains | at most 300 flops, one clock each | tile 24 chains of 225 or 226; top 23 clk_core chains of 245 or 246 and one clk_cfg chain of 93 | r12; r08 |
+| static IR drop | 1% in the tile, 2% at the top | tile 0.24%; top passes (fed at its 12 M9 pins, tiles' current not included) | r12; r08 |
+| tile power | reported | 7.16 mW at TT from the workload | r12 |
+| bit slices | every register within 1 um of its site | 2,016 registers, none moved, on the routed tile | r12 |
+| mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 26 and 13 (open, the seven survivors argued in `signoff/pending`) | r12; 5852384 |
+| coverage | 90% of lines and branches | tile 100% lines, 99.0% branches; top 99.8% and 99.8% | r12; c2f08c2 |
+| sign-off | SIGNOFF PASS at every level | tile SIGNOFF OPEN (26 checks pass, electrical open on scan-enable slew); top FAIL in r08 | r12; r08 |
 
-The r07 figures come from `signoff run` on a saved copy of the tile's layout of
-commit 6f02c6f; later commits changed the flow scripts, so a rebuild gives a new
-tile. The r08 figures come from `signoff run` on the top routed at commit 7640d30
-with the stage scripts run directly (`runs/records/r08-top-first-route.rst`), and
-the flat figures from `flow/scripts/flat_timing.tcl` on both levels' final netlists
-and parasitics. `runs/runs.rst` lists every run.
+The tile's figures come from r12's `signoff run` and the project's own checks
+(`make checks-acq_tile`: four-state, scan shift, chains, bit slices, SLVT and
+floorplan pass; clock slew fails). The r08 figures come from `signoff run` on the
+top routed at commit 7640d30 with the stage scripts run directly
+(`runs/records/r08-top-first-route.rst`). `runs/runs.rst` lists every run.
 
 ## Using the repository
 
