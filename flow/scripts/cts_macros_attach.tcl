@@ -57,7 +57,8 @@ puts "clock tree: [llength $tree_nets] nets in the ungated clk_core tree"
 # Tap each gate on the latest tree net near the gate that leads the SRAM's
 # launching flops by the lead plus the gate's own delay at the fast corner,
 # or failing that on the earliest one, so that a lead falls short rather than
-# turning negative
+# turning negative. The clock port's own net is no tap: at no distance and
+# no arrival, it would win every time and give a lead of some 250 ps.
 estimate_parasitics -placement
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne "NULL"} {
@@ -100,13 +101,11 @@ foreach inst [$block getInsts] {
     foreach net $tree_nets {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} {
-        set arrival 0.0
-        set distance 0.0
-      } else {
-        set arrival [clock_arrival [timing_pin $driver] fast]
-        lassign [[$driver getInst] getLocation] x y
-        set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double([$block getDbUnitsPerMicron])}]
+        continue
       }
+      set arrival [clock_arrival [timing_pin $driver] fast]
+      lassign [[$driver getInst] getLocation] x y
+      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double([$block getDbUnitsPerMicron])}]
       if {$distance > $sram_tap_distance} {
         continue
       }
