@@ -57,3 +57,47 @@ The project's own checks passed for the four-state start, scan shift through all
 the free core area, outline 90.3 x 107.928 um). Clock slew failed: 39 pins over
 the SDC's 80 ps at SS and 6 at TT, all at clock gates' outputs and the roots of
 their subtrees (worst 109.5 ps at ``g_slot[18].u_slot.u_gate_hold.u_icg/GCLK``).
+
+Top
+---
+
+The top's stages ran at ddd2cfe, after one more fix: the SRAM gates' attach took
+the clock port's own net as a tap, at no distance and no arrival, and hung four
+of them on it (180 to 298 ps of lead at FF). The tiles' tree and the padding then
+worked as in the r09 trial. With the r12 tile's latency of 308.9 ps at SS, the
+target came to 612.7 ps and the top's registers took eight padding levels of 118
+buffers:
+
+.. code-block:: text
+
+   clock balance: 2624 ungated registers at 425.3 ps, 20 gates, deepest 337.7 ps, earliest tap 153.0 ps, blocks' port registers by 612.7 ps, target 612.7 ps (slow corner)
+   clock balance: g_tile\[0\].u_tile port registers +0.0 ps from the target (slow corner), -13.4 ps from the registers' mean (fast corner)
+   clock balance: g_row\[0\].u_row.u_gate.u_icg +185.1 ps from the target, 192 registers
+   clock balance: u_centre.u_gate.u_icg +94.4 ps from the target, 192 registers
+   clock tree: u_history_0.u_gate.u_icg on clknet_leaf_18_clk_core, launch mean 396.7 ps, SRAM clock lead -22.5 ps, gate 94.4 ps (FF)
+   clock tree: u_history_3.u_gate.u_icg on clknet_1_0_1_clk_core, launch mean 365.7 ps, SRAM clock lead 179.6 ps, gate 47.0 ps (FF)
+   [INFO RSZ-0032] Inserted 5988 hold buffers.
+   hold repair: stopped at the limit of 15% buffers,  -93.2 ps left
+
+The tiles' port registers now meet the top's target at SS and come 13 ps before
+the top's mean at FF, where r08 had them 100 to 300 ps early. The tree and its
+repairs ran with placement parasitics, so these are the stage's estimates, not
+sign-off's. The misses left at
+the tree are the top's own clock gates that found no early tap within 100 um: the
+report rows' gates sit in the central channel, far from the register tree's upper
+nets, and ``g_row[0]`` came 185 ps late, ``u_centre`` 94 ps. Their registers take
+the hold misses that used up the 15% of hold buffers (worst -91.3 ps at FF, from
+``u_gather`` into ``u_centre``), and two SRAM gates got no lead at all.
+
+.. code-block:: text
+
+   stage (top)        setup WNS (SS)   hold WNS (FF)    cells     note
+   placement            -28.5 ps         -14.8 ps        27,589   every port buffered, one tie a constant
+   clock tree           -61.3 ps         -91.3 ps        35,014   5,988 hold buffers, stopped at 15%
+
+A trial from the same placement that lets the top's gates tap the tiles' tree,
+whose row buffers stand in the channel beside the report rows' gates, brought
+``u_centre`` within 10 ps and left ``g_row[0]`` 158 ps early instead of 185 ps late,
+so the gates' taps need another pass before the next run. The top's global route,
+detailed route, final stage and sign-off of r12 had not finished when this record
+was written.

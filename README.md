@@ -14,22 +14,26 @@ checkout, commits a4b490a to d4e4aaa, `runs/records/r12-release-run.rst`) rebuil
 the tile with its clock tree balanced by `flow/scripts/cts_balance.tcl`. The tile
 now passes sign-off's clock port skew, slack, DRC, LVS, IR and every functional
 check, and ends `SIGNOFF OPEN` on one item: the scan-enable nets' slew after
-routing (362.7 ps against 320 ps at SS). The top's stages of r12 are still to be
-judged, so its figures below are from r08, where its old tree clocked the tiles
-early. The RTL is frozen (`doc/plan.rst`, section RTL freeze). Every known miss
+routing (362.7 ps against 320 ps at SS). At the top, r12 gave the tiles a clock
+tree of their own and delayed the top's registers to meet them, so the tiles' port
+registers now come within 13 ps of the top's at FF instead of 100 to 300 ps early;
+but the top's own report-row and centre clock gates came up to 185 ps late, and
+hold repair stopped at its 15% cap with -91.3 ps left at the tree. The top's
+detailed route and sign-off of r12 had not finished when this was written, so the
+top's sign-off figures below are still those of r08. The RTL is frozen (`doc/plan.rst`, section RTL freeze). Every known miss
 stands in `signoff/pending` with its figure and cause.
 
 ## Targets and measured results
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +53.1 ps; top -297.6 ps, flat -377.0 ps (r08 tree) | r12, d4e4aaa; r08 |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +0.5 ps at FF, +8.6 ps at SS; top -235.4 ps at FF (r08 tree) | r12; r08 |
+| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +53.1 ps; top -61.3 ps at the tree (flow estimate), -297.6 ps at r08's sign-off, flat -377.0 ps in r08 | r12, d4e4aaa; r12, ddd2cfe; r08 |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +0.5 ps at FF, +8.6 ps at SS; top -91.3 ps at FF at the tree (flow estimate), -235.4 ps at r08's sign-off | r12; r12; r08 |
 | clock port skew | port registers within 50 ps of the mean | tile 43.9 ps at SS, 32.7 at TT, 26.8 at FF | r12 |
 | clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 50.9 ps at TT at register pins; 39 pins over 80 ps at SS and 6 at TT on gate outputs (open) | r12 |
 | throughput | at most 528 cycles a pass | 528 cycles a pass, 176 hypotheses a pass in the workload (192 in a full pass at 24 slots) | bench workload, r12 |
 | tile size | about 24,000 cells (ceiling 48,000) | 33,375 synthesized, 34,546 routed, at SLOTS = 24 | r12 |
-| top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized, 28,132 routed | r04, r08 |
+| top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized; 27,589 placed and 35,014 after the tree in r12 (5,988 hold and 944 padding buffers); 28,132 routed in r08 | r04; r12; r08 |
 | tile outline and utilization | near-square at 52% | 90.3 x 107.9 um (1.20, 9,745.9 um2), 52.8% in the floorplan (held there, at most 53%), 54.4% routed | r12 |
 | top outline and channels | 2:1, channels at most 12 um | 250.0 x 500.0 um, channels 11.5 and 12.0 um | r05, 37a0fde |
 | SLVT share | at most 28% of cells at each level | tile 17.1% routed, top 9.8% after the clock tree | r12; r08 |
