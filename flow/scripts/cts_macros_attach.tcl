@@ -1,22 +1,6 @@
 # SRAM clock gates on the register tree
 
-# Find the arrival of a clock edge at a pin, midway between early and late, at one corner
-proc clock_arrival {pin corner} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [$pin vertices] 0]
-  set arrivals [::clock_arrival::at_vertex $vertex rise 1]
-  dict for {clock corners} $arrivals {
-    if {[dict exists $corners $corner]} {
-      return [expr {[dict get $corners $corner] * 1e12}]
-    }
-  }
-  error "clock tree: no clock arrival at [get_full_name $pin]"
-}
-
-# Find the timing pin of a database pin
-proc timing_pin {iterm} {
-  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
+# The arrival and pin procedures come from cts_balance.tcl, sourced before
 
 # Find the flop behind a pin, through buffers and inverters only
 proc launching_flop {iterm} {
@@ -83,7 +67,7 @@ foreach inst [$block getInsts] {
     }
     set flop [launching_flop $sram_pin]
     if {$flop ne ""} {
-      lappend arrivals [clock_arrival [timing_pin [$flop findITerm CLK]] fast]
+      lappend arrivals [balance_arrival [balance_pin [$flop findITerm CLK]] fast]
     }
   }
   if {$arrivals eq {}} {
@@ -103,7 +87,7 @@ foreach inst [$block getInsts] {
       if {$driver eq "NULL"} {
         continue
       }
-      set arrival [clock_arrival [timing_pin $driver] fast]
+      set arrival [balance_arrival [balance_pin $driver] fast]
       lassign [[$driver getInst] getLocation] x y
       set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double([$block getDbUnitsPerMicron])}]
       if {$distance > $sram_tap_distance} {
@@ -124,10 +108,10 @@ foreach inst [$block getInsts] {
     }
     $clock_pin connect $best
     estimate_parasitics -placement
-    set sram_clock [timing_pin [$sram findITerm clk]]
-    set gate_delay [expr {[clock_arrival $sram_clock fast] - [clock_arrival [timing_pin $clock_pin] fast]}]
+    set sram_clock [balance_pin [$sram findITerm clk]]
+    set gate_delay [expr {[balance_arrival $sram_clock fast] - [balance_arrival [balance_pin $clock_pin] fast]}]
   }
-  set lead [expr {$mean - [clock_arrival $sram_clock fast]}]
+  set lead [expr {$mean - [balance_arrival $sram_clock fast]}]
   puts [format "clock tree: %s on %s, launch mean %.1f ps, SRAM clock lead %.1f ps, gate %.1f ps (FF)" \
     $gate_name [$best getName] $mean $lead $gate_delay]
 }
