@@ -10,7 +10,7 @@ the tile `acq_tile`, hardened once and placed eight times, and the top `kidwelly
 ![Routed correlator tile](runs/acq_tile_route.png)
 
 The design is **not signed off**. The release run r12 (`make signoff` in a clean
-checkout, commits a4b490a to d4e4aaa, `runs/records/r12-release-run.rst`) rebuilt
+checkout, commits a4b490a to ddd2cfe, `runs/records/r12-release-run.rst`) rebuilt
 the tile with its clock tree balanced by `flow/scripts/cts_balance.tcl`. The tile
 now passes sign-off's clock port skew, slack, DRC, LVS, IR and every functional
 check, and ends `SIGNOFF OPEN` on one item: the scan-enable nets' slew after
@@ -20,8 +20,9 @@ registers now come within 13 ps of the top's at FF instead of 100 to 300 ps earl
 but the top's own report-row and centre clock gates came up to 185 ps late, and
 hold repair stopped at its 15% cap with -91.3 ps left at the tree. The top's
 detailed route and sign-off of r12 had not finished when this was written, so the
-top's sign-off figures below are still those of r08. The RTL is frozen (`doc/plan.rst`, section RTL freeze). Every known miss
-stands in `signoff/pending` with its figure and cause.
+top's sign-off figures below are still those of r08. The RTL is frozen
+(`doc/plan.rst`, section RTL freeze). Every known miss stands in `signoff/pending`
+with its figure and cause.
 
 ## Targets and measured results
 
@@ -55,11 +56,11 @@ top routed at commit 7640d30 with the stage scripts run directly
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks that CI runs (the test command) |
+| `make ci` | the checks that CI runs (the test command), side by side within 15 threads, about 18 minutes |
 | `make place-tile`, `make final-tile` | the tile through placement, or to its routed database and GDS, in `build/acq_tile/` |
-| `make views-tile`, `make views-top` | a level's hand-off views: GDS, LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF |
+| `make views-tile`, `make views-top` | a level's hand-off views in `build/views/LEVEL/`: GDS, LEF, netlist, SPEF, SDC per mode and Liberty at SS, TT and FF, each loaded once by its reader, with a manifest |
 | `make final-top` | the top to its routed database and GDS, in `build/kidwelly_acq/` |
-| `make signoff` | every level from the sources to GDS, `signoff run` on each, flat timing and the project's own checks |
+| `make -k signoff` | every level from the sources to GDS, `signoff run` on each, flat timing and the project's own checks; `-k` keeps a failing own check from stopping the other levels |
 | `make checks-acq_tile`, `make checks-kidwelly_acq` | the project's own checks on a level's final layout |
 | `make checks-selftest` | feeds each own check a bad input, and passes only if every one fails |
 | `python3 model/acq_model.py tests/cases/*` | recomputes every test case with the reference model |
