@@ -22,7 +22,7 @@ r09    aa6f1bd   both    clock tree only  n/a       n/a     n/a       n/a       
 r10    75d8e1c   tile    sign-off         +32.1     0       +4.8      0         0     34,506 cells, 1,854 hold buffers; make signoff, stopped at the top; OPEN, port skew 72.6 ps
 r11    aa6f1bd*  tile    GDS              +53.4     0       +5.8      0         0     34,538 cells, 1,270 hold buffers; balanced tree, port registers 274.7 to 364.4 ps at SS
 r12    d4e4aaa   tile    sign-off         +53.1     0       +0.5      0         0     34,546 cells, 9,745.9 um2 die; make signoff, clean checkout; OPEN, scan-enable slew
-r12    ddd2cfe   top     global route     -61.3     -310    -91.3     0         n/a   35,014 cells after the tree (its figures); tiles on their own tree, 5,988 hold buffers at the 15% cap
+r12    ddd2cfe   top     global route     -61.3     -310    -91.3     0         n/a   35,014 cells after the tree (its figures); 5,988 hold buffers at the 15% cap; stopped in the repair
 =====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit. r11

@@ -98,6 +98,17 @@ the hold misses that used up the 15% of hold buffers (worst -91.3 ps at FF, from
 A trial from the same placement that lets the top's gates tap the tiles' tree,
 whose row buffers stand in the channel beside the report rows' gates, brought
 ``u_centre`` within 10 ps and left ``g_row[0]`` 158 ps early instead of 185 ps late,
-so the gates' taps need another pass before the next run. The top's global route,
-detailed route, final stage and sign-off of r12 had not finished when this record
-was written.
+so the gates' taps need another pass before the next run.
+
+The top's global route itself had no overflow, but the repair on it found 2,611
+hold endpoints, with the buffer cap already spent at the tree, and sat at its
+first iteration for 50 minutes:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 2611 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -157.176 | -70917.219 | u_centre.feed_data[90]$_DFF_P_/SI
+
+The run was stopped there. The top's detailed route, final stage, views, sign-off
+and flat timing of r12 were not run, and the top's sign-off figures remain those of
+r08.

@@ -18,9 +18,9 @@ routing (362.7 ps against 320 ps at SS). At the top, r12 gave the tiles a clock
 tree of their own and delayed the top's registers to meet them, so the tiles' port
 registers now come within 13 ps of the top's at FF instead of 100 to 300 ps early;
 but the top's own report-row and centre clock gates came up to 185 ps late, and
-hold repair stopped at its 15% cap with -91.3 ps left at the tree. The top's
-detailed route and sign-off of r12 had not finished when this was written, so the
-top's sign-off figures below are still those of r08. The RTL is frozen
+hold repair stopped at its 15% cap with -91.3 ps left at the tree. The repair on
+the global routes then stalled on 2,611 hold endpoints and the run was stopped, so
+the top's sign-off figures below are still those of r08. The RTL is frozen
 (`doc/plan.rst`, section RTL freeze). Every known miss stands in `signoff/pending`
 with its figure and cause.
 
