@@ -22,8 +22,10 @@ set tap_capacity 2
 set gate_tolerance 10
 set balance_max_levels 4
 
-# Hold margin inside the tile, since flat hold reads a few ps worse than the tile alone
-set hold_margin 6
+# Hold margin inside the tile, since flat hold reads a few ps worse than the
+# tile alone, and r12's sign-off read FF hold 2.8 ps below the flow's last
+# report (+0.5 ps against +3.3 ps at a margin of 6)
+set hold_margin 10
 set max_hold_buffer_percent 40
 
 # Repair on the global routes and on the routed database

@@ -31,6 +31,12 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set buffer_cell {BUFx2_ASAP7_75t_L A Y}
 
+# Slew and capacitance repair aims this far inside the limits, in percent,
+# since the estimates before routing read the long, many-load nets short:
+# in r12 the tile's scan-enable nets met the 320 ps limit at placement and
+# reached 363 ps at SS and 391 ps at FF once routed
+set design_margins {-slew_margin 20 -cap_margin 20}
+
 # Cells kept out of mapping and repair
 # DFFHQx4 has no scan twin, and the fractional drives crowd the pins.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

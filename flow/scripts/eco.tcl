@@ -1,4 +1,4 @@
-# Hold repair on the routed database
+# Slew, capacitance and hold repair on the routed database
 
 source flow/config/platform.tcl
 source flow/config/$::env(LEVEL).tcl
@@ -34,6 +34,9 @@ if {$eco_repair} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
+
+  # Repair slew and capacitance on the extracted wires, then hold
+  repair_design {*}$design_margins
   repair_hold
 
   # Put a buffer before each endpoint that repair left under the margin at either corner

@@ -26,9 +26,9 @@ global_route -guide_file $build/6_2_route.guide -congestion_iterations 100 \
 estimate_parasitics -global_routing
 read_constraints
 if {$routed_repair} {
-  repair_design
+  repair_design {*}$design_margins
   repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-  repair_design
+  repair_design {*}$design_margins
   repair_hold
   global_route -start_incremental
   detailed_placement

@@ -70,7 +70,7 @@ foreach tie [list $tie_low $tie_high] {
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design
+repair_design {*}$design_margins
 
 # Repair setup at the slow corner on the global placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
