@@ -618,7 +618,21 @@ tile's latency is taken at its port registers, not at its latest register, from
 the tile's final netlist and parasitics at each corner (``clock_latency.tcl``).
 The top's target arrival is the latest tile's pin arrival plus that latency at
 SS. The top's registers are delayed to it by buffer levels, and the top's clock
-gates are tapped as in the tile. The tiles' and the top's trees are both chains
+gates are tapped as in the tile. At the top that leaves some gates with no tap
+near them at the right arrival: the nets of the register tree near a gate arrive
+either late, since every leaf is delayed to the tiles' port registers, or far too
+early, on the tiles' tree. In r12 the report-row gate ``g_row[0]``, in the
+central channel, came 185 ps late and ``u_centre`` 94 ps. Such a gate is moved
+to the latest tap within 150 um, the tiles' tree included, that arrives between
+10 and 320 ps before the gate wants it, and ``BUFx2`` buffers are put before its
+clock pin until its registers meet the target (``cts_gate_taps.tcl``). A tap's
+arrival at the gate is taken at its driver plus the wire's delay, half of M5's
+resistance times its capacitance for the squared distance (about 37 ps over
+150 um); without that term the first trials on r12's tree moved gates to taps
+that came 25 ps later than they seemed. A gate that a tap makes later goes back
+to its first tap, and the pass runs twice, since each move loads its tap. An SRAM gate whose lead exceeds the SRAM clock lead below by more
+than the tolerance is delayed the same way, and the tiles' tree is among its
+taps, for a gate whose nearby taps all come too late. The tiles' and the top's trees are both chains
 of buffers with short wires, so they scale alike across corners, and the tile
 edge is judged at FF by the same figures (reported by the balance script) and by
 flat timing.

@@ -8,6 +8,8 @@ set cts_root_buffer BUFx4_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 24
 set cts_cluster_diameter 20
+# Longest clock wire without a buffer, some 6 ps on M5
+set clock_max_wire 60
 
 # The tree is built without insertion delays, with the SRAM gates and the
 # tiles' clock pins detached. After it, the tiles get a tree of their own, a
@@ -28,6 +30,15 @@ set tile_tree_span 150
 set tap_capacity 2
 set gate_tolerance 10
 set balance_max_levels 10
+# A gate left off the target is tapped early and delayed by buffers before
+# its clock pin, as an SRAM gate that leads by too much is
+set gate_pad_cell BUFx2_ASAP7_75t_L
+set gate_pad_levels 24
+set gate_early_tap_distance 150
+set gate_pad_span 320
+# Wire delay to a gate's clock pin in ps per square um: half of M5's 19.3
+# ohm/um times its 0.172 fF/um (the platform's layer values)
+set gate_tap_wire 1.66e-3
 foreach corner {SS TT FF} {
   source $::env(BUILD)/acq_tile/clock_latency_$corner.tcl
 }
@@ -39,14 +50,14 @@ set sram_tap_distance 120
 # Hold margin
 # Repair may add up to 15% of the cells as hold buffers. With the tiles'
 # clocks on their own tree the tile edges need few; the cap keeps a tree
-# fault from flooding the top with buffers.
-set hold_margin 2
+# fault from flooding the top with buffers. The margin covers the 2.8 ps by
+# which sign-off read the tile's FF hold below the flow's report in r12.
+set hold_margin 5
 set max_hold_buffer_percent 15
 
-# Repair on the global routes, and not yet on the routed database, whose
-# second detailed route takes about as long as the first at the top
+# Repair on the global routes and on the routed database
 set routed_repair 1
-set eco_repair 0
+set eco_repair 1
 
 # Global route capacity by layer
 set routing_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}

@@ -1,6 +1,7 @@
 # SRAM clock gates on the register tree
 
-# The arrival and pin procedures come from cts_balance.tcl, sourced before
+# The arrival, pin and tree procedures come from cts_balance.tcl, and the
+# padding procedure from cts_gate_taps.tcl, sourced before
 
 # Find the flop behind a pin, through buffers and inverters only
 proc launching_flop {iterm} {
@@ -25,6 +26,11 @@ proc launching_flop {iterm} {
   }
 }
 
+# Find how far an SRAM's clock comes after its launching flops at the fast corner
+proc sram_clock_lag {sram_clock mean} {
+  return [expr {[balance_arrival $sram_clock fast] - $mean}]
+}
+
 # Collect the nets of the ungated tree, from the root through buffers
 set block [ord::get_db_block]
 set tree_nets [list [[$block findBTerm clk_core] getNet]]
@@ -37,6 +43,12 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
   }
 }
 puts "clock tree: [llength $tree_nets] nets in the ungated clk_core tree"
+
+# The tiles' tree, below its inverter pair, offers early taps too
+set drive [$block findInst tile_clock_root_drive]
+if {$drive ne "NULL"} {
+  lappend tree_nets {*}[balance_tree [[$drive findITerm Y] getNet]]
+}
 
 # Tap each gate on the latest tree net near the gate that leads the SRAM's
 # launching flops by the lead plus the gate's own delay at the fast corner,
@@ -111,7 +123,10 @@ foreach inst [$block getInsts] {
     set sram_clock [balance_pin [$sram findITerm clk]]
     set gate_delay [expr {[balance_arrival $sram_clock fast] - [balance_arrival [balance_pin $clock_pin] fast]}]
   }
-  set lead [expr {$mean - [balance_arrival $sram_clock fast]}]
-  puts [format "clock tree: %s on %s, launch mean %.1f ps, SRAM clock lead %.1f ps, gate %.1f ps (FF)" \
-    $gate_name [$best getName] $mean $lead $gate_delay]
+  # Delay a gate that leads by too much by buffers before its clock pin
+  lassign [balance_pad $clock_pin $gate_pad_cell clkbuf_sram_pad_[$sram getName] 0 $gate_pad_levels \
+    [list sram_clock_lag $sram_clock $mean] [expr {-$sram_clock_lead - $gate_tolerance}]] level lag
+  set lead [expr {-$lag}]
+  puts [format "clock tree: %s on %s and %d buffers, launch mean %.1f ps, SRAM clock lead %.1f ps, gate %.1f ps (FF)" \
+    $gate_name [$best getName] $level $mean $lead $gate_delay]
 }

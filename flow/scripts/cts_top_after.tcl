@@ -1,7 +1,15 @@
 # Top clock tree repairs
 
+# Buffer the tree's long wires before anything is balanced. Around the tiles
+# the builder leaves branch buffers far from their loads (a level-4 net of
+# r12's tree ran 393 um, with 253 ps of wire delay at FF), and a wire's delay
+# does not shrink with the cells' at FF, so such a branch balanced at SS
+# came over 200 ps late at FF.
+repair_clock_nets -max_wire_length $clock_max_wire
+
 source flow/scripts/cts_tile_tree.tcl
 source flow/scripts/cts_balance.tcl
+source flow/scripts/cts_gate_taps.tcl
 
 # Report the gates left off the target
 foreach sink $sinks {
