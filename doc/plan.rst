@@ -618,21 +618,25 @@ tile's latency is taken at its port registers, not at its latest register, from
 the tile's final netlist and parasitics at each corner (``clock_latency.tcl``).
 The top's target arrival is the latest tile's pin arrival plus that latency at
 SS. The top's registers are delayed to it by buffer levels, and the top's clock
-gates are tapped as in the tile. At the top that leaves some gates with no tap
-near them at the right arrival: the nets of the register tree near a gate arrive
-either late, since every leaf is delayed to the tiles' port registers, or far too
-early, on the tiles' tree. In r12 the report-row gate ``g_row[0]``, in the
-central channel, came 185 ps late and ``u_centre`` 94 ps. Such a gate is moved
-to the latest tap within 150 um, the tiles' tree included, that arrives between
-10 and 320 ps before the gate wants it, and ``BUFx2`` buffers are put before its
-clock pin until its registers meet the target (``cts_gate_taps.tcl``). A tap's
-arrival at the gate is taken at its driver plus the wire's delay, half of M5's
-resistance times its capacitance for the squared distance (about 37 ps over
-150 um); without that term the first trials on r12's tree moved gates to taps
-that came 25 ps later than they seemed. A gate that a tap makes later goes back
-to its first tap, and the pass runs twice, since each move loads its tap. An SRAM gate whose lead exceeds the SRAM clock lead below by more
-than the tolerance is delayed the same way, and the tiles' tree is among its
-taps, for a gate whose nearby taps all come too late. The tiles' and the top's trees are both chains
+gates are tapped as in the tile. That moves the mean of the top's registers to the
+target but not their spread, and at the top the spread is large: the tree builder
+moves branch points off the tiles and leaves some clusters far from their branch
+(a level-4 net of r12's tree ran 393 um, with 253 ps of wire delay at FF), so on
+r12's placement the ungated registers came between 346 and 639 ps at SS before
+padding, and r12 and r13 needed over 3,700 hold endpoints repaired at the tree.
+Long clock wires are therefore buffered first (at most 60 um, some 6 ps of wire),
+since a wire's delay does not shrink with the cells' at FF. Then every sink, each
+clock gate and each ungated cluster (the first buffer of the chain above a group
+of registers), is measured against the target in one pass over all of them
+(``cts_gate_taps.tcl``): a late sink moves to the latest tap within 150 um,
+the tiles' tree included, whose arrival at the sink comes 10 to 320 ps before it
+is wanted; an early sink gets ``BUFx2`` buffers before it, one per 15 ps; a
+sink that its buffers made late loses one. A tap's arrival at a sink is taken
+at its driver plus the wire's delay, half of M5's resistance times its
+capacitance for the squared distance (about 37 ps over 150 um). The passes
+repeat six times, since each move loads its tap. An SRAM gate whose lead exceeds
+the SRAM clock lead below by more than the tolerance is delayed the same way,
+and the tiles' tree is among its taps. The tiles' and the top's trees are both chains
 of buffers with short wires, so they scale alike across corners, and the tile
 edge is judged at FF by the same figures (reported by the balance script) and by
 flat timing.

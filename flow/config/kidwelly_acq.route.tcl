@@ -30,13 +30,18 @@ set tile_tree_span 150
 set tap_capacity 2
 set gate_tolerance 10
 set balance_max_levels 10
-# A gate left off the target is tapped early and delayed by buffers before
-# its clock pin, as an SRAM gate that leads by too much is
+# Every gate and ungated cluster left off the target is tapped early and
+# delayed by buffers before it, in passes over all sinks at once, as an SRAM
+# gate that leads by too much is (cts_gate_taps.tcl)
 set gate_pad_cell BUFx2_ASAP7_75t_L
+set gate_pad_step 15
 set gate_pad_levels 24
 set gate_early_tap_distance 150
 set gate_pad_span 320
-# Wire delay to a gate's clock pin in ps per square um: half of M5's 19.3
+set top_balance_passes 8
+# Weight of a sink's distance from the target at FF, against SS
+set top_balance_fast_weight 0.5
+# Wire delay to a sink's clock pin in ps per square um: half of M5's 19.3
 # ohm/um times its 0.172 fF/um (the platform's layer values)
 set gate_tap_wire 1.66e-3
 foreach corner {SS TT FF} {

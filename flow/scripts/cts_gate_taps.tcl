@@ -1,21 +1,41 @@
-# Top clock gates tapped early and delayed to the target
+# Top clock sinks tapped early and delayed to the target, in batches
 
-# At the top, the register tree's nets near a gate arrive either too late
-# for it, since every leaf is padded to the tiles' port registers, or far too
-# early, on the tiles' own tree. r12 left the report-row gate 185 ps late.
-# So each gate that the balance left off the target by more than the
-# tolerance is moved to the latest tap within reach that arrives no later
-# than it needs, the tiles' tree included, and buffers are then put before
-# its clock pin, one at a time, until its registers meet the target.
+# The balance script delays every ungated register by the same buffer levels,
+# which moves their mean to the target but leaves the tree's own spread. At
+# the top that spread is large: the tree builder moves branch points off the
+# tiles and leaves some leaf clusters hundreds of um from their branch, and
+# on r12's placement the ungated registers came between 346 and 639 ps at SS
+# before padding. And the nets near a gate arrive either too late, since
+# every leaf is delayed to the tiles' port registers, or far too early, on
+# the tiles' own tree (r12: the report-row gate 185 ps late).
+#
+# So every sink, each clock gate and each ungated cluster (the first buffer
+# of the chain that drives a group of registers), is measured against the
+# target, all at once, and then:
+# - a late sink is moved to the latest tap within reach whose arrival at the
+#   sink, its driver's plus the wire's, comes a tolerance or more before it is
+#   wanted, the tiles' tree included, and no more than the padding span before;
+# - an early sink gets as many buffers before it as the pad step allows;
+# - a sink that its buffers made late loses one.
+# The passes repeat, since each move loads its tap and moves the sinks on it.
 # The procedures and the sinks come from cts_balance.tcl, sourced before.
 
 # Put a buffer before a clock pin, beside its cell
+# The cell and nets are made in the database, as the tiles' tree is, since
+# insert_buffer in a batch of moves stopped the estimate (EST-0104).
 proc balance_pad_pin {iterm cell name} {
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   lassign [[$iterm getInst] getLocation] x y
-  insert_buffer -load_pins [list [balance_pin $iterm]] -buffer_cell $cell \
-    -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
-    -buffer_name $name -net_name ${name}_clock
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set input [$iterm getNet]
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  $iterm disconnect
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $iterm connect $output
 }
 
 # Put buffers before a clock pin until a measure rises to a floor: the first
@@ -40,14 +60,66 @@ proc balance_pad {iterm cell name level max_levels measure floor} {
   return [list $level $value]
 }
 
-# Find how late a gate's registers come against the target
-proc balance_gate_late {sink} {
-  global target
-  return [expr {[balance_sink_arrival $sink] - $target}]
+# Remove the buffer that drives a clock pin, if it is one of this script's
+# pads with no other load, and hang the pin on the buffer's input net
+proc balance_unpad_pin {iterm} {
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_top_pad_* [[$driver getInst] getName]] ||
+      [llength [$net getITerms]] != 2} {
+    return 0
+  }
+  set pad [$driver getInst]
+  set input [[$pad findITerm A] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  $iterm connect $input
+  return 1
 }
 
-# Collect the taps: the register tree without the port's own net, and the
-# tiles' tree below its inverter pair
+# Collect the ungated clusters: for each net that drives registers, the first
+# buffer of the chain of single-load pads above it, with the registers below
+proc balance_clusters {} {
+  global clock_root
+  set clusters [dict create]
+  foreach net [balance_tree $clock_root] {
+    set registers {}
+    foreach pin [$net getITerms] {
+      set master [[$pin getInst] getMaster]
+      if {[$pin isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend registers $pin
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$registers eq {} || $driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    while {1} {
+      set above [[$inst findITerm A] getNet]
+      set up [$above getFirstOutput]
+      if {$up eq "NULL" || [llength [$above getITerms]] != 2 || ![string match BUF* [[[$up getInst] getMaster] getName]] ||
+          ![regexp {^clkbuf_(pad|top_pad)_} [[$up getInst] getName]] || $above eq $clock_root} {
+        break
+      }
+      set inst [$up getInst]
+    }
+    set sink [$inst findITerm A]
+    dict lappend clusters $sink {*}$registers
+  }
+  return $clusters
+}
+
+# Tell whether a cell is a pad of this script or of the SRAM attach, whose
+# small buffers serve one load only
+proc balance_is_pad {inst} {
+  return [regexp {^clkbuf_(top|sram)_pad_} [$inst getName]]
+}
+
+# Collect the taps: the register tree without the port's own net and the
+# pads' nets, and the tiles' tree below its inverter pair, each with its
+# driver's arrival and place
 proc balance_gate_taps {} {
   global clock_root block
   set nets [lrange [balance_tree $clock_root] 1 end]
@@ -58,6 +130,9 @@ proc balance_gate_taps {} {
   set taps {}
   foreach net $nets {
     set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [balance_is_pad [$driver getInst]]} {
+      continue
+    }
     lassign [[$driver getInst] getLocation] x y
     lappend taps [list $net [balance_arrival [balance_pin $driver]] $x $y]
   }
@@ -69,8 +144,8 @@ proc balance_gate_taps {} {
 # span before, which keeps the chain of buffers short. A tap's arrival is
 # taken at its driver's output plus the delay of the wire to the pin, at half
 # its resistance times its capacitance for the squared distance: at the top a
-# wire of 150 um adds some 40 ps, which r12's trials missed.
-proc balance_early_tap {iterm wanted taps reach added} {
+# wire of 150 um adds some 40 ps.
+proc balance_early_tap {iterm wanted taps reach added excluded} {
   global gate_tolerance gate_pad_span gate_tap_wire tap_capacity
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set box [$iterm getBBox]
@@ -83,7 +158,7 @@ proc balance_early_tap {iterm wanted taps reach added} {
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}]
     set arrival [expr {$arrival + $gate_tap_wire * $distance * $distance}]
     if {$arrival > $wanted - $gate_tolerance || $arrival < $wanted - $gate_pad_span || $arrival <= $best_arrival ||
-        $distance > $reach ||
+        $distance > $reach || [dict exists $excluded $net] ||
         ([dict exists $added $net] && [dict get $added $net] >= $tap_capacity)} {
       continue
     }
@@ -93,64 +168,130 @@ proc balance_early_tap {iterm wanted taps reach added} {
   return $best
 }
 
-# Two passes, since each move loads its tap and can move the gates already on it
-set taps [balance_gate_taps]
-set added [dict create]
-set padded 0
-set pads [dict create]
-set pad_names [dict create]
-foreach pass {1 2} {
-  foreach sink $sinks {
-    set late [expr {[balance_sink_arrival $sink] - $target}]
+# Find how far a group of registers comes from the target: at SS, blended
+# with its distance at FF from the tiles' port registers, scaled to SS. The
+# tree's wires do not shrink with the cells at FF, so a sink balanced at SS
+# alone can come 50 ps late at FF, where hold is judged.
+proc balance_group_late {pins} {
+  global target fast_target top_balance_fast_weight
+  set slow [expr {[balance_mean $pins] - $target}]
+  set fast [expr {([balance_mean_fast $pins] - $fast_target) * $target / $fast_target}]
+  return [expr {(1.0 - $top_balance_fast_weight) * $slow + $top_balance_fast_weight * $fast}]
+}
+
+# Find where the tiles' port registers come at FF
+proc balance_fast_target {} {
+  global balance_blocks clock_latency
+  set sum 0.0
+  foreach pin $balance_blocks {
+    set sum [expr {$sum + [balance_arrival [balance_pin $pin] fast] + [dict get $clock_latency [[[$pin getInst] getMaster] getName] FF]}]
+  }
+  return [expr {$sum / [llength $balance_blocks]}]
+}
+
+# Gather the sinks: each gate with its registers, each cluster with its own
+set sink_groups [dict create]
+foreach sink $sinks {
+  dict set sink_groups $sink $sink_pins($sink)
+}
+dict for {sink registers} [balance_clusters] {
+  dict set sink_groups $sink $registers
+}
+set pad_count 0
+for {set pass 1} {$pass <= $top_balance_passes} {incr pass} {
+  set fast_target [balance_fast_target]
+  set lates [dict create]
+  dict for {sink registers} $sink_groups {
+    dict set lates $sink [balance_group_late $registers]
+  }
+  set taps [balance_gate_taps]
+  set added [dict create]
+  set moved 0
+  set padded 0
+  set unpadded 0
+  set stuck 0
+  set worst 0.0
+  dict for {sink late} $lates {
+    if {abs($late) > abs($worst)} {
+      set worst $late
+    }
     if {abs($late) <= $gate_tolerance} {
       continue
     }
-    set gate [[$sink getInst] getName]
-    set before $late
-
-    # A gate with buffers before it only takes more, if it is still early
-    if {[dict exists $pads $sink]} {
-      lassign [balance_pad $sink $gate_pad_cell clkbuf_gate_pad_[dict get $pad_names $sink] [dict get $pads $sink] \
-        $gate_pad_levels [list balance_gate_late $sink] -$gate_tolerance] level late
-      dict set pads $sink $level
-      puts [format "clock gate taps: pass %d, %s from %+.1f to %+.1f ps of the target, %d buffers" \
-        $pass $gate $before $late $level]
+    if {$late < 0} {
+      # Early: buffers before the sink, one pad step each
+      set count [expr {max(1, int(round(-$late / $gate_pad_step)))}]
+      for {set index 0} {$index < $count} {incr index} {
+        balance_pad_pin $sink $gate_pad_cell clkbuf_top_pad_${pad_count}
+        incr pad_count
+      }
+      incr padded $count
       continue
+    }
+    # Late: take off a pad of this script's if there is one, else tap earlier
+    if {[balance_unpad_pin $sink]} {
+      incr unpadded
+      continue
+    }
+    set excluded [dict create]
+    if {[string match BUF* [[[$sink getInst] getMaster] getName]]} {
+      foreach net [balance_tree [[[$sink getInst] findITerm Y] getNet]] {
+        dict set excluded $net 1
+      }
     }
     set wanted [expr {[balance_arrival [balance_pin $sink]] - $late}]
-    set tap [balance_early_tap $sink $wanted $taps $gate_early_tap_distance $added]
-    if {$tap eq ""} {
-      puts [format "clock gate taps: pass %d, %s %+.1f ps from the target, no tap within %d um and %d ps before it is wanted" \
-        $pass $gate $late $gate_early_tap_distance $gate_pad_span]
+    set tap [balance_early_tap $sink $wanted $taps $gate_early_tap_distance $added $excluded]
+    if {$tap eq "" || $tap eq [$sink getNet]} {
+      incr stuck
       continue
     }
-    set original [$sink getNet]
-    if {$tap ne $original} {
-      $sink disconnect
-      $sink connect $tap
-      estimate_parasitics -placement
-    }
-
-    # Go back to the first tap if the new one leaves the gate late and no
-    # nearer the target
-    set late [expr {[balance_sink_arrival $sink] - $target}]
-    if {$late > $gate_tolerance && $late >= abs($before)} {
-      $sink disconnect
-      $sink connect $original
-      estimate_parasitics -placement
-      puts [format "clock gate taps: pass %d, %s %+.1f ps from the target, %+.1f ps on %s, left on %s" \
-        $pass $gate $before $late [$tap getName] [$original getName]]
-      continue
-    }
+    $sink disconnect
+    $sink connect $tap
     dict incr added $tap
-    lassign [balance_pad $sink $gate_pad_cell clkbuf_gate_pad_$padded 0 $gate_pad_levels \
-      [list balance_gate_late $sink] -$gate_tolerance] level late
-    if {$level > 0} {
-      dict set pads $sink $level
-      dict set pad_names $sink $padded
-    }
-    incr padded
-    puts [format "clock gate taps: pass %d, %s from %+.1f to %+.1f ps of the target, on %s and %d buffers" \
-      $pass $gate $before $late [$tap getName] $level]
+    incr moved
   }
+  estimate_parasitics -placement
+  puts [format "clock top balance: pass %d, %d sinks, worst %+.1f ps before it; %d moved to earlier taps, %d buffers added, %d removed, %d late with no tap" \
+    $pass [dict size $lates] $worst $moved $padded $unpadded $stuck]
+}
+
+# Remove the tree buffers that the moves left without loads
+set removed 0
+foreach round {1 2 3 4 5 6} {
+  set found 0
+  foreach net [lreverse [balance_tree $clock_root]] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] > 1} {
+      continue
+    }
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    incr found
+  }
+  incr removed $found
+  if {$found == 0} {
+    break
+  }
+}
+estimate_parasitics -placement
+
+# Report the spread of the sinks left
+set fast_target [balance_fast_target]
+set worst 0.0
+set off 0
+dict for {sink registers} $sink_groups {
+  set late [balance_group_late $registers]
+  if {abs($late) > $gate_tolerance} {
+    incr off
+  }
+  if {abs($late) > abs($worst)} {
+    set worst $late
+  }
+}
+puts [format "clock top balance: %d sinks, %d more than %.0f ps from the target %.1f ps (SS) and %.1f ps (FF), blended, worst %+.1f ps; %d unloaded buffers removed" \
+  [dict size $sink_groups] $off $gate_tolerance $target $fast_target $worst $removed]
+foreach corner {slow fast} {
+  set arrivals [lmap pin $ungated {balance_arrival [balance_pin $pin] $corner}]
+  puts [format "clock top balance: ungated registers at %s from %.1f to %.1f ps, mean %.1f ps" $corner \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 }

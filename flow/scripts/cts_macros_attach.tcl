@@ -96,7 +96,7 @@ foreach inst [$block getInsts] {
     set best_error 1e9
     foreach net $tree_nets {
       set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
+      if {$driver eq "NULL" || [balance_is_pad [$driver getInst]]} {
         continue
       }
       set arrival [balance_arrival [balance_pin $driver] fast]
