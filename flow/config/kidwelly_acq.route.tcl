@@ -53,12 +53,14 @@ set sram_clock_lead 60
 set sram_tap_distance 120
 
 # Hold margin
-# Repair may add up to 15% of the cells as hold buffers. With the tiles'
-# clocks on their own tree the tile edges need few; the cap keeps a tree
-# fault from flooding the top with buffers. The margin covers the 2.8 ps by
-# which sign-off read the tile's FF hold below the flow's report in r12.
+# Repair may add up to 30% of the cells as hold buffers. The top's input
+# ports have no minimum delay against the registers' mean arrival, so each
+# of the 1,536 capture-plane inputs needs 15 to 25 ps at FF, and r13's tree
+# found 3,418 endpoints under the margin: a cap of 15% stopped repair with
+# -70.5 ps left. The margin covers the 2.8 ps by which sign-off read the
+# tile's FF hold below the flow's report in r12.
 set hold_margin 5
-set max_hold_buffer_percent 15
+set max_hold_buffer_percent 30
 
 # Repair on the global routes and on the routed database
 set routed_repair 1

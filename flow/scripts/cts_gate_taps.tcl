@@ -189,6 +189,28 @@ proc balance_fast_target {} {
   return [expr {$sum / [llength $balance_blocks]}]
 }
 
+# Remove the tree buffers that the moves left without loads, from the leaves up
+proc balance_remove_unloaded {} {
+  global clock_root
+  set removed 0
+  while {1} {
+    set found 0
+    foreach net [lreverse [balance_tree $clock_root]] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [llength [$net getITerms]] > 1} {
+        continue
+      }
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+      incr found
+    }
+    incr removed $found
+    if {$found == 0} {
+      return $removed
+    }
+  }
+}
+
 # Gather the sinks: each gate with its registers, each cluster with its own
 set sink_groups [dict create]
 foreach sink $sinks {
@@ -250,30 +272,11 @@ for {set pass 1} {$pass <= $top_balance_passes} {incr pass} {
     dict incr added $tap
     incr moved
   }
+  set removed [balance_remove_unloaded]
   estimate_parasitics -placement
-  puts [format "clock top balance: pass %d, %d sinks, worst %+.1f ps before it; %d moved to earlier taps, %d buffers added, %d removed, %d late with no tap" \
-    $pass [dict size $lates] $worst $moved $padded $unpadded $stuck]
+  puts [format "clock top balance: pass %d, %d sinks, worst %+.1f ps before it; %d moved to earlier taps, %d buffers added, %d removed, %d late with no tap; %d unloaded tree buffers removed" \
+    $pass [dict size $lates] $worst $moved $padded $unpadded $stuck $removed]
 }
-
-# Remove the tree buffers that the moves left without loads
-set removed 0
-foreach round {1 2 3 4 5 6} {
-  set found 0
-  foreach net [lreverse [balance_tree $clock_root]] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [llength [$net getITerms]] > 1} {
-      continue
-    }
-    odb::dbInst_destroy [$driver getInst]
-    odb::dbNet_destroy $net
-    incr found
-  }
-  incr removed $found
-  if {$found == 0} {
-    break
-  }
-}
-estimate_parasitics -placement
 
 # Report the spread of the sinks left
 set fast_target [balance_fast_target]
@@ -288,8 +291,8 @@ dict for {sink registers} $sink_groups {
     set worst $late
   }
 }
-puts [format "clock top balance: %d sinks, %d more than %.0f ps from the target %.1f ps (SS) and %.1f ps (FF), blended, worst %+.1f ps; %d unloaded buffers removed" \
-  [dict size $sink_groups] $off $gate_tolerance $target $fast_target $worst $removed]
+puts [format "clock top balance: %d sinks, %d more than %.0f ps from the target %.1f ps (SS) and %.1f ps (FF), blended, worst %+.1f ps" \
+  [dict size $sink_groups] $off $gate_tolerance $target $fast_target $worst]
 foreach corner {slow fast} {
   set arrivals [lmap pin $ungated {balance_arrival [balance_pin $pin] $corner}]
   puts [format "clock top balance: ungated registers at %s from %.1f to %.1f ps, mean %.1f ps" $corner \
