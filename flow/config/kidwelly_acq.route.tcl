@@ -34,7 +34,7 @@ set balance_max_levels 10
 # delayed by buffers before it, in passes over all sinks at once, as an SRAM
 # gate that leads by too much is (cts_gate_taps.tcl)
 set gate_pad_cell BUFx2_ASAP7_75t_L
-set gate_pad_step 15
+set gate_pad_step 18
 set gate_pad_levels 24
 set gate_early_tap_distance 150
 set gate_pad_span 320

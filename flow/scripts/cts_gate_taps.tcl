@@ -15,8 +15,9 @@
 # - a late sink is moved to the latest tap within reach whose arrival at the
 #   sink, its driver's plus the wire's, comes a tolerance or more before it is
 #   wanted, the tiles' tree included, and no more than the padding span before;
-# - an early sink gets as many buffers before it as the pad step allows;
-# - a sink that its buffers made late loses one.
+# - an early sink gets as many buffers before it as the pad step allows, the
+#   step learnt for each sink from its buffers of the pass before;
+# - a sink that its buffers made late loses as many as it came late.
 # The passes repeat, since each move loads its tap and moves the sinks on it.
 # The procedures and the sinks come from cts_balance.tcl, sourced before.
 
@@ -220,7 +221,10 @@ dict for {sink registers} [balance_clusters] {
   dict set sink_groups $sink $registers
 }
 set pad_count 0
+set pad_steps [dict create]
+set pad_changes [dict create]
 for {set pass 1} {$pass <= $top_balance_passes} {incr pass} {
+  set next_changes [dict create]
   set fast_target [balance_fast_target]
   set lates [dict create]
   dict for {sink registers} $sink_groups {
@@ -237,22 +241,41 @@ for {set pass 1} {$pass <= $top_balance_passes} {incr pass} {
     if {abs($late) > abs($worst)} {
       set worst $late
     }
+
+    # Learn the sink's own pad step from the buffers of the pass before
+    if {[dict exists $pad_changes $sink]} {
+      lassign [dict get $pad_changes $sink] count before
+      set step [expr {($late - $before) / $count}]
+      if {$step > 2.0} {
+        dict set pad_steps $sink $step
+      }
+    }
+    set step $gate_pad_step
+    if {[dict exists $pad_steps $sink]} {
+      set step [dict get $pad_steps $sink]
+    }
     if {abs($late) <= $gate_tolerance} {
       continue
     }
     if {$late < 0} {
       # Early: buffers before the sink, one pad step each
-      set count [expr {max(1, int(round(-$late / $gate_pad_step)))}]
+      set count [expr {max(1, int(round(-$late / $step)))}]
       for {set index 0} {$index < $count} {incr index} {
         balance_pad_pin $sink $gate_pad_cell clkbuf_top_pad_${pad_count}
         incr pad_count
       }
+      dict set next_changes $sink [list $count $late]
       incr padded $count
       continue
     }
-    # Late: take off a pad of this script's if there is one, else tap earlier
-    if {[balance_unpad_pin $sink]} {
-      incr unpadded
+    # Late: take off pads of this script's if there are some, else tap earlier
+    set count 0
+    while {$count < max(1, int(round($late / $step))) && [balance_unpad_pin $sink]} {
+      incr count
+    }
+    if {$count > 0} {
+      dict set next_changes $sink [list [expr {-$count}] $late]
+      incr unpadded $count
       continue
     }
     set excluded [dict create]
@@ -272,6 +295,7 @@ for {set pass 1} {$pass <= $top_balance_passes} {incr pass} {
     dict incr added $tap
     incr moved
   }
+  set pad_changes $next_changes
   set removed [balance_remove_unloaded]
   estimate_parasitics -placement
   puts [format "clock top balance: pass %d, %d sinks, worst %+.1f ps before it; %d moved to earlier taps, %d buffers added, %d removed, %d late with no tap; %d unloaded tree buffers removed" \
