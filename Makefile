@@ -125,12 +125,14 @@ $$($(1)_DIR)/6_3_route.odb: $$($(1)_DIR)/6_3_route.stamp
 	@echo "detailed route: $(1)"
 	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_3_route.log,$(OPENROAD) flow/scripts/detail_route.tcl)
 
-$$($(1)_DIR)/6_4_eco.stamp: $$($(1)_DIR)/6_3_route.odb $$($(1)_DIR)/6_3_route.spef flow/scripts/eco.tcl $$($(1)_TIMING) $$($(1)_ROUTE_CONFIG) FORCE
+$$($(1)_DIR)/6_4_eco.stamp: $$($(1)_DIR)/6_3_route.odb $$($(1)_DIR)/6_3_route.spef flow/scripts/eco.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_procs.tcl $$($(1)_TIMING) $$($(1)_ROUTE_CONFIG) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $$($(1)_DIR)/6_4_eco.odb: $$($(1)_DIR)/6_4_eco.stamp
 	@echo "hold repair on the routes: $(1)"
 	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_4_eco.log,$(OPENROAD) flow/scripts/eco.tcl)
+	@echo "slew repair on the routes: $(1)"
+	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_4_eco_slew.log,$(OPENROAD) flow/scripts/eco_slew.tcl)
 
 $$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/6_4_eco.odb flow/scripts/final.tcl flow/config/fill.tcl $$($(1)_TIMING) $$($(1)_ROUTE_CONFIG) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)

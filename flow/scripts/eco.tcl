@@ -18,24 +18,17 @@ read_spef -corner fast $build/6_3_route.spef
 read_constraints
 puts [format "eco: before, setup %.1f ps (SS), hold %.1f ps (FF)" [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 
-if {$eco_repair} {
-  # Note every cell and its master, and lock them, so that legalizing moves only new cells
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
+source flow/scripts/eco_procs.tcl
 
-  # Repair hold with margin at the fast corner, keeping setup
+if {$eco_repair} {
+  # Slew, capacitance and hold with margin at the fast corner, keeping setup,
+  # on the wires as routed. eco_slew.tcl follows, in a session of its own.
+  set before [eco_lock]
   read_guides $build/6_2_route.guide
   foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
-
-  # Repair slew and capacitance on the extracted wires, then hold
   repair_design {*}$design_margins
   repair_hold
 
@@ -55,65 +48,7 @@ if {$eco_repair} {
     }
     puts "eco: round $round, $index endpoints under the hold margin buffered"
   }
-  detailed_placement
-
-  # Remove the wires of every net whose pins changed, and unlock the cells
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend changed $net
-      }
-    }
-  }
-  set changed [lsort -unique $changed]
-  foreach net $changed {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [llength $changed] nets to route again"
-
-  # Route the changed nets
-  # The incremental global route counts the detailed wires against capacity
-  # and reports congestion around the new cells, so it is allowed here, and the
-  # detailed route settles it.
-  global_route -end_incremental -allow_congestion -guide_file $build/6_4_eco.guide
-
-  # Route again after removing the wires of a net whose pin the router finds
-  # no access to (DRT-1231), since that pin can sit on a net that the repair
-  # did not touch, between wires that leave it no room
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/6_4_eco_drc.rpt -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-    if {$pins eq {} || $attempt == 3} {
-      error $message
-    }
-    foreach {line pin} $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL"} {
-        error "eco: no pin $pin in the database"
-      }
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "eco: no access to $pin, wires of [$net getName] removed"
-    }
-  }
+  eco_route $before "hold repair" $build/6_4_eco.guide
 }
 
 # Save the routes, then report timing on the extracted wires

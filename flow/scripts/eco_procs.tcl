@@ -1,0 +1,99 @@
+# Procedures of the routed ECO rounds
+
+# Lock every cell, so that legalizing moves only new ones, and note its master
+proc eco_lock {} {
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  return $before
+}
+
+# Legalize, remove the wires of every net whose pins changed, unlock the
+# cells, and route the changed nets
+# The incremental global route counts the detailed wires against capacity
+# and reports congestion around the new cells, so it is allowed here, and the
+# detailed route settles it.
+proc eco_route {before step guide} {
+  global build reports
+  set block [ord::get_db_block]
+  detailed_placement
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend changed $net
+      }
+    }
+  }
+  set changed [lsort -unique $changed]
+  foreach net $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: $step, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [llength $changed] nets to route again"
+  global_route -end_incremental -allow_congestion -guide_file $guide
+
+  # Route again after removing the wires of a net whose pin the router finds
+  # no access to (DRT-1231), since that pin can sit on a net that the repair
+  # did not touch, between wires that leave it no room
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/6_4_eco_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {$pins eq {} || $attempt == 3} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "eco: no pin $pin in the database"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: no access to $pin, wires of [$net getName] removed"
+    }
+  }
+}
+
+# Count the pins over their slew or capacitance limit at either corner
+proc eco_slew_violations {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set output [utl::teeStringEnd]
+  return [llength [regexp -all -inline -line {\(VIOLATED\)$} $output]]
+}
+
+# Find the nets of the pins over their slew or capacitance limit
+proc eco_slew_nets {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set output [utl::teeStringEnd]
+  set nets {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)[ \t].*\(VIOLATED\)$} $output] {
+    set found [get_pins -quiet $pin]
+    if {$found eq ""} {
+      error "eco: no pin $pin in the netlist"
+    }
+    lappend nets [get_full_name [get_nets -of_objects $found]]
+  }
+  return [lsort -unique $nets]
+}

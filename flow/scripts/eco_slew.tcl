@@ -1,0 +1,64 @@
+# Slew and capacitance repair on the extracted ECO routes
+
+# The nets that the ECO routes again can detour round its new cells: in r13's
+# tile a flop output went from 2.9 to 22.2 fF of wire and 410 ps of slew. This
+# session reads the ECO's database and extraction, and repairs and routes
+# again only if a pin is over its limit. Extraction drops the wires' patches,
+# which is why this is a session of its own.
+
+source flow/config/platform.tcl
+source flow/config/$::env(LEVEL).tcl
+source flow/config/$::env(LEVEL).route.tcl
+set build $::env(BUILD_DIR)
+
+# The buffer that takes over a net over its limit
+set slew_buffer BUFx4_ASAP7_75t_R
+set reports $build/reports
+read_db $build/6_4_eco.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source flow/scripts/timing_setup.tcl
+source flow/scripts/eco_procs.tcl
+read_spef -corner slow $build/6_4_eco.spef
+read_spef -corner fast $build/6_4_eco.spef
+read_constraints
+
+set violations [eco_slew_violations]
+puts "eco slew: $violations pins over their slew or capacitance limit"
+if {!$eco_repair || $violations == 0} {
+  exit
+}
+
+# Drive each net that is over a limit from a strong buffer beside its
+# driver, and route the changed nets. repair_design does not serve here: it
+# times its new nets on estimates, which see the short route that the net
+# had before the ECO (r13's tile: 46 pins over, one buffer inserted).
+set before [eco_lock]
+read_guides $build/6_4_eco.guide
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+set units [$block getDbUnitsPerMicron]
+set index 0
+foreach net [eco_slew_nets] {
+  set driver [[sta::sta_to_db_net [get_nets $net]] getFirstOutput]
+  lassign [[$driver getInst] getLocation] x y
+  insert_buffer -net [get_nets $net] -buffer_cell $slew_buffer \
+    -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+    -buffer_name slew_eco_$index -net_name slew_eco_net_$index
+  incr index
+}
+puts "eco slew: $index nets driven from a $slew_buffer"
+eco_route $before "slew repair" $build/6_4_eco_slew.guide
+
+# Save the routes, then report timing on the extracted wires
+write_db $build/6_4_eco.odb
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_4_eco.spef
+read_spef -corner slow $build/6_4_eco.spef
+read_spef -corner fast $build/6_4_eco.spef
+read_constraints
+puts "eco slew: [eco_slew_violations] pins over their slew or capacitance limit after repair"
+source flow/scripts/report_stage.tcl
+report_stage 6_4_eco
