@@ -34,8 +34,11 @@ set buffer_cell {BUFx2_ASAP7_75t_L A Y}
 # Slew and capacitance repair aims this far inside the limits, in percent,
 # since the estimates before routing read the long, many-load nets short:
 # in r12 the tile's scan-enable nets met the 320 ps limit at placement and
-# reached 363 ps at SS and 391 ps at FF once routed
-set design_margins {-slew_margin 20 -cap_margin 20}
+# reached 363 ps at SS and 391 ps at FF once routed. Wires are buffered every
+# 100 um, not the 151 um that repair derives, since r13's top routed the
+# tiles' scan outputs to its edge in 150 um spans with 140 to 180 ps of wire
+# delay and 540 ps of slew on the global routes.
+set design_margins {-slew_margin 20 -cap_margin 20 -max_wire_length 100}
 
 # Cells kept out of mapping and repair
 # DFFHQx4 has no scan twin, and the fractional drives crowd the pins.
