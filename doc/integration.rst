@@ -10,8 +10,9 @@ and how it is built in the Kidwelly-ACQ implementation plan.
 
 The outlines were fixed at RTL freeze and stay as they are in later runs. Figures
 that come from a layout run are collected in section Figures from the layout runs,
-and each names its run. The tile's come from the release run r12, the top's from
-run r08, since the top's stages of r12 had not been judged when this was written.
+and each names its run. The tile's come from run r13 (``make signoff`` in a clean
+checkout), the top's from run r08, since the top's stages of r12 and r13 had not
+reached sign-off when this was written.
 Neither level is signed off (section What was checked).
 
 
@@ -422,13 +423,13 @@ the whole block's figure are estimates.
      - 37 mA
      - r08
    * - One tile, with the activity of tile 0
-     - 7.16 mW
-     - 10.2 mA
-     - r12
+     - 7.26 mW
+     - 10.4 mA
+     - r13
    * - Whole block, with eight tiles at that figure (estimate)
-     - 96.7 mW
-     - 138 mA
-     - r08, r12
+     - 97.5 mW
+     - 139 mA
+     - r08, r13
 
 Tile 0 also runs the fit's replay, so the eight tiles at its figure are an upper
 estimate.
@@ -448,9 +449,9 @@ estimate.
      - 2%
      - r08
    * - Tile
-     - 0.24% (1.7 mV)
+     - 0.25% (1.8 mV)
      - 1%
-     - r12
+     - r13
 
 The r08 figure was computed with the top's 39.4 mW and no current in the tiles, so
 the tiles' current through the top's grid is not in it.
@@ -466,7 +467,7 @@ the tiles' current through the top's grid is not in it.
      - Run
    * - 24 in each tile
      - 225, one of 226 (5,401 a tile)
-     - r12
+     - r13
    * - 23 ``clk_core`` chains of the top
      - 245, two of 246
      - r08
@@ -478,10 +479,11 @@ the tiles' current through the top's grid is not in it.
 What was checked
 ----------------
 
-The tile of r12 ends sign-off OPEN. Every check passes but the electrical check,
-where 61 scan-enable pins exceed the 320 ps slew limit at SS (362.7 ps at worst).
-Its port registers lie within 43.9 ps of their mean arrival at SS, within the 50 ps
-limit.
+The tile of r13 fails sign-off on one item. Every check passes but the electrical
+check, where 46 pins on eight nets that the routed ECO rerouted exceed the 320 ps
+slew limit at SS (410.5 ps at worst); none do at TT or FF. Its port registers lie
+within 47.9 ps of their mean arrival at SS, within the 50 ps limit, and its hold
+slack at FF is +8.2 ps.
 The top of r08 failed sign-off on slack, clocks, electrical, routing, DRC, LVS,
 gate-level simulation and levels. The gate-level runs on its netlists have passed
 since a simulation-only assertion of the slot was mended. Its tree delivers the

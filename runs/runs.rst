@@ -23,6 +23,8 @@ r10    75d8e1c   tile    sign-off         +32.1     0       +4.8      0         
 r11    aa6f1bd*  tile    GDS              +53.4     0       +5.8      0         0     34,538 cells, 1,270 hold buffers; balanced tree, port registers 274.7 to 364.4 ps at SS
 r12    d4e4aaa   tile    sign-off         +53.1     0       +0.5      0         0     34,546 cells, 9,745.9 um2 die; make signoff, clean checkout; OPEN, scan-enable slew
 r12    ddd2cfe   top     global route     -61.3     -310    -91.3     0         n/a   35,014 cells after the tree (its figures); 5,988 hold buffers at the 15% cap; stopped in the repair
+r13    5b81546   tile    sign-off         +42.2     0       +8.2      0         0     35,267 cells, 55.0%, 1,709 hold buffers; make signoff, clean checkout; FAIL slew at SS on 8 nets
+r13    c17775a   top     global route     -234.0    -1372   -7.5      0         n/a   41,848 cells; tree balanced per cluster, 11,345 hold buffers at the tree, 1,100 on the routes
 =====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit. r11
@@ -40,3 +42,4 @@ Records
 - ``records/r08-top-first-route.rst``: r08, the top's first clock tree and route.
 - ``records/r09-clock-balance.rst``: r09 to r11, the balanced clock trees of both levels.
 - ``records/r12-release-run.rst``: r12, the release run from a clean checkout.
+- ``records/r13-tile-and-top-tree.rst``: r13, the tile with repair margins and the top's clock tree rebuilt.

@@ -9,48 +9,52 @@ the tile `acq_tile`, hardened once and placed eight times, and the top `kidwelly
 
 ![Routed correlator tile](runs/acq_tile_route.png)
 
-The design is **not signed off**. The release run r12 (`make signoff` in a clean
-checkout, commits a4b490a to ddd2cfe, `runs/records/r12-release-run.rst`) rebuilt
-the tile with its clock tree balanced by `flow/scripts/cts_balance.tcl`. The tile
-now passes sign-off's clock port skew, slack, DRC, LVS, IR and every functional
-check, and ends `SIGNOFF OPEN` on one item: the scan-enable nets' slew after
-routing (362.7 ps against 320 ps at SS). At the top, r12 gave the tiles a clock
-tree of their own and delayed the top's registers to meet them, so the tiles' port
-registers now come within 13 ps of the top's at FF instead of 100 to 300 ps early;
-but the top's own report-row and centre clock gates came up to 185 ps late, and
-hold repair stopped at its 15% cap with -91.3 ps left at the tree. The repair on
-the global routes then stalled on 2,611 hold endpoints and the run was stopped, so
-the top's sign-off figures below are still those of r08. The RTL is frozen
-(`doc/plan.rst`, section RTL freeze). Every known miss stands in `signoff/pending`
-with its figure and cause.
+The design is **not signed off**, and Release 1.0 is not declared. The last run,
+r13 (`make signoff` in a clean checkout, `runs/records/r13-tile-and-top-tree.rst`),
+rebuilt the tile at 5b81546 with slew repair 20% inside the limits and a 10 ps
+hold margin. The tile passes sign-off's slack (+42.2 ps setup, +8.2 ps hold at
+FF), clock port skew, DRC, LVS, IR and every functional check, and fails one item:
+46 pins over the slew limit at SS, on eight nets that the routed ECO rerouted with
+detours. `flow/scripts/eco_slew.tcl`, committed after r13, repairs them on the
+ECO's own extraction (a trial on r13's tile left none), but has not yet run inside
+a `make signoff`. At the top, r13 found that the tree builder's own spread, not
+only the clock gates, caused the hold floods of r08 and r12, and rebuilt the top's
+tree so that every gate and register cluster is balanced at SS and FF; hold repair
+at the tree then completed (11,345 buffers) and the global route ended with hold
+at -7.5 ps and setup at -234.0 ps at SS (the tiles' scan outputs, routed to the
+edge in long spans; wires are now buffered every 100 um). The top's detailed
+route, sign-off and flat timing of r13 are not in this README; the top's sign-off
+figures below are still those of r08. The RTL is frozen (`doc/plan.rst`, section
+RTL freeze). Every known miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and measured results
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +53.1 ps; top -61.3 ps at the tree (flow estimate), -297.6 ps at r08's sign-off, flat -377.0 ps in r08 | r12, d4e4aaa; r12, ddd2cfe; r08 |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +0.5 ps at FF, +8.6 ps at SS; top -91.3 ps at FF at the tree (flow estimate), -235.4 ps at r08's sign-off | r12; r12; r08 |
-| clock port skew | port registers within 50 ps of the mean | tile 43.9 ps at SS, 32.7 at TT, 26.8 at FF | r12 |
-| clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 50.9 ps at TT at register pins; 39 pins over 80 ps at SS and 6 at TT on gate outputs (open) | r12 |
+| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +42.2 ps; top -234.0 ps on the global routes (flow estimate), -297.6 ps at r08's sign-off, flat -377.0 ps in r08 | r13, 5b81546; r13, c17775a; r08 |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +8.2 ps at FF, +13.8 ps at SS; top -7.5 ps at FF on the global routes (flow estimate), -235.4 ps at r08's sign-off | r13; r13; r08 |
+| clock port skew | port registers within 50 ps of the mean | tile 47.9 ps at SS, 36.1 at TT, 29.5 at FF | r13 |
+| clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 49.6 ps at TT at register pins; 32 pins over 80 ps at SS, 5 at TT and 1 at FF at gated subtree roots (open) | r13 |
 | throughput | at most 528 cycles a pass | 528 cycles a pass, 176 hypotheses a pass in the workload (192 in a full pass at 24 slots) | bench workload, r12 |
-| tile size | about 24,000 cells (ceiling 48,000) | 33,375 synthesized, 34,546 routed, at SLOTS = 24 | r12 |
-| top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized; 27,589 placed and 35,014 after the tree in r12 (5,988 hold and 944 padding buffers); 28,132 routed in r08 | r04; r12; r08 |
-| tile outline and utilization | near-square at 52% | 90.3 x 107.9 um (1.20, 9,745.9 um2), 52.8% in the floorplan (held there, at most 53%), 54.4% routed | r12 |
+| tile size | about 24,000 cells (ceiling 48,000) | 33,375 synthesized, 35,267 routed, at SLOTS = 24 | r13 |
+| top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized; 27,734 placed, 40,849 after the tree and 41,848 on the global routes in r13 (12,445 hold buffers); 28,132 routed in r08 | r04; r13; r08 |
+| tile outline and utilization | near-square at 52% | 90.3 x 107.9 um (1.20, 9,745.9 um2), 52.8% in the floorplan (held there, at most 53%), 55.0% routed | r13 |
 | top outline and channels | 2:1, channels at most 12 um | 250.0 x 500.0 um, channels 11.5 and 12.0 um | r05, 37a0fde |
-| SLVT share | at most 28% of cells at each level | tile 17.1% routed, top 9.8% after the clock tree | r12; r08 |
-| scan chains | at most 300 flops, one clock each | tile 24 chains of 225 or 226; top 23 clk_core chains of 245 or 246 and one clk_cfg chain of 93 | r12; r08 |
-| static IR drop | 1% in the tile, 2% at the top | tile 0.24%; top passes (fed at its 12 M9 pins, tiles' current not included) | r12; r08 |
-| tile power | reported | 7.16 mW at TT from the workload | r12 |
-| bit slices | every register within 1 um of its site | 2,016 registers, none moved, on the routed tile | r12 |
-| mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 26 and 13 (open, the seven survivors argued in `signoff/pending`) | r12; 5852384 |
-| coverage | 90% of lines and branches | tile 100% lines, 99.0% branches; top 99.8% and 99.8% | r12; c2f08c2 |
-| sign-off | SIGNOFF PASS at every level | tile SIGNOFF OPEN (26 checks pass, electrical open on scan-enable slew); top FAIL in r08 | r12; r08 |
+| SLVT share | at most 28% of cells at each level | tile 16.7% routed, top 6.8% on the global routes | r13; r13 |
+| scan chains | at most 300 flops, one clock each | tile 24 chains of 225 or 226; top 23 clk_core chains of 245 or 246 and one clk_cfg chain of 93 | r13; r08 |
+| static IR drop | 1% in the tile, 2% at the top | tile 0.25%; top passes (fed at its 12 M9 pins, tiles' current not included) | r13; r08 |
+| tile power | reported | 7.26 mW at TT from the workload | r13 |
+| bit slices | every register within 1 um of its site | 2,016 registers, none moved, on the routed tile | r13 |
+| mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 26 and 13 (open, the seven survivors argued in `signoff/pending`) | r13; 5852384 |
+| coverage | 90% of lines and branches | tile 100% lines, 99.0% branches; top 99.8% and 99.8% | r13; c2f08c2 |
+| sign-off | SIGNOFF PASS at every level | tile SIGNOFF FAIL (25 checks pass, electrical fails on slew at SS); top FAIL in r08 | r13; r08 |
 
-The tile's figures come from r12's `signoff run` and the project's own checks
+The tile's figures come from r13's `signoff run` and the project's own checks
 (`make checks-acq_tile`: four-state, scan shift, chains, bit slices, SLVT and
-floorplan pass; clock slew fails). The r08 figures come from `signoff run` on the
-top routed at commit 7640d30 with the stage scripts run directly
-(`runs/records/r08-top-first-route.rst`). `runs/runs.rst` lists every run.
+floorplan pass; clock slew fails). The top's r13 figures are the flow's own
+reports at the global route, with placement and global-route parasitics. The r08
+figures come from `signoff run` on the top routed at commit 7640d30 with the stage
+scripts run directly (`runs/records/r08-top-first-route.rst`). `runs/runs.rst` lists every run.
 
 ## Using the repository
 
