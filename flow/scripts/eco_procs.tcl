@@ -20,6 +20,16 @@ proc eco_lock {} {
 proc eco_route {before step guide} {
   global build reports
   set block [ord::get_db_block]
+
+  # Free the resized cells too, since a locked cell that grew overlaps its
+  # neighbour (r13's top: place6038, BUFx2 to BUFx4, stopped the fill, DPL-0033)
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name] &&
+        [dict get $before $name] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   detailed_placement
   set changed {}
   foreach inst [$block getInsts] {
