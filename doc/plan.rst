@@ -623,7 +623,8 @@ target but not their spread, and at the top the spread is large: the tree builde
 moves branch points off the tiles and leaves some clusters far from their branch
 (a level-4 net of r12's tree ran 393 um, with 253 ps of wire delay at FF), so on
 r12's placement the ungated registers came between 346 and 639 ps at SS before
-padding, and r12 and r13 needed over 3,700 hold endpoints repaired at the tree.
+padding, and hold repair at the tree found 3,490 endpoints in r12 and 3,705 in r13's
+first tree.
 Long clock wires are therefore buffered first (at most 60 um, some 6 ps of wire),
 since a wire's delay does not shrink with the cells' at FF. Then every sink, each
 clock gate and each ungated cluster (the first buffer of the chain above a group

@@ -24,7 +24,7 @@ r11    aa6f1bd*  tile    GDS              +53.4     0       +5.8      0         
 r12    d4e4aaa   tile    sign-off         +53.1     0       +0.5      0         0     34,546 cells, 9,745.9 um2 die; make signoff, clean checkout; OPEN, scan-enable slew
 r12    ddd2cfe   top     global route     -61.3     -310    -91.3     0         n/a   35,014 cells after the tree (its figures); 5,988 hold buffers at the 15% cap; stopped in the repair
 r13    5b81546   tile    sign-off         +42.2     0       +8.2      0         0     35,267 cells, 55.0%, 1,709 hold buffers; make signoff, clean checkout; FAIL slew at SS on 8 nets
-r13    c17775a   top     global route     -234.0    -1372   -7.5      0         n/a   41,848 cells; tree balanced per cluster, 11,345 hold buffers at the tree, 1,100 on the routes
+r13    c17775a   top     routed ECO       -371.2    -8167   -7.6      0         0     42,732 cells; tree balanced per cluster, 12,445 hold buffers; final stopped on an ECO overlap
 =====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit. r11

@@ -60,7 +60,7 @@ tile as the inaccessible pin, so it too is a net that the ECO routed again.
 Top
 ---
 
-The top's placement ran at 5b81546 with the repair margins (27,6xx cells). Its
+The top's placement ran at 5b81546 with the repair margins (27,734 cells). Its
 clock tree then ran three times:
 
 .. code-block:: text
@@ -91,6 +91,37 @@ at FF.
    [INFO RSZ-0046] Found 3250 endpoints with hold violations.
    [INFO RSZ-0032] Inserted 11345 hold buffers.
 
+The top then routed without overflow and, in detailed route, without violations:
+
+.. code-block:: text
+
+   stage (top)         setup WNS (SS)   hold WNS (FF)   cells     note
+   placement             -32.4 ps         -11.7 ps       27,734   repair margins of 20%
+   clock tree            -28.4 ps          -0.1 ps       40,849   11,345 hold buffers
+   global route         -234.0 ps          -7.5 ps       41,848   1,100 hold buffers; no overflow
+   detailed route       -164.1 ps         -22.6 ps       (same)   0 violations; extracted wires
+   routed ECO           -371.2 ps          -7.6 ps       42,732   141 slew and 743 hold buffers
+
+The setup misses at the top are the tiles' scan outputs and inputs, timed in
+the functional mode against their 400 ps port budgets. ``scan_out[172]``, from the
+last flop of a chain of ``g_tile[7]``, leaves the tile 448 ps after the tile's
+clock pin and then crosses the top in spans that repair buffered with ``BUFx2``
+cells, whose routed wires carry 95 and 229 ps of delay and 186 and 326 ps of slew.
+The ECO's slew repair added more such spans, so setup went from -164.1 to -371.2
+ps. Repair now buffers wires every 100 um (48b1325), and the next run must give
+these nets strong repeaters.
+
+The ECO also resized a locked ``BUFx2`` to a ``BUFx4`` in place, so legalizing
+could not move it, and the final stage stopped on the overlap:
+
+.. code-block:: text
+
+   place6038 (BUFx4_ASAP7_75t_L) overlaps place6037 (BUFx2_ASAP7_75t_L)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+4e25d9d frees resized cells before the ECO legalizes. The top's final stage,
+views, sign-off and flat timing of r13 did not run.
+
 Most of the hold endpoints that remain at the tree are the top's inputs: the
 equalizer tap has a minimum input delay of 0 against the registers' mean
 arrival, so each of the 1,536 capture-plane inputs needs 15 to 25 ps of delay at
@@ -112,4 +143,9 @@ repair, at the placement's parasitics.
    t8     r12     every gate and cluster a sink, SS only        553 to 662       320 to 371       3,227, -95.4 ps
    t9     r12     + pads no longer taps, 8 passes               553 to 594       320 to 368       2,687, -89.7 ps
    t10    r12     + FF blended at half weight                   579 to 623       343 to 371       3,007, -140.4 ps
-   t11    r13     + pad step learnt per sink                    577 to 638       343 to 376       (see below)
+   t11    r13     + pad step learnt per sink                    577 to 638       343 to 376       2,950, -124.5 ps
+
+Across the trials the count of hold endpoints before repair stays near 3,000
+whatever the tree does, since the 1,536 capture-plane inputs and the scan inputs
+between clusters need delay regardless; the worst slack follows the worst sink
+left off the target. t11's learnt pad step is in b99dc02, after r13's tree.

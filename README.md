@@ -20,27 +20,29 @@ ECO's own extraction (a trial on r13's tile left none), but has not yet run insi
 a `make signoff`. At the top, r13 found that the tree builder's own spread, not
 only the clock gates, caused the hold floods of r08 and r12, and rebuilt the top's
 tree so that every gate and register cluster is balanced at SS and FF; hold repair
-at the tree then completed (11,345 buffers) and the global route ended with hold
-at -7.5 ps and setup at -234.0 ps at SS (the tiles' scan outputs, routed to the
-edge in long spans; wires are now buffered every 100 um). The top's detailed
-route, sign-off and flat timing of r13 are not in this README; the top's sign-off
-figures below are still those of r08. The RTL is frozen (`doc/plan.rst`, section
+at the tree then completed (11,345 buffers). The top routed with no overflow and
+no detailed-route violations, and after the routed ECO its hold at FF was -7.6 ps
+and its setup at SS -371.2 ps, on the tiles' scan outputs and inputs, which cross
+the top in long spans of weak repeaters (wires are now buffered every 100 um). The
+ECO resized a locked buffer in place and the final stage stopped on the overlap
+(fixed in 4e25d9d), so the top's final stage, sign-off and flat timing of r13 did
+not run; the top's sign-off figures below are still those of r08. The RTL is frozen (`doc/plan.rst`, section
 RTL freeze). Every known miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and measured results
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +42.2 ps; top -234.0 ps on the global routes (flow estimate), -297.6 ps at r08's sign-off, flat -377.0 ps in r08 | r13, 5b81546; r13, c17775a; r08 |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +8.2 ps at FF, +13.8 ps at SS; top -7.5 ps at FF on the global routes (flow estimate), -235.4 ps at r08's sign-off | r13; r13; r08 |
+| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +42.2 ps; top -371.2 ps after the routed ECO (flow report, extracted), -297.6 ps at r08's sign-off, flat -377.0 ps in r08 | r13, 5b81546; r13, c17775a; r08 |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +8.2 ps at FF, +13.8 ps at SS; top -7.6 ps at FF after the routed ECO (flow report, extracted), -235.4 ps at r08's sign-off | r13; r13; r08 |
 | clock port skew | port registers within 50 ps of the mean | tile 47.9 ps at SS, 36.1 at TT, 29.5 at FF | r13 |
 | clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 49.6 ps at TT at register pins; 32 pins over 80 ps at SS, 5 at TT and 1 at FF at gated subtree roots (open) | r13 |
 | throughput | at most 528 cycles a pass | 528 cycles a pass, 176 hypotheses a pass in the workload (192 in a full pass at 24 slots) | bench workload, r12 |
 | tile size | about 24,000 cells (ceiling 48,000) | 33,375 synthesized, 35,267 routed, at SLOTS = 24 | r13 |
-| top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized; 27,734 placed, 40,849 after the tree and 41,848 on the global routes in r13 (12,445 hold buffers); 28,132 routed in r08 | r04; r13; r08 |
+| top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized; 27,734 placed, 40,849 after the tree and 42,732 after the routed ECO in r13 (13,188 hold buffers); 28,132 routed in r08 | r04; r13; r08 |
 | tile outline and utilization | near-square at 52% | 90.3 x 107.9 um (1.20, 9,745.9 um2), 52.8% in the floorplan (held there, at most 53%), 55.0% routed | r13 |
 | top outline and channels | 2:1, channels at most 12 um | 250.0 x 500.0 um, channels 11.5 and 12.0 um | r05, 37a0fde |
-| SLVT share | at most 28% of cells at each level | tile 16.7% routed, top 6.8% on the global routes | r13; r13 |
+| SLVT share | at most 28% of cells at each level | tile 16.7% routed, top 6.7% after the routed ECO | r13; r13 |
 | scan chains | at most 300 flops, one clock each | tile 24 chains of 225 or 226; top 23 clk_core chains of 245 or 246 and one clk_cfg chain of 93 | r13; r08 |
 | static IR drop | 1% in the tile, 2% at the top | tile 0.25%; top passes (fed at its 12 M9 pins, tiles' current not included) | r13; r08 |
 | tile power | reported | 7.26 mW at TT from the workload | r13 |
@@ -52,7 +54,7 @@ RTL freeze). Every known miss stands in `signoff/pending` with its figure and ca
 The tile's figures come from r13's `signoff run` and the project's own checks
 (`make checks-acq_tile`: four-state, scan shift, chains, bit slices, SLVT and
 floorplan pass; clock slew fails). The top's r13 figures are the flow's own
-reports at the global route, with placement and global-route parasitics. The r08
+report after the routed ECO, on extracted wires. The r08
 figures come from `signoff run` on the top routed at commit 7640d30 with the stage
 scripts run directly (`runs/records/r08-top-first-route.rst`). `runs/runs.rst` lists every run.
 
