@@ -52,11 +52,6 @@ if {$eco_repair} {
 }
 
 # Save the routes, then report timing on the extracted wires
-write_db $build/6_4_eco.odb
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_4_eco.spef
-read_spef -corner slow $build/6_4_eco.spef
-read_spef -corner fast $build/6_4_eco.spef
-read_constraints
+eco_save
 source flow/scripts/report_stage.tcl
 report_stage 6_4_eco

@@ -107,3 +107,14 @@ proc eco_slew_nets {} {
   }
   return [lsort -unique $nets]
 }
+
+# Save the ECO's database, extract it, and time the extracted wires at both corners
+proc eco_save {} {
+  global build platform_dir
+  write_db $build/6_4_eco.odb
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/6_4_eco.spef
+  read_spef -corner slow $build/6_4_eco.spef
+  read_spef -corner fast $build/6_4_eco.spef
+  read_constraints
+}

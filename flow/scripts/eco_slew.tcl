@@ -53,12 +53,7 @@ puts "eco slew: $index nets driven from a $slew_buffer"
 eco_route $before "slew repair" $build/6_4_eco_slew.guide
 
 # Save the routes, then report timing on the extracted wires
-write_db $build/6_4_eco.odb
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_4_eco.spef
-read_spef -corner slow $build/6_4_eco.spef
-read_spef -corner fast $build/6_4_eco.spef
-read_constraints
+eco_save
 puts "eco slew: [eco_slew_violations] pins over their slew or capacitance limit after repair"
 source flow/scripts/report_stage.tcl
 report_stage 6_4_eco
