@@ -35,7 +35,7 @@ TILE_LIBS := $(acq_tile_LIBS)
 $(BUILD)/kidwelly_acq/2_scan.stamp: $(TILE_LEF) $(TILE_LIBS)
 $(BUILD)/kidwelly_acq/3_floorplan.stamp: flow/scripts/pins_top.tcl
 $(BUILD)/kidwelly_acq/5_1_global_place.stamp: flow/scripts/pins_top.tcl $(TILE_LIBS)
-$(BUILD)/kidwelly_acq/5_place.stamp: $(TILE_LIBS)
+$(BUILD)/kidwelly_acq/5_place.stamp: $(TILE_LIBS) flow/scripts/scan_feeds.tcl
 
 # Placement report of the top's own area, and its picture
 $(BUILD)/kidwelly_acq/reports/5_place_top.txt: $(BUILD)/kidwelly_acq/5_place.odb flow/scripts/report_place_top.tcl

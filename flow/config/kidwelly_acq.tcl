@@ -59,6 +59,9 @@ set tile_pin_clearance 0.3
 # Placement
 # Repair counts the macros, which fill about three quarters of the core.
 set place_density 0.55
+# Repeaters on the tiles' scan feeds, one a tile row (flow/scripts/scan_feeds.tcl)
+set place_scripts {flow/scripts/scan_feeds.tcl}
+set scan_feed_cell BUFx6f_ASAP7_75t_R
 set routing_layers M2-M7
 set clock_routing_layers M4-M7
 set setup_margin 0

@@ -42,6 +42,12 @@ global_route -start_incremental
 set units [$block getDbUnitsPerMicron]
 set index 0
 foreach net [eco_slew_nets] {
+  # Leave the nets that the flow keeps from repair, such as the top's scan
+  # feed repeaters, and say so
+  if {[[sta::sta_to_db_net [get_nets $net]] isDoNotTouch]} {
+    puts "eco slew: $net is kept from repair (dont_touch) and stays over its limit"
+    continue
+  }
   set driver [[sta::sta_to_db_net [get_nets $net]] getFirstOutput]
   lassign [[$driver getInst] getLocation] x y
   insert_buffer -net [get_nets $net] -buffer_cell $slew_buffer \

@@ -63,6 +63,13 @@ foreach port [$block getBTerms] {
 }
 puts "placement: $inserted port buffers inserted, $moved moved to their pins"
 
+# Level's own placement scripts, such as the top's scan feeds
+if {[info exists place_scripts]} {
+  foreach script $place_scripts {
+    source $script
+  }
+}
+
 # Give every load of a tie cell its own tie beside it
 foreach tie [list $tie_low $tie_high] {
   repair_tie_fanout [lindex $tie 0]/[lindex $tie 1]

@@ -1,0 +1,173 @@
+# Repeater chains on the tiles' scan feeds at the top
+#
+# Sourced by place.tcl after the ports are buffered, before repair. Each tile
+# chain runs from its scan_in port on the north edge to the tile's scan_in pin
+# on the tile's north edge, and from the tile's scan_out pin back to its port.
+# Between them lie the tile rows to the north, where only M7 is free, and the
+# 12 um row gaps. In r13 repair buffered these nets with BUFx2 cells wherever
+# the legalizer found room, and the routed wires carried 95 to 229 ps of
+# delay a span: scan_out[172] missed its functional budget by 371.2 ps.
+#
+# Here each feed gets one strong buffer just north of the tile's pin, one in
+# each row gap that it crosses, and a port buffer of the same cell, so that no
+# span is longer than a tile row and its gap (about 120 um). The buffers and
+# their nets are kept from repair (dont_touch), which would otherwise resize or
+# rebuffer them on the placement's average wire estimate.
+#
+# Settings (flow/config/<level>.tcl): scan_feed_cell, and the tiles' master,
+# chain count and the name pattern of the top's scan ports.
+
+set feed_block [ord::get_db_block]
+set feed_dbu [$feed_block getDbUnitsPerMicron]
+set feed_master [[ord::get_db] findMaster $scan_feed_cell]
+if {$feed_master eq "NULL"} {
+  error "scan feeds: no master $scan_feed_cell"
+}
+
+# Centre of an instance pin or of a port's pin, in DBU
+proc feed_pin_centre {object} {
+  if {[string match "*dbBTerm*" $object]} {
+    set box [[lindex [$object getBPins] 0] getBBox]
+  } else {
+    set box [$object getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The tiles, and the north edges of the tile rows in each column
+set feed_tiles {}
+set feed_row_tops {}
+foreach inst [$feed_block getInsts] {
+  if {[[$inst getMaster] getName] eq "acq_tile"} {
+    lappend feed_tiles $inst
+    set box [$inst getBBox]
+    lappend feed_row_tops [list [$box xMin] [$box yMax]]
+  }
+}
+if {[llength $feed_tiles] != 8} {
+  error "scan feeds: found [llength $feed_tiles] tiles, expected 8"
+}
+
+# The spots of a feed's buffers, from the tile's pin northwards: just north of
+# the tile, then just north of each tile of the same column that lies north
+# of it. The x runs from the pin's to the port's in step with y.
+proc feed_spots {tile pin_xy port_xy} {
+  global feed_row_tops feed_dbu macro_halo feed_master
+  lassign $pin_xy px py
+  lassign $port_xy qx qy
+  set column [[$tile getBBox] xMin]
+  set tops {}
+  foreach entry $feed_row_tops {
+    lassign $entry x top
+    if {$x == $column && $top >= $py} {
+      lappend tops $top
+    }
+  }
+  set tops [lsort -integer $tops]
+  # Clear the tiles' halo and keep the cell's own height above it
+  set clearance [expr {round(([lindex $macro_halo 1] + 0.3) * $feed_dbu)}]
+  set half_width [expr {[$feed_master getWidth] / 2}]
+  set spots {}
+  set near [expr {round(20 * $feed_dbu)}]
+  foreach top $tops {
+    set y [expr {$top + $clearance}]
+    # The port buffer serves a spot next to the port
+    if {abs($qy - $y) < $near} {
+      continue
+    }
+    set fraction [expr {double($y - $py) / max(1, $qy - $py)}]
+    set x [expr {round($px + $fraction * ($qx - $px)) - $half_width}]
+    lappend spots [list [expr {$x / double($feed_dbu)}] [expr {$y / double($feed_dbu)}]]
+  }
+  return $spots
+}
+
+# Build one chain. For a scan_in feed the buffers go in from the port south
+# to the tile; for a scan_out feed from the tile north to the port. Each
+# insert_buffer -net puts a buffer after the net's driver, so the chain grows
+# from the driver's end.
+set feed_count 0
+set feed_nets 0
+set feed_keep {}
+foreach tile $feed_tiles {
+  set tile_name [string map {\\ {}} [$tile getName]]
+  if {![regexp {^g_tile\[(\d+)\]\.u_tile$} $tile_name -> tile_index]} {
+    error "scan feeds: unexpected tile name $tile_name"
+  }
+  foreach iterm [$tile getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^scan_(in|out)\[(\d+)\]$} $pin -> direction chain]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "scan feeds: $tile_name/$pin is unconnected"
+    }
+    # Walk from the tile's pin through the buffers that global placement
+    # left on the feed to the port buffer, and take out those between
+    set port_buffer {}
+    set between {}
+    set walk $net
+    while {$port_buffer eq {}} {
+      set next {}
+      foreach other [$walk getITerms] {
+        if {[$other getInst] ne $tile && [lsearch -exact $between [$other getInst]] < 0} {
+          lappend next [$other getInst]
+        }
+      }
+      if {[llength $next] != 1 || [llength [$walk getBTerms]] != 0 || ![is_buffer [lindex $next 0]]} {
+        error "scan feeds: [$walk getName] on $tile_name/$pin does not run through buffers to a port buffer"
+      }
+      set buffer [lindex $next 0]
+      set far {}
+      foreach buffer_pin [$buffer getITerms] {
+        set candidate [$buffer_pin getNet]
+        if {$candidate ne "NULL" && $candidate ne $walk && [$candidate getSigType] eq "SIGNAL"} {
+          set far $candidate
+        }
+      }
+      if {$far eq {}} {
+        error "scan feeds: buffer [$buffer getName] on $tile_name/$pin has one net"
+      }
+      if {[llength [$far getBTerms]] == 1} {
+        set port_buffer $buffer
+        set port_xy [feed_pin_centre [lindex [$far getBTerms] 0]]
+      } else {
+        lappend between $buffer
+        set walk $far
+      }
+    }
+    if {$between ne {}} {
+      remove_buffers {*}[lmap buffer $between {$buffer getName}]
+      set net [$iterm getNet]
+    }
+    replace_cell [$port_buffer getName] $scan_feed_cell
+    lappend feed_keep [$port_buffer getName]
+    set spots [feed_spots $tile [feed_pin_centre $iterm] $port_xy]
+    if {$direction eq "in"} {
+      set spots [lreverse $spots]
+    }
+    set current [$net getName]
+    set step 0
+    foreach spot $spots {
+      set name "scan_feed_${tile_index}_${direction}_${chain}_$step"
+      # insert_buffer appends a number to the names that it is given
+      set buffer [get_full_name [insert_buffer -net [get_nets $current] -buffer_cell $scan_feed_cell \
+        -location $spot -buffer_name $name -net_name ${name}_net]]
+      lappend feed_keep $buffer
+      # Go on from the net that the new buffer drives
+      set current [get_full_name [get_nets -of_objects [get_pins $buffer/Y]]]
+      incr step
+      incr feed_count
+    }
+    incr feed_nets
+  }
+}
+# Keep every net at the repeaters' pins, since insert_buffer names the new
+# net on the driver's side of each buffer
+set feed_keep_nets [lsort -unique [lmap pin [get_pins -of_objects [get_cells $feed_keep] -filter "direction != internal"] {
+  get_full_name [get_nets -of_objects $pin]
+}]]
+set_dont_touch [get_cells $feed_keep]
+set_dont_touch [get_nets $feed_keep_nets]
+puts "scan feeds: $feed_nets tile scan feeds, $feed_count $scan_feed_cell repeaters, port buffers resized to $scan_feed_cell"
