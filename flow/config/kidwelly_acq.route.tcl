@@ -39,6 +39,8 @@ set gate_pad_levels 24
 set gate_early_tap_distance 150
 set gate_pad_span 320
 set top_balance_passes 8
+# Passes after those that only add and take off pads, which move no other sink
+set top_balance_settle_passes 3
 # Weight of a sink's distance from the target at FF, against SS
 set top_balance_fast_weight 0.5
 # Wire delay to a sink's clock pin in ps per square um: half of M5's 19.3

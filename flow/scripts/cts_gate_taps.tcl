@@ -223,7 +223,9 @@ dict for {sink registers} [balance_clusters] {
 set pad_count 0
 set pad_steps [dict create]
 set pad_changes [dict create]
-for {set pass 1} {$pass <= $top_balance_passes} {incr pass} {
+for {set pass 1} {$pass <= $top_balance_passes + $top_balance_settle_passes} {incr pass} {
+  # The last passes only add and take off pads, which move no other sink
+  set allow_moves [expr {$pass <= $top_balance_passes}]
   set next_changes [dict create]
   set fast_target [balance_fast_target]
   set lates [dict create]
@@ -278,6 +280,10 @@ for {set pass 1} {$pass <= $top_balance_passes} {incr pass} {
       incr unpadded $count
       continue
     }
+    if {!$allow_moves} {
+      incr stuck
+      continue
+    }
     set excluded [dict create]
     if {[string match BUF* [[[$sink getInst] getMaster] getName]]} {
       foreach net [balance_tree [[[$sink getInst] findITerm Y] getNet]] {
@@ -310,6 +316,8 @@ dict for {sink registers} $sink_groups {
   set late [balance_group_late $registers]
   if {abs($late) > $gate_tolerance} {
     incr off
+    puts [format "clock top balance: sink %s %+.1f ps from the target, blended, %d registers" \
+      "[[$sink getInst] getName]/[[$sink getMTerm] getName]" $late [llength $registers]]
   }
   if {abs($late) > abs($worst)} {
     set worst $late
