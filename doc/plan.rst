@@ -473,7 +473,15 @@ placed tile, and gives 250.0 um by 500.0 um.
    * - north
      - ``scan_en``, ``scan_in[23:0]`` and ``scan_out[23:0]``, 49 pins.
 
-The tile routes on M1 to M6.
+The tile routes on M1 to M6. Its abstract obstructs M1 to M6 over the whole tile.
+The top reads a second abstract, open on M6, and obstructs M6 over each tile by an
+obstruction of its own. OpenROAD's global router takes the layer above a block's
+obstruction as closed wherever the obstruction lies: with the tile's M6 obstructed
+in the abstract, the top's router found no M7 over any tile (r14), and routed the
+tiles' scan feeds round the tiles on M2 and M3. An obstruction of the top's own
+does not close the layer above it. In a trial global route of the top on r14's
+placement so (ideal clocks), the feeds' worst slack went from -125.9 to +19.2 ps
+at ``scan_out`` and from -87.8 to +114.2 ps at ``scan_in``.
 
 **Bit-slice array.** The slot registers are placed by script as bit slices. Each
 register bit has a placement row of its own, which holds that bit of all slots, and slot
@@ -574,6 +582,17 @@ history column.
 The top routes signals on M1 to M7 and may use M7 over the tiles. M8 and M9 carry
 only power.
 
+**Scan feeds.** Each tile chain runs from its ``scan_in`` port on the north edge to
+the tile's north edge and back to its ``scan_out`` port, over the tile rows north of
+the tile. In the functional mode these are real paths against 400 ps budgets, and
+the tile's own path from its clock pin to ``scan_out`` takes about 460 ps at SS
+with the tile's latency. The placement script (``scan_feeds.tcl``) therefore
+takes out the buffers that global placement left on the 384 feeds, gives each
+port a ``BUFx6f`` and puts one ``BUFx6f`` just north of each tile row that the feed
+crosses, so no span is longer than a row and its gap (about 120 um, some 40 ps on
+M7), and keeps those cells and nets from repair. The spans need M7 over the tiles
+(see the tile's routing layers above).
+
 
 Clock tree
 ----------
@@ -610,6 +629,13 @@ with the builder's own balancing. Routed in r12, they lie within the sign-off's
 171.4 ps at FF from the clock pin, and hold repair at the tree added 1,270 buffers
 (1,837 in r07).
 
+Each clock gate whose subtree root lies more than 4 um from it after legalizing is
+an ``ICGx3`` in place of the ``ICGx1``. The tree builder puts the root on the
+gate's own site and legalizing moved it 15 to 22 um away in the dense slot rows,
+where the ``ICGx1`` drove that wire at up to 155.9 ps of slew at SS once routed
+(r14). A stronger gate adds no stage. On r14's placement it resized 18 gates, and
+the routed tile (before its ECO) had no root over the SDC's 80 ps at SS.
+
 **Top.** The tiles' clock pins are detached before the tree and fed after it by a
 tree of their own: a trunk from a buffer at the clock port to the middle of the
 central channel, which all eight clock pins face, then halves down the channel
@@ -635,7 +661,11 @@ is wanted; an early sink gets ``BUFx2`` buffers before it, one per 15 ps; a
 sink that its buffers made late loses one. A tap's arrival at a sink is taken
 at its driver plus the wire's delay, half of M5's resistance times its
 capacitance for the squared distance (about 37 ps over 150 um). The passes
-repeat six times, since each move loads its tap. An SRAM gate whose lead exceeds
+repeat eight times, since each move loads its tap, and three more passes only
+add and take off pads, which move no other sink: the moving passes swing the
+worst sink by a few hundred ps as taps gain and lose loads (r14: +241 to -342
+ps), and the settling passes bring every sink to within about 10 ps (r15: worst
++13.6 ps, ungated registers 574.6 to 619.5 ps at SS). An SRAM gate whose lead exceeds
 the SRAM clock lead below by more than the tolerance is delayed the same way,
 and the tiles' tree is among its taps. The tiles' and the top's trees are both chains
 of buffers with short wires, so they scale alike across corners, and the tile

@@ -29,10 +29,13 @@ endef
 $(eval $(call level_views,acq_tile))
 $(eval $(call level_views,kidwelly_acq))
 TILE_LEF := $(acq_tile_LEF)
+# The abstract for routing at the top, written beside the tile's abstract
+TILE_ROUTE_LEF := $(BUILD)/acq_tile/acq_tile_route.lef
+$(TILE_ROUTE_LEF): $(TILE_LEF) ;
 TILE_LIBS := $(acq_tile_LIBS)
 
 # Top stages that read the tile's views or the pin script
-$(BUILD)/kidwelly_acq/2_scan.stamp: $(TILE_LEF) $(TILE_LIBS)
+$(BUILD)/kidwelly_acq/2_scan.stamp: $(TILE_LEF) $(TILE_ROUTE_LEF) $(TILE_LIBS)
 $(BUILD)/kidwelly_acq/3_floorplan.stamp: flow/scripts/pins_top.tcl
 $(BUILD)/kidwelly_acq/5_1_global_place.stamp: flow/scripts/pins_top.tcl $(TILE_LIBS)
 $(BUILD)/kidwelly_acq/5_place.stamp: $(TILE_LIBS) flow/scripts/scan_feeds.tcl

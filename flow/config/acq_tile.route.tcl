@@ -20,6 +20,8 @@ set gate_tap_port 0
 set gate_tap_distance 25
 set tap_capacity 2
 set gate_tolerance 10
+# Give a gate a stronger drive when its subtree root lies farther than this, in um
+set gate_root_distance 4
 set balance_max_levels 4
 
 # Hold margin inside the tile, since flat hold reads a few ps worse than the

@@ -34,6 +34,9 @@ set strap_pitch 5.4
 # Placement
 set place_density 0.62
 set routing_layers M2-M6
+# The top reads an abstract open on M6 and obstructs M6 over the tiles itself,
+# so that its global router finds M7 over them (flow/scripts/abstract_lef.tcl)
+set abstract_open_layers {M6}
 set clock_routing_layers M4-M6
 set setup_margin 0
 set max_utilization 70

@@ -17,7 +17,10 @@ set tile_views $::env(BUILD)/acq_tile/acq_tile
 set macro_lefs [list \
   $platform_dir/lef/fakeram7_64x256.lef \
   $platform_dir/lef/fakeram7_128x64.lef]
-set block_lefs [list $tile_views.lef]
+# The tile's abstract for routing leaves M6 open, and the power grid script
+# obstructs M6 over each tile at the top (tile_closed_layers)
+set block_lefs [list ${tile_views}_route.lef]
+set tile_closed_layers {M6}
 set block_libs {}
 
 # Tile timing views by corner

@@ -126,6 +126,41 @@ proc balance_buffer_gate {gate cell} {
     -buffer_name [$gate getName]_drive -net_name [$net getName]_drive
 }
 
+# Drive each gate's subtree from a stronger gate where legalizing puts the
+# subtree's root buffer far from the gate. The tree builder puts the root on
+# the gate's own site, and legalizing moved it 15 to 22 um away in the dense
+# slot rows of r14's tile, where the ICGx1 then drove that wire with up to
+# 155.9 ps of slew at SS once routed. A stronger gate adds no stage.
+if {[info exists gate_root_distance]} {
+  detailed_placement
+  set resized_gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICGx1_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] gate_x gate_y
+    set far 0
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        lassign [[$pin getInst] getLocation] load_x load_y
+        if {(abs($load_x - $gate_x) + abs($load_y - $gate_y)) / double($units) > $gate_root_distance} {
+          set far 1
+        }
+      }
+    }
+    if {$far} {
+      replace_cell [$inst getName] [string map {ICGx1_ ICGx3_} [[$inst getMaster] getName]]
+      incr resized_gates
+    }
+  }
+  estimate_parasitics -placement
+  puts "clock balance: $resized_gates gates resized to drive a subtree root farther than $gate_root_distance um"
+}
+
 # Measure the ungated registers, each gate's subtree and each block's latency
 lassign [balance_sinks $clock_root] ungated gates
 set reference [balance_mean $ungated]

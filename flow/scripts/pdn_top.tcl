@@ -47,6 +47,26 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
+# Obstruct the layers over each tile that the tile's routing abstract leaves
+# open, after the grid has landed its vias on the tiles' M6 pins
+set tech [[ord::get_db] getTech]
+set block [ord::get_db_block]
+set closed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "acq_tile"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer $tile_closed_layers {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    incr closed
+  }
+}
+if {$closed != 8 * [llength $tile_closed_layers]} {
+  error "power grid: $closed tile obstructions, expected [expr {8 * [llength $tile_closed_layers]}]"
+}
+puts "power grid: $tile_closed_layers obstructed over the 8 tiles"
+
 # Give M8 and M9 the resistance of the extraction rules, which the kit's
 # layers lack, so that the grid check can build its network
 set_layer_rc -layer M8 -resistance 8.4e-3
