@@ -25,12 +25,19 @@ r12    d4e4aaa   tile    sign-off         +53.1     0       +0.5      0         
 r12    ddd2cfe   top     global route     -61.3     -310    -91.3     0         n/a   35,014 cells after the tree (its figures); 5,988 hold buffers at the 15% cap; stopped in the repair
 r13    5b81546   tile    sign-off         +42.2     0       +8.2      0         0     35,267 cells, 55.0%, 1,709 hold buffers; make signoff, clean checkout; FAIL slew at SS on 8 nets
 r13    c17775a   top     routed ECO       -371.2    -8167   -7.6      0         0     42,732 cells; tree balanced per cluster, 12,445 hold buffers; final stopped on an ECO overlap
+r14    894c5d2*  tile    sign-off         +30.4     0       +5.1      0         0     35,505 cells, 55.2%; ECO slew session, no slew miss; FAIL only on two stale pending rows
+r14    894c5d2   top     global route     -240.4    -8772   -16.5     0         n/a   44,559 cells; scan-feed repeaters routed round the tiles; tree spread 561 to 783 ps; stopped in the detailed route
+r15    2c33de7   top     routed ECO       -245.7    -9364   -15.7     0         1     43,472 cells at the global route; tree sinks within 13.6 ps; 1 M4 spacing violation after the detailed route
 =====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit. r11
 ran with the port buffers of the placement script then in progress, committed
 with small edits in 156f6cc; its slack is from OpenSTA with each corner's parasitics
 read on their own, since the flow's final report then read them once.
+r14's tile ran to its detailed route at 1b267b8 and from its routed ECO on at
+894c5d2, pulled into the checkout while it ran; r15 ran the top only, in a copy of
+r14's build folder with make's ``-o`` keeping the tile and the top's synthesis
+(``records/r14-scan-feeds-and-top-route.rst``).
 
 Records
 -------
@@ -43,3 +50,4 @@ Records
 - ``records/r09-clock-balance.rst``: r09 to r11, the balanced clock trees of both levels.
 - ``records/r12-release-run.rst``: r12, the release run from a clean checkout.
 - ``records/r13-tile-and-top-tree.rst``: r13, the tile with repair margins and the top's clock tree rebuilt.
+- ``records/r14-scan-feeds-and-top-route.rst``: r14 and r15, the tile's routed ECO, the top's scan feeds, the global router over the tiles and the settling passes of the top's tree.

@@ -9,54 +9,54 @@ the tile `acq_tile`, hardened once and placed eight times, and the top `kidwelly
 
 ![Routed correlator tile](runs/acq_tile_route.png)
 
-The design is **not signed off**, and Release 1.0 is not declared. The last run,
-r13 (`make signoff` in a clean checkout, `runs/records/r13-tile-and-top-tree.rst`),
-rebuilt the tile at 5b81546 with slew repair 20% inside the limits and a 10 ps
-hold margin. The tile passes sign-off's slack (+42.2 ps setup, +8.2 ps hold at
-FF), clock port skew, DRC, LVS, IR and every functional check, and fails one item:
-46 pins over the slew limit at SS, on eight nets that the routed ECO rerouted with
-detours. `flow/scripts/eco_slew.tcl`, committed after r13, repairs them on the
-ECO's own extraction (a trial on r13's tile left none), but has not yet run inside
-a `make signoff`. At the top, r13 found that the tree builder's own spread, not
-only the clock gates, caused the hold floods of r08 and r12, and rebuilt the top's
-tree so that every gate and register cluster is balanced at SS and FF; hold repair
-at the tree then completed (11,345 buffers). The top routed with no overflow and
-no detailed-route violations, and after the routed ECO its hold at FF was -7.6 ps
-and its setup at SS -371.2 ps, on the tiles' scan outputs and inputs, which cross
-the top in long spans of weak repeaters (wires are now buffered every 100 um). The
-ECO resized a locked buffer in place and the final stage stopped on the overlap
-(fixed in 4e25d9d), so the top's final stage, sign-off and flat timing of r13 did
-not run; the top's sign-off figures below are still those of r08. The RTL is frozen (`doc/plan.rst`, section
-RTL freeze). Every known miss stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**, and Release 1.0 is not declared. The last runs
+are r14 and r15 (`runs/records/r14-scan-feeds-and-top-route.rst`). r14 is `make
+signoff` in a clean checkout of 1b267b8, with 894c5d2 pulled in before the tile's
+routed ECO and the top's placement. Its tile passes every check of sign-off,
+slack (+30.4 ps setup at SS, +5.1 ps hold at FF), port skew (48.0 ps at SS),
+electrical, DRC, LVS, IR and the functional checks, and ended FAIL only because
+two rows of `signoff/pending` had no miss left under them (removed since; the
+tile's sign-off has not run again). Of the project's own checks, clock slew fails
+at 41 pins at SS; a fix is committed but not yet run in `make signoff`. r15 ran
+the top alone from r14's tile at 2c33de7, whose clock balance ends with passes that
+only add and take off pads: every top clock sink lies within 14 ps of its target.
+The top's setup misses on the tiles' scan feeds (-245.7 ps at the global route):
+OpenROAD's global router takes M7 over the tiles as closed, because the tile's
+abstract obstructs M6, and routed the feeds round the tiles. 63476fe has the top
+read an abstract open on M6 and obstruct M6 over the tiles itself; in a trial
+global route the feeds' worst slack went from -125.9 to +19.2 ps. r15's top was in its routed ECO when this was written (setup -310.6 ps at SS
+and hold -49.1 ps at FF before the ECO's repair); its sign-off had not run.
+The RTL is frozen (`doc/plan.rst`, section RTL freeze). Every known miss stands
+in `signoff/pending` with its figure and cause.
 
 ## Targets and measured results
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +42.2 ps; top -371.2 ps after the routed ECO (flow report, extracted), -297.6 ps at r08's sign-off, flat -377.0 ps in r08 | r13, 5b81546; r13, c17775a; r08 |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +8.2 ps at FF, +13.8 ps at SS; top -7.6 ps at FF after the routed ECO (flow report, extracted), -235.4 ps at r08's sign-off | r13; r13; r08 |
-| clock port skew | port registers within 50 ps of the mean | tile 47.9 ps at SS, 36.1 at TT, 29.5 at FF | r13 |
-| clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 49.6 ps at TT at register pins; 32 pins over 80 ps at SS, 5 at TT and 1 at FF at gated subtree roots (open) | r13 |
+| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +30.4 ps; top -245.7 ps at the global route (flow report, placement of the scan feeds before 63476fe), -297.6 ps at r08's sign-off, flat -377.0 ps in r08 | r14; r15, 2c33de7; r08 |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +5.1 ps at FF, +12.4 ps at SS; top -15.7 ps at FF at the global route before its repair, -49.1 ps on the extracted routes before the routed ECO, -235.4 ps at r08's sign-off | r14; r15; r08 |
+| clock port skew | port registers within 50 ps of the mean | tile 48.0 ps at SS, 35.9 at TT, 29.3 at FF; top clock sinks within 13.6 ps of their target at SS and FF blended at the tree (placement parasitics) | r14; r15 |
+| clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 46.6 ps at TT at register pins; 41 pins over 80 ps at SS and 5 at TT, at gated subtree roots and lane-best leaf inputs (open) | r14 |
 | throughput | at most 528 cycles a pass | 528 cycles a pass, 176 hypotheses a pass in the workload (192 in a full pass at 24 slots) | bench workload, r12 |
-| tile size | about 24,000 cells (ceiling 48,000) | 33,375 synthesized, 35,267 routed, at SLOTS = 24 | r13 |
-| top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized; 27,734 placed, 40,849 after the tree and 42,732 after the routed ECO in r13 (13,188 hold buffers); 28,132 routed in r08 | r04; r13; r08 |
-| tile outline and utilization | near-square at 52% | 90.3 x 107.9 um (1.20, 9,745.9 um2), 52.8% in the floorplan (held there, at most 53%), 55.0% routed | r13 |
+| tile size | about 24,000 cells (ceiling 48,000) | 33,375 synthesized, 35,505 routed, at SLOTS = 24 | r14 |
+| top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized; 28,673 placed (576 scan-feed repeaters), 41,023 after the tree (10,618 hold buffers) and 43,472 at the global route | r04; r15 |
+| tile outline and utilization | near-square at 52% | 90.3 x 107.9 um (1.20, 9,745.9 um2), 52.8% in the floorplan (held there, at most 53%), 55.2% routed | r14 |
 | top outline and channels | 2:1, channels at most 12 um | 250.0 x 500.0 um, channels 11.5 and 12.0 um | r05, 37a0fde |
-| SLVT share | at most 28% of cells at each level | tile 16.7% routed, top 6.7% after the routed ECO | r13; r13 |
-| scan chains | at most 300 flops, one clock each | tile 24 chains of 225 or 226; top 23 clk_core chains of 245 or 246 and one clk_cfg chain of 93 | r13; r08 |
-| static IR drop | 1% in the tile, 2% at the top | tile 0.25%; top passes (fed at its 12 M9 pins, tiles' current not included) | r13; r08 |
-| tile power | reported | 7.26 mW at TT from the workload | r13 |
-| bit slices | every register within 1 um of its site | 2,016 registers, none moved, on the routed tile | r13 |
-| mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 26 and 13 (open, the seven survivors argued in `signoff/pending`) | r13; 5852384 |
-| coverage | 90% of lines and branches | tile 100% lines, 99.0% branches; top 99.8% and 99.8% | r13; c2f08c2 |
-| sign-off | SIGNOFF PASS at every level | tile SIGNOFF FAIL (25 checks pass, electrical fails on slew at SS); top FAIL in r08 | r13; r08 |
+| SLVT share | at most 28% of cells at each level | tile 16.6% routed, top 6.7% after r13's routed ECO | r14; r13 |
+| scan chains | at most 300 flops, one clock each | tile 24 chains of 225 or 226; top 23 clk_core chains of 245 or 246 and one clk_cfg chain of 93 | r14; r08 |
+| static IR drop | 1% in the tile, 2% at the top | tile 0.29%; top passes (fed at its 12 M9 pins, tiles' current not included) | r14; r08 |
+| tile power | reported | 7.26 mW at TT from the workload | r14 |
+| bit slices | every register within 1 um of its site | 2,016 registers, none moved, on the routed tile | r14 |
+| mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 26 and 13 (open, the seven survivors argued in `signoff/pending`) | r14; 5852384 |
+| coverage | 90% of lines and branches | tile 100% lines, 99.0% branches; top 99.8% and 99.8% | r14; c2f08c2 |
+| sign-off | SIGNOFF PASS at every level | tile SIGNOFF FAIL in r14 (26 checks pass; electrical fails only on two pending rows with no miss left, removed in 7ae335c); top not yet signed off since r08 (FAIL) | r14; r08 |
 
-The tile's figures come from r13's `signoff run` and the project's own checks
+The tile's figures come from r14's `signoff run` and the project's own checks
 (`make checks-acq_tile`: four-state, scan shift, chains, bit slices, SLVT and
-floorplan pass; clock slew fails). The top's r13 figures are the flow's own
-report after the routed ECO, on extracted wires. The r08
-figures come from `signoff run` on the top routed at commit 7640d30 with the stage
-scripts run directly (`runs/records/r08-top-first-route.rst`). `runs/runs.rst` lists every run.
+floorplan pass; clock slew fails). The top's r15 figures are the flow's own
+reports (placement parasitics at the tree and global route). The r08 figures come
+from `signoff run` on the top routed at commit 7640d30 with the stage scripts run
+directly (`runs/records/r08-top-first-route.rst`). `runs/runs.rst` lists every run.
 
 ## Using the repository
 
