@@ -39,6 +39,15 @@ r14's tile ran to its detailed route at 1b267b8 and from its routed ECO on at
 r14's build folder with make's ``-o`` keeping the tile and the top's synthesis
 (``records/r14-scan-feeds-and-top-route.rst``).
 
+Pictures
+--------
+
+- ``acq_tile_route.png``: the routed tile of r14 (its ``6_final.png``, scaled down).
+- ``acq_tile_place.png``: an earlier placed tile.
+- ``kidwelly_acq_place.png``: the placed top of r15, with the scan-feed repeaters in
+  the row gaps (its ``5_place.png``, scaled down).
+- ``kidwelly_acq_route.png``: the routed top of r13.
+
 Records
 -------
 
