@@ -27,7 +27,7 @@ r13    5b81546   tile    sign-off         +42.2     0       +8.2      0         
 r13    c17775a   top     routed ECO       -371.2    -8167   -7.6      0         0     42,732 cells; tree balanced per cluster, 12,445 hold buffers; final stopped on an ECO overlap
 r14    894c5d2*  tile    sign-off         +30.4     0       +5.1      0         0     35,505 cells, 55.2%; ECO slew session, no slew miss; FAIL only on two stale pending rows
 r14    894c5d2   top     global route     -240.4    -8772   -16.5     0         n/a   44,559 cells; scan-feed repeaters routed round the tiles; tree spread 561 to 783 ps; stopped in the detailed route
-r15    2c33de7   top     routed ECO       -245.7    -9364   -15.7     0         1     43,472 cells at the global route; tree sinks within 13.6 ps; 1 M4 spacing violation after the detailed route
+r15    2c33de7   top     routed ECO       -309.4    -17545  -8.9      0         1     44,582 cells; tree sinks within 13.6 ps; scan feeds routed round the tiles; 1 M4 spacing violation
 =====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit. r11

@@ -178,5 +178,14 @@ scan-feed net routed along the edge of tile 3 and the tile:
    	bbox = (158.4830, 296.9280) - (158.5440, 296.9520) on Layer M4
 
 The routed ECO started from -310.6 ps of setup at SS and -49.1 ps of hold at FF on
-the extracted routes, and added 1,110 hold buffers. Its results, and the top's
-final stage, views and sign-off, were not in when this record was written.
+the extracted routes, added 1,110 hold buffers and routed 2,188 nets again:
+
+.. code-block:: text
+
+   stage (r15 top)     setup WNS (SS)   TNS (SS)      hold WNS (FF)   hold WNS (SS)   cells    routing violations
+   detailed route        -310.6 ps        (n/a)         -49.1 ps        (n/a)           43,472   1
+   routed ECO            -309.4 ps      -17,545 ps       -8.9 ps        -15.2 ps        44,582   1
+
+The violation moved with the feed's route (to y = 321.07 um) and stayed. Setup is
+the scan feeds' detours. The top's final stage, views and sign-off of r15 ran
+after this record was written, if at all; the next run takes the fix of 63476fe.

@@ -24,8 +24,9 @@ The top's setup misses on the tiles' scan feeds (-245.7 ps at the global route):
 OpenROAD's global router takes M7 over the tiles as closed, because the tile's
 abstract obstructs M6, and routed the feeds round the tiles. 63476fe has the top
 read an abstract open on M6 and obstruct M6 over the tiles itself; in a trial
-global route the feeds' worst slack went from -125.9 to +19.2 ps. r15's top was in its routed ECO when this was written (setup -310.6 ps at SS
-and hold -49.1 ps at FF before the ECO's repair); its sign-off had not run.
+global route the feeds' worst slack went from -125.9 to +19.2 ps. After its routed ECO r15's top stood at -309.4 ps of setup at SS (the feeds),
+-8.9 ps of hold at FF and one routing violation, where a feed ran along a tile's
+edge; its sign-off had not run when this was written.
 The RTL is frozen (`doc/plan.rst`, section RTL freeze). Every known miss stands
 in `signoff/pending` with its figure and cause.
 
@@ -33,13 +34,13 @@ in `signoff/pending` with its figure and cause.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +30.4 ps; top -245.7 ps at the global route (flow report, placement of the scan feeds before 63476fe), -297.6 ps at r08's sign-off, flat -377.0 ps in r08 | r14; r15, 2c33de7; r08 |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +5.1 ps at FF, +12.4 ps at SS; top -15.7 ps at FF at the global route before its repair, -49.1 ps on the extracted routes before the routed ECO, -235.4 ps at r08's sign-off | r14; r15; r08 |
+| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +30.4 ps; top -309.4 ps after the routed ECO (flow report, extracted; scan feeds routed round the tiles, fixed in 63476fe, not yet run), -297.6 ps at r08's sign-off, flat -377.0 ps in r08 | r14; r15, 2c33de7; r08 |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +5.1 ps at FF, +12.4 ps at SS; top -8.9 ps at FF and -15.2 ps at SS after the routed ECO (flow report, extracted), -235.4 ps at r08's sign-off | r14; r15; r08 |
 | clock port skew | port registers within 50 ps of the mean | tile 48.0 ps at SS, 35.9 at TT, 29.3 at FF; top clock sinks within 13.6 ps of their target at SS and FF blended at the tree (placement parasitics) | r14; r15 |
 | clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 46.6 ps at TT at register pins; 41 pins over 80 ps at SS and 5 at TT, at gated subtree roots and lane-best leaf inputs (open) | r14 |
 | throughput | at most 528 cycles a pass | 528 cycles a pass, 176 hypotheses a pass in the workload (192 in a full pass at 24 slots) | bench workload, r12 |
 | tile size | about 24,000 cells (ceiling 48,000) | 33,375 synthesized, 35,505 routed, at SLOTS = 24 | r14 |
-| top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized; 28,673 placed (576 scan-feed repeaters), 41,023 after the tree (10,618 hold buffers) and 43,472 at the global route | r04; r15 |
+| top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized; 28,673 placed (576 scan-feed repeaters), 41,023 after the tree (10,618 hold buffers), 44,582 after the routed ECO | r04; r15 |
 | tile outline and utilization | near-square at 52% | 90.3 x 107.9 um (1.20, 9,745.9 um2), 52.8% in the floorplan (held there, at most 53%), 55.2% routed | r14 |
 | top outline and channels | 2:1, channels at most 12 um | 250.0 x 500.0 um, channels 11.5 and 12.0 um | r05, 37a0fde |
 | SLVT share | at most 28% of cells at each level | tile 16.6% routed, top 6.7% after r13's routed ECO | r14; r13 |
