@@ -186,6 +186,18 @@ the extracted routes, added 1,110 hold buffers and routed 2,188 nets again:
    detailed route        -310.6 ps        (n/a)         -49.1 ps        (n/a)           43,472   1
    routed ECO            -309.4 ps      -17,545 ps       -8.9 ps        -15.2 ps        44,582   1
 
-The violation moved with the feed's route (to y = 321.07 um) and stayed. Setup is
+The violation moved with the feed's route (to y = 321.07 um) and stayed. The
+ECO's slew session then found 158 pins over their slew or capacitance limit, all
+on nets that the flow keeps from repair: the scan feeds' detoured spans and the
+port nets of the feeds' port buffers. It left them, and said so for each net:
+
+.. code-block:: text
+
+   eco slew: 158 pins over their slew or capacitance limit
+   eco slew: scan_feed_5_out_8_1_net8303 is kept from repair (dont_touch) and stays over its limit
+   eco slew: 0 nets driven from a BUFx4_ASAP7_75t_R
+
+Keeping the feeds from repair is a weakness as well as a guard: a feed span that
+routes long stays over its limit, and only its placement can mend it. Setup is
 the scan feeds' detours. The top's final stage, views and sign-off of r15 ran
 after this record was written, if at all; the next run takes the fix of 63476fe.
