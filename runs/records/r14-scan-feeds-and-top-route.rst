@@ -201,3 +201,14 @@ Keeping the feeds from repair is a weakness as well as a guard: a feed span that
 routes long stays over its limit, and only its placement can mend it. Setup is
 the scan feeds' detours. The top's final stage, views and sign-off of r15 ran
 after this record was written, if at all; the next run takes the fix of 63476fe.
+
+Next run
+--------
+
+r16, ``make -k -j2 signoff`` in a clean checkout of fa4b719 (the top's abstract
+open on M6 with its own M6 obstruction, and the tile's gates upsized), was started
+in the last hour of this session and will not have finished by its end. Its tile
+tree matched the trial (18 gates resized, ungated registers at 295.5 ps against
+a target of 277.1 ps at SS, 1,861 hold buffers) and its global route read +7.0 ps
+of setup at SS and +2.9 ps of hold at FF. Its stamps follow content, so the next
+session can continue it in the same folder if that is kept.
