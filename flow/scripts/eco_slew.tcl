@@ -56,6 +56,11 @@ foreach net [eco_slew_nets] {
   incr index
 }
 puts "eco slew: $index nets driven from a $slew_buffer"
+if {$index == 0} {
+  # Nothing changed: routing again would only redo the whole detailed route
+  # (r15's top: every net over a limit was kept from repair)
+  exit
+}
 eco_route $before "slew repair" $build/6_4_eco_slew.guide
 
 # Save the routes, then report timing on the extracted wires
