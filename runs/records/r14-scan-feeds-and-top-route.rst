@@ -211,4 +211,6 @@ in the last hour of this session and will not have finished by its end. Its tile
 tree matched the trial (18 gates resized, ungated registers at 295.5 ps against
 a target of 277.1 ps at SS, 1,861 hold buffers) and its global route read +7.0 ps
 of setup at SS and +2.9 ps of hold at FF. Its stamps follow content, so the next
-session can continue it in the same folder if that is kept.
+session can continue it in the same folder if that is kept. f400b55, which only
+stops the ECO's slew session when it buffered no net, was pulled into r16's
+checkout while its tile was in the detailed route, before its routed ECO.
