@@ -70,3 +70,10 @@ set eco_repair 1
 
 # Global route capacity by layer
 set routing_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+# Assign layers by resistance, so that long nets such as the tiles' scan
+# feeds take M7 over the tiles and not M3 down the channel between the tile
+# columns or along the east edge. Trial on r17's tree, global route without
+# repair: worst slack -56.3 to -50.2 ps at SS, TNS -3,074 to -1,517 ps, no
+# scan feed among the 20 worst endpoints (scan_in[161] to tile 6: first
+# span 164 to 87 ps); the route took some 25 minutes in place of 4.
+set global_route_arguments -resistance_aware

@@ -15,8 +15,11 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+if {![info exists global_route_arguments]} {
+  set global_route_arguments {}
+}
 global_route -guide_file $build/6_2_route.guide -congestion_iterations 100 \
-  -congestion_report_file $reports/6_2_congestion.rpt -verbose
+  -congestion_report_file $reports/6_2_congestion.rpt -verbose {*}$global_route_arguments
 
 # Repair what the routes change, at both corners, with the port budgets
 # taken from the routed tree, then reroute what moved

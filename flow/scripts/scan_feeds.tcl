@@ -50,8 +50,17 @@ if {[llength $feed_tiles] != 8} {
 
 # The spots of a feed's buffers, from the tile's pin northwards: just north of
 # the tile, then just north of each tile of the same column that lies north
-# of it. The x runs from the pin's to the port's in step with y.
-proc feed_spots {tile pin_xy port_xy} {
+# of it. Each lies straight south of the port, whose pins_top.tcl puts beside
+# the north row's pins, so that each span crosses a tile row on M7 as one
+# straight wire and turns only in the gap above its own tile. The one spot
+# of a scan_out feed just north of its tile stays above the tile's pin, so
+# that a repeater and not the tile's port drives the turn. In r17 the spots ran
+# on a diagonal from the pin to the port, and the global router took the
+# spans near the column's edge down the channel between the columns on M3
+# (scan_in[161] to tile 6: 164 ps in its first span, -52.9 ps at a global
+# route before repair). The global route assigns layers by resistance too
+# (kidwelly_acq.route.tcl).
+proc feed_spots {tile pin_xy port_xy direction} {
   global feed_row_tops feed_dbu macro_halo feed_master
   lassign $pin_xy px py
   lassign $port_xy qx qy
@@ -75,8 +84,7 @@ proc feed_spots {tile pin_xy port_xy} {
     if {abs($qy - $y) < $near} {
       continue
     }
-    set fraction [expr {double($y - $py) / max(1, $qy - $py)}]
-    set x [expr {round($px + $fraction * ($qx - $px)) - $half_width}]
+    set x [expr {($direction eq "out" && $spots eq {} ? $px : $qx) - $half_width}]
     lappend spots [list [expr {$x / double($feed_dbu)}] [expr {$y / double($feed_dbu)}]]
   }
   return $spots
@@ -143,7 +151,7 @@ foreach tile $feed_tiles {
     }
     replace_cell [$port_buffer getName] $scan_feed_cell
     lappend feed_keep [$port_buffer getName]
-    set spots [feed_spots $tile [feed_pin_centre $iterm] $port_xy]
+    set spots [feed_spots $tile [feed_pin_centre $iterm] $port_xy $direction]
     if {$direction eq "in"} {
       set spots [lreverse $spots]
     }
