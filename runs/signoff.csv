@@ -4,18 +4,18 @@ acq_tile,bench_pass_cycles,528
 acq_tile,bench_pass_hypotheses,176
 acq_tile,bench_workload_end_ns,5732
 acq_tile,bench_workload_start_ns,624
-acq_tile,cell_area_um2,5077.19
+acq_tile,cell_area_um2,5072.99
 acq_tile,core_area_um2,9303.67
 acq_tile,die_area_um2,9745.9
 acq_tile,excepted_endpoints,0
 acq_tile,exceptions,1
-acq_tile,hold_slack_ns,0.008229
+acq_tile,hold_slack_ns,0.009342
 acq_tile,period_ns,1
-acq_tile,power_mw,7.26442
-acq_tile,setup_slack_ns,0.042181
+acq_tile,power_mw,7.23684
+acq_tile,setup_slack_ns,0.033539
 acq_tile,synth_cells,33375
 acq_tile,timed_endpoints,27555
-acq_tile,wire_length_um,201322
+acq_tile,wire_length_um,195961
 kidwelly_acq,bench_cycles,5108
 kidwelly_acq,bench_pass_cycles,528
 kidwelly_acq,bench_pass_hypotheses,176
