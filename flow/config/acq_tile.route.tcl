@@ -22,6 +22,10 @@ set tap_capacity 2
 set gate_tolerance 10
 # Give a gate a stronger drive when its subtree root lies farther than this, in um
 set gate_root_distance 4
+# Slew limit inside the gates' subtrees on placement parasitics at SS, the
+# SDC's clock-path limit, and the stronger buffer for each tree buffer
+set subtree_slew_limit 80
+set subtree_drive_steps {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set balance_max_levels 4
 
 # Hold margin inside the tile, since flat hold reads a few ps worse than the

@@ -214,6 +214,54 @@ set target [expr {max($reference, $earliest + $deepest, $blocks_latest)}]
 puts [format "clock balance: %d ungated registers at %.1f ps, %d gates, deepest %.1f ps, earliest tap %.1f ps, blocks' port registers by %.1f ps, target %.1f ps (slow corner)" \
   [llength $ungated] $reference [llength $sinks] $deepest $earliest $blocks_latest $target]
 
+# Drive each net inside a gate's subtree whose loads see more than the slew
+# limit at the slow corner from the next stronger buffer, once the target is
+# set, and measure the subtrees again. The tree builder sizes its buffers
+# without the SDC's clock-path limit: in r16's tile one BUFx4 under the
+# lane-best gate drove 16 leaf buffers over 27 by 19 um at 80.6 to 82.9 ps once
+# routed. A shallower subtree then only needs a later tap. Taken before the
+# target, the stronger buffers made the deepest subtree shallower and the target
+# earlier than some gates can tap (trial on r16's placement: a sink 121.4 ps
+# late). The main tree is left as built, since its nets are the taps.
+if {[info exists subtree_slew_limit]} {
+  set stronger [dict create]
+  foreach {weak strong} $subtree_drive_steps {
+    dict set stronger $weak $strong
+  }
+  set resized 0
+  foreach gate [lindex [balance_sinks $clock_root] 1] {
+    set root [[$gate findITerm GCLK] getNet]
+    if {$root eq "NULL"} {
+      continue
+    }
+    foreach net [lrange [balance_tree $root] 1 end] {
+      set slew 0.0
+      foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+          set slew [expr {max($slew, [get_property [balance_pin $pin] slew_max])}]
+        }
+      }
+      set inst [[$net getFirstOutput] getInst]
+      set master [[$inst getMaster] getName]
+      if {$slew > $subtree_slew_limit && [dict exists $stronger $master]} {
+        replace_cell [$inst getName] [dict get $stronger $master]
+        puts [format "clock balance: %s, %.1f ps at its loads, now %s" [$inst getName] $slew [dict get $stronger $master]]
+        incr resized
+      }
+    }
+  }
+  if {$resized > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  foreach sink $sinks {
+    if {$sink_kind($sink) eq "gate"} {
+      set sink_depth($sink) [expr {[balance_mean $sink_pins($sink)] - [balance_arrival [balance_pin $sink]]}]
+    }
+  }
+  puts "clock balance: $resized subtree buffers made stronger for slew"
+}
+
 # Delay the ungated registers by a buffer level at a time, each buffer beside its registers
 set level 0
 while {$target - $reference > $gate_tolerance && $level < $balance_max_levels} {
