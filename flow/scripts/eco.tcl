@@ -21,8 +21,15 @@ puts [format "eco: before, setup %.1f ps (SS), hold %.1f ps (FF)" [worst_slack -
 source flow/scripts/eco_procs.tcl
 
 if {$eco_repair} {
-  # Slew, capacitance and hold with margin at the fast corner, keeping setup,
-  # on the wires as routed. eco_slew.tcl follows, in a session of its own.
+  # Slew, capacitance, setup, and hold with margin at the fast corner, keeping
+  # setup, on the wires as routed. eco_slew.tcl follows, in a session of its own.
+  # Setup repair comes first, since the earlier stages put hold buffers in on
+  # estimated wires: in r16's top, capture-plane inputs carried seven, with
+  # +48 ps of hold left at FF and -32.1 ps of setup at SS after the global
+  # route. On that database setup repair went to +0.6 ps (8 buffers inserted,
+  # 4 cells swapped to a faster threshold), and hold repair after it left
+  # +5.0 ps at FF. It removes no buffer, since a buffer removed while the route
+  # is incremental can stop the router (GRT-0229, see global_route.tcl).
   set before [eco_lock]
   read_guides $build/6_2_route.guide
   foreach {layer adjustment} $routing_adjustments {
@@ -30,6 +37,8 @@ if {$eco_repair} {
   }
   global_route -start_incremental
   repair_design {*}$design_margins
+  repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization \
+    -skip_buffer_removal
   repair_hold
 
   # Put a buffer before each endpoint that repair left under the margin at either corner
