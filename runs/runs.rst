@@ -28,12 +28,20 @@ r13    c17775a   top     routed ECO       -371.2    -8167   -7.6      0         
 r14    894c5d2*  tile    sign-off         +30.4     0       +5.1      0         0     35,505 cells, 55.2%; ECO slew session, no slew miss; FAIL only on two stale pending rows
 r14    894c5d2   top     global route     -240.4    -8772   -16.5     0         n/a   44,559 cells; scan-feed repeaters routed round the tiles; tree spread 561 to 783 ps; stopped in the detailed route
 r15    2c33de7   top     routed ECO       -309.4    -17545  -8.9      0         1     44,582 cells; tree sinks within 13.6 ps; scan feeds routed round the tiles; 1 M4 spacing violation
+r15    2c33de7   tile    sign-off         +30.4     0       +5.1      0         0     r14's routed tile signed again after 7ae335c: SIGNOFF PASS; own clock-slew check fails (41 pins at SS)
+r16    f400b55*  tile    sign-off         +33.5     0       +9.3      0         0     35,182 cells, 55.0%; make signoff, clean checkout; FAIL record only (wire length), PASS with --record; 17 clock pins over 80 ps at SS
+r17    489b87e   top     detailed route   -100.0    -517    -8.5      0         2     r14's tile, open abstract; GR figures; feeds down the channel on M3; stopped in the detailed route
+r16    8a11a6e*  top     global route     -32.1     -122    -10.8     0         n/a   43,572 cells; straight feeds, resistance-aware layers; capture-plane inputs over-padded for hold
 =====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit. r11
 ran with the port buffers of the placement script then in progress, committed
 with small edits in 156f6cc; its slack is from OpenSTA with each corner's parasitics
 read on their own, since the flow's final report then read them once.
+r16 is ``make signoff`` in a clean checkout of fa4b719, with f400b55 pulled in before
+the tile's routed ECO and 8a11a6e before the top's placement; r17 ran the top
+alone from r14's tile, in a copy of r15's build folder
+(``records/r16-straight-feeds.rst``).
 r14's tile ran to its detailed route at 1b267b8 and from its routed ECO on at
 894c5d2, pulled into the checkout while it ran; r15 ran the top only, in a copy of
 r14's build folder with make's ``-o`` keeping the tile and the top's synthesis
@@ -60,3 +68,4 @@ Records
 - ``records/r12-release-run.rst``: r12, the release run from a clean checkout.
 - ``records/r13-tile-and-top-tree.rst``: r13, the tile with repair margins and the top's clock tree rebuilt.
 - ``records/r14-scan-feeds-and-top-route.rst``: r14 and r15, the tile's routed ECO, the top's scan feeds, the global router over the tiles and the settling passes of the top's tree.
+- ``records/r16-straight-feeds.rst``: r16 and r17, the tile signed off, the top's open abstract, straight scan feeds, and the tile's clock slew under the lane-best gate.

@@ -49,8 +49,17 @@ pdngen
 
 # Obstruct the layers over each tile that the tile's routing abstract leaves
 # open, after the grid has landed its vias on the tiles' M6 pins
+# The obstruction stops 40 nm short of the tile's west and east edges. Flush
+# with them, the detailed route of r16's top ended on two shorts of 3 by 32 nm
+# where the M6 end of a clock net's via on the channel's first M5 track
+# overhangs the edge (146.997 um, beside tiles 4 and 6); 40 nm leaves that
+# end 37 nm from the obstruction, over M6's spacing of 32 nm. The tile's own
+# M6 lies 44 nm or more inside those edges in r16's tile (the end of one wire,
+# whose centre line stops at 60 nm; the supply pins at 1.08 um), so the band
+# leaves no tile shape open, and it is too narrow for a wire with its spacing.
 set tech [[ord::get_db] getTech]
 set block [ord::get_db_block]
+set inset [expr {round(0.04 * [$block getDbUnitsPerMicron])}]
 set closed 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "acq_tile"} {
@@ -58,7 +67,8 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   foreach layer $tile_closed_layers {
-    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    odb::dbObstruction_create $block [$tech findLayer $layer] [expr {[$box xMin] + $inset}] [$box yMin] \
+      [expr {[$box xMax] - $inset}] [$box yMax]
     incr closed
   }
 }
