@@ -11,8 +11,10 @@ source flow/config/$::env(LEVEL).tcl
 source flow/config/$::env(LEVEL).route.tcl
 set build $::env(BUILD_DIR)
 
-# The buffer that takes over a net over its limit
+# The buffer that takes over a net over its limit, and the buffer sizes in
+# order of strength
 set slew_buffer BUFx4_ASAP7_75t_R
+set slew_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
 set reports $build/reports
 read_db $build/6_4_eco.odb
 set block [ord::get_db_block]
@@ -49,13 +51,31 @@ foreach net [eco_slew_nets] {
     continue
   }
   set driver [[sta::sta_to_db_net [get_nets $net]] getFirstOutput]
+  # A buffer at least as strong as the slew buffer gets the next size up in
+  # its place: a weaker buffer after it would only slow the net. In r18's
+  # tile a BUFx4 put after the BUFx16f of a scan-enable branch took its 55
+  # loads from 321 to 453 ps.
+  set master [[$driver getInst] getMaster]
+  if {[regexp {^(BUFx\d+f?)_(.*)$} [$master getName] -> size flavour] &&
+      [lsearch -exact $slew_sizes $size] >= [lsearch -exact $slew_sizes [lindex [split $slew_buffer _] 0]]} {
+    set step [lsearch -exact $slew_sizes $size]
+    if {$step == [llength $slew_sizes] - 1} {
+      puts "eco slew: $net is driven by the strongest buffer, [$master getName], and stays over its limit"
+      continue
+    }
+    set stronger "[lindex $slew_sizes [expr {$step + 1}]]_$flavour"
+    replace_cell [[$driver getInst] getName] $stronger
+    puts "eco slew: [[$driver getInst] getName] on $net, [$master getName] to $stronger"
+    incr index
+    continue
+  }
   lassign [[$driver getInst] getLocation] x y
   insert_buffer -net [get_nets $net] -buffer_cell $slew_buffer \
     -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
     -buffer_name slew_eco_$index -net_name slew_eco_net_$index
   incr index
 }
-puts "eco slew: $index nets driven from a $slew_buffer"
+puts "eco slew: $index nets repaired, by a stronger buffer or a $slew_buffer after their driver"
 if {$index == 0} {
   # Nothing changed: routing again would only redo the whole detailed route
   # (r15's top: every net over a limit was kept from repair)
