@@ -9,24 +9,26 @@ the tile `acq_tile`, hardened once and placed eight times, and the top `kidwelly
 
 ![Routed correlator tile](runs/acq_tile_route.png)
 
-The design is **not signed off**, and Release 1.0 is not declared. The last runs
-are r14 and r15 (`runs/records/r14-scan-feeds-and-top-route.rst`). r14 is `make
-signoff` in a clean checkout of 1b267b8, with 894c5d2 pulled in before the tile's
-routed ECO and the top's placement. Its tile passes every check of sign-off,
-slack (+30.4 ps setup at SS, +5.1 ps hold at FF), port skew (48.0 ps at SS),
-electrical, DRC, LVS, IR and the functional checks, and ended FAIL only because
-two rows of `signoff/pending` had no miss left under them (removed since; the
-tile's sign-off has not run again). Of the project's own checks, clock slew fails
-at 41 pins at SS; a fix is committed but not yet run in `make signoff`. r15 ran
-the top alone from r14's tile at 2c33de7, whose clock balance ends with passes that
-only add and take off pads: every top clock sink lies within 14 ps of its target.
-The top's setup misses on the tiles' scan feeds (-245.7 ps at the global route):
-OpenROAD's global router takes M7 over the tiles as closed, because the tile's
-abstract obstructs M6, and routed the feeds round the tiles. 63476fe has the top
-read an abstract open on M6 and obstruct M6 over the tiles itself; in a trial
-global route the feeds' worst slack went from -125.9 to +19.2 ps. After its routed ECO r15's top stood at -309.4 ps of setup at SS (the feeds),
--8.9 ps of hold at FF and one routing violation, where a feed ran along a tile's
-edge; its sign-off had not run when this was written.
+The design is **not signed off**, and Release 1.0 is not declared. The last
+`make signoff` run is r16 (`runs/records/r16-straight-feeds.rst`), in a clean
+checkout of fa4b719 with later commits pulled in before the stages that read them
+(f400b55 before the tile's routed ECO, 8a11a6e before the top's placement, ea5c963
+and 3693d4e before the top's routed ECO). Its tile passes every check of sign-off
+but `record`, whose wire length lay 2.7% from the figure recorded for r13; a
+second `signoff run --record` on the same tile gave **SIGNOFF PASS acq_tile**
+(+33.5 ps setup at SS, +9.3 ps hold at FF, port skew 41.2 ps at SS) and renewed
+`runs/signoff.csv`. Of the project's own checks on that tile, clock slew fails at
+17 pins at SS under the lane-best gate, and scan shift needed a model of the
+`ICGx3` gate (c822e1e, passes when run again); a trial with the fix of ef8e47e
+passed clock slew at every corner. The top's scan feeds now meet their budgets
+at the global route (straight repeaters, resistance-aware layer assignment), but
+once routed one branch of the centre's clock was 50 ps late on a net that the
+detailed router took out of its guide in the central channel, hold fell to
+-58.6 ps at FF, and the routed ECO's hold buffers there were routed round a
+congested corner: setup ended at -2,311.7 ps at SS. The top has had no sign-off
+since r08. r18, a clean `make signoff` of ef8e47e with the later fixes pulled
+in, was still running when this was written; its tile's sign-off failed on
+electrical, from the slew session that 3693d4e mends.
 The RTL is frozen (`doc/plan.rst`, section RTL freeze). Every known miss stands
 in `signoff/pending` with its figure and cause.
 
@@ -34,30 +36,31 @@ in `signoff/pending` with its figure and cause.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +30.4 ps; top -309.4 ps after the routed ECO (flow report, extracted; scan feeds routed round the tiles, fixed in 63476fe, not yet run), -297.6 ps at r08's sign-off, flat -377.0 ps in r08 | r14; r15, 2c33de7; r08 |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +5.1 ps at FF, +12.4 ps at SS; top -8.9 ps at FF and -15.2 ps at SS after the routed ECO (flow report, extracted), -235.4 ps at r08's sign-off | r14; r15; r08 |
-| clock port skew | port registers within 50 ps of the mean | tile 48.0 ps at SS, 35.9 at TT, 29.3 at FF; top clock sinks within 13.6 ps of their target at SS and FF blended at the tree (placement parasitics) | r14; r15 |
-| clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 46.6 ps at TT at register pins; 41 pins over 80 ps at SS and 5 at TT, at gated subtree roots and lane-best leaf inputs (open) | r14 |
+| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +33.5 ps; top -32.1 ps at the global route, -2,311.7 ps after the routed ECO (flow reports; detoured clock and ECO nets in the central channel), -297.6 ps at r08's sign-off, flat -377.0 ps in r08 | r16, fa4b719; r16, 8a11a6e; r08 |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +9.3 ps at FF, +13.8 ps at SS; top -58.6 ps at FF after the detailed route, -10.1 ps at FF after the routed ECO (flow reports), -235.4 ps at r08's sign-off | r16; r08 |
+| clock port skew | port registers within 50 ps of the mean | tile 41.2 ps at SS, 30.4 at TT, 26.7 at FF; top clock sinks within 10 ps of their target at SS and FF blended at the tree (placement parasitics), one branch of the centre's subtree 50 ps late once routed | r16 |
+| clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 51.1 ps at TT at register pins; 17 pins over 80 ps at SS under the lane-best gate (open; none in trial t1b of ef8e47e) | r16 |
 | throughput | at most 528 cycles a pass | 528 cycles a pass, 176 hypotheses a pass in the workload (192 in a full pass at 24 slots) | bench workload, r12 |
-| tile size | about 24,000 cells (ceiling 48,000) | 33,375 synthesized, 35,505 routed, at SLOTS = 24 | r14 |
-| top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized; 28,673 placed (576 scan-feed repeaters), 41,023 after the tree (10,618 hold buffers), 44,582 after the routed ECO | r04; r15 |
-| tile outline and utilization | near-square at 52% | 90.3 x 107.9 um (1.20, 9,745.9 um2), 52.8% in the floorplan (held there, at most 53%), 55.2% routed | r14 |
+| tile size | about 24,000 cells (ceiling 48,000) | 33,375 synthesized, 35,182 routed, at SLOTS = 24 | r16 |
+| top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized; 28,696 placed (576 scan-feed repeaters), 42,856 after the tree (12,403 hold buffers), 44,896 after the routed ECO | r04; r16 |
+| tile outline and utilization | near-square at 52% | 90.3 x 107.9 um (1.20, 9,745.9 um2), 52.8% in the floorplan (held there, at most 53%), 55.0% routed | r16 |
 | top outline and channels | 2:1, channels at most 12 um | 250.0 x 500.0 um, channels 11.5 and 12.0 um | r05, 37a0fde |
-| SLVT share | at most 28% of cells at each level | tile 16.6% routed, top 6.7% after r13's routed ECO | r14; r13 |
-| scan chains | at most 300 flops, one clock each | tile 24 chains of 225 or 226; top 23 clk_core chains of 245 or 246 and one clk_cfg chain of 93 | r14; r08 |
-| static IR drop | 1% in the tile, 2% at the top | tile 0.29%; top passes (fed at its 12 M9 pins, tiles' current not included) | r14; r08 |
-| tile power | reported | 7.26 mW at TT from the workload | r14 |
-| bit slices | every register within 1 um of its site | 2,016 registers, none moved, on the routed tile | r14 |
-| mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 26 and 13 (open, the seven survivors argued in `signoff/pending`) | r14; 5852384 |
-| coverage | 90% of lines and branches | tile 100% lines, 99.0% branches; top 99.8% and 99.8% | r14; c2f08c2 |
-| sign-off | SIGNOFF PASS at every level | tile SIGNOFF FAIL in r14 (26 checks pass; electrical fails only on two pending rows with no miss left, removed in 7ae335c); top not yet signed off since r08 (FAIL) | r14; r08 |
+| SLVT share | at most 28% of cells at each level | tile 16.8% routed, top 6.7% after r13's routed ECO | r16; r13 |
+| scan chains | at most 300 flops, one clock each | tile 24 chains of 225 or 226; top 23 clk_core chains of 245 or 246 and one clk_cfg chain of 93 | r16; r08 |
+| static IR drop | 1% in the tile, 2% at the top | tile 0.24%; top passes (fed at its 12 M9 pins, tiles' current not included) | r16; r08 |
+| tile power | reported | 7.24 mW at TT from the workload | r16 |
+| bit slices | every register within 1 um of its site | 2,016 registers, none moved, on the routed tile | r16 |
+| mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 26 and 13 (open, the seven survivors argued in `signoff/pending`) | r16; 5852384 |
+| coverage | 90% of lines and branches | tile 100% lines, 99.0% branches; top 99.8% and 99.8% | r16; c2f08c2 |
+| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS (r16's routed tile, `signoff run --record`; in the make run FAIL on record only); top not yet signed off since r08 (FAIL) | r16; r08 |
 
-The tile's figures come from r14's `signoff run` and the project's own checks
-(`make checks-acq_tile`: four-state, scan shift, chains, bit slices, SLVT and
-floorplan pass; clock slew fails). The top's r15 figures are the flow's own
-reports (placement parasitics at the tree and global route). The r08 figures come
-from `signoff run` on the top routed at commit 7640d30 with the stage scripts run
-directly (`runs/records/r08-top-first-route.rst`). `runs/runs.rst` lists every run.
+The tile's figures come from r16's `signoff run` and the project's own checks
+(`make checks-acq_tile`: four-state, chains, bit slices, SLVT and floorplan
+pass; clock slew fails; scan shift passed when run again with c822e1e). The top's
+r16 figures are the flow's own reports (global-route parasitics, then
+extraction after routing). The r08 figures come from `signoff run` on the top
+routed at commit 7640d30 with the stage scripts run directly
+(`runs/records/r08-top-first-route.rst`). `runs/runs.rst` lists every run.
 
 ## Using the repository
 
