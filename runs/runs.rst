@@ -31,7 +31,9 @@ r15    2c33de7   top     routed ECO       -309.4    -17545  -8.9      0         
 r15    2c33de7   tile    sign-off         +30.4     0       +5.1      0         0     r14's routed tile signed again after 7ae335c: SIGNOFF PASS; own clock-slew check fails (41 pins at SS)
 r16    f400b55*  tile    sign-off         +33.5     0       +9.3      0         0     35,182 cells, 55.0%; make signoff, clean checkout; FAIL record only (wire length), PASS with --record; 17 clock pins over 80 ps at SS
 r17    489b87e   top     detailed route   -100.0    -517    -8.5      0         2     r14's tile, open abstract; GR figures; feeds down the channel on M3; stopped in the detailed route
-r16    8a11a6e*  top     global route     -32.1     -122    -10.8     0         n/a   43,572 cells; straight feeds, resistance-aware layers; capture-plane inputs over-padded for hold
+r16    8a11a6e*  top     routed ECO       -2311.7   -78839  -10.1     0         1     44,896 cells; feeds met at GR (-32.1 ps); centre clock detoured once routed (hold -58.6 ps); ECO buffers detoured
+r18    ef8e47e*  tile    sign-off         +38.4     0       +9.6      0         0     35,093 cells, 54.9%; make signoff, clean checkout; own checks all pass; FAIL electrical (slew session's BUFx4, 55 SE pins)
+r18    59c2b10*  top     global route     -13.9     -41     -8.3      0         n/a   running when recorded; M6 obstruction 40 nm inside the tile edges
 =====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit. r11
@@ -41,7 +43,9 @@ read on their own, since the flow's final report then read them once.
 r16 is ``make signoff`` in a clean checkout of fa4b719, with f400b55 pulled in before
 the tile's routed ECO and 8a11a6e before the top's placement; r17 ran the top
 alone from r14's tile, in a copy of r15's build folder
-(``records/r16-straight-feeds.rst``).
+(``records/r16-straight-feeds.rst``). r18 is ``make signoff`` in a clean checkout of
+ef8e47e, with ea5c963 pulled in before the tile's routed ECO and 59c2b10 and
+3693d4e before the top's power grid.
 r14's tile ran to its detailed route at 1b267b8 and from its routed ECO on at
 894c5d2, pulled into the checkout while it ran; r15 ran the top only, in a copy of
 r14's build folder with make's ``-o`` keeping the tile and the top's synthesis

@@ -234,3 +234,41 @@ Not yet mended: the detailed router detours clock nets in the central channel, a
 the routed ECO's hold buffers there then detour further. The next attempt should
 start from the channel's routing (its capacity as the global router sees it, and
 the clock nets routed ahead of the signals), not from more repair.
+
+r18
+---
+
+r18 is ``make -k -j2 signoff`` in a clean checkout of ef8e47e (the tile's
+stronger subtree buffers), started while r16's top was in its detailed route.
+ea5c963 (the ECO's setup repair) was pulled in before the tile's routed ECO, and
+59c2b10 (the M6 obstruction inside the tile edges) and 3693d4e (the slew
+session's stronger drivers) before the top's power grid; 3693d4e came after the
+tile's routed ECO. The tile:
+
+.. code-block:: text
+
+   figure                          r16                     r18
+   setup, hold (FF) at sign-off    +33.5, +9.3 ps          +38.4, +9.6 ps
+   port skew SS / TT / FF          41.2 / 30.4 / 26.7 ps   37.9 / 31.7 / 28.6 ps
+   clock-pin slew at TT            51.1 ps                 49.5 ps
+   cells routed, utilization       35,182, 55.0%           35,093, 54.9%
+   power at TT                     7.24 mW                 7.24 mW
+   own checks                      5 pass, 2 fail          all 7 pass (clock slew at every corner)
+   sign-off                        FAIL record only        FAIL electrical
+
+The routed ECO's slew session found 10 scan-enable pins of slot 19 at 321 ps
+against 320 ps, on a net that a ``BUFx16f`` drives, and put a ``BUFx4`` after that
+buffer; the net's 55 loads then read 453 ps at SS and 408 ps at TT, and sign-off's
+electrical check failed on them:
+
+.. code-block:: text
+
+   fail slew/func/SS: 55 pins over; worst g_slot[19].u_slot.seg_q_q[11]$_DFF_P_/SE 0.453 ns (at most 0.32)
+   SIGNOFF FAIL acq_tile (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+3693d4e gives a driving buffer at least as strong as the slew buffer the next
+size up instead. It was checked only by a dry run of the session on r18's tile,
+after the fact (the code path and the resize, no routing); the tile's ECO has
+not run with it. r18's top reached its global route at -13.9 ps of setup at SS
+(TNS -41 ps) and -8.3 ps of hold at FF, and was in its detailed route when this
+was written.
