@@ -27,8 +27,10 @@ detailed router took out of its guide in the central channel, hold fell to
 -58.6 ps at FF, and the routed ECO's hold buffers there were routed round a
 congested corner: setup ended at -2,311.7 ps at SS. The top has had no sign-off
 since r08. r18, a clean `make signoff` of ef8e47e with the later fixes pulled
-in, was still running when this was written; its tile's sign-off failed on
-electrical, from the slew session that 3693d4e mends.
+in, was still running when this was written: its tile passes all seven of the
+project's own checks, clock slew at every corner included, and sign-off on every
+check but electrical, which failed on 55 scan-enable pins that the routed ECO's
+slew session had slowed with a weak buffer (mended in 3693d4e, not yet run).
 The RTL is frozen (`doc/plan.rst`, section RTL freeze). Every known miss stands
 in `signoff/pending` with its figure and cause.
 
@@ -39,7 +41,7 @@ in `signoff/pending` with its figure and cause.
 | clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +33.5 ps; top -32.1 ps at the global route, -2,311.7 ps after the routed ECO (flow reports; detoured clock and ECO nets in the central channel), -297.6 ps at r08's sign-off, flat -377.0 ps in r08 | r16, fa4b719; r16, 8a11a6e; r08 |
 | hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +9.3 ps at FF, +13.8 ps at SS; top -58.6 ps at FF after the detailed route, -10.1 ps at FF after the routed ECO (flow reports), -235.4 ps at r08's sign-off | r16; r08 |
 | clock port skew | port registers within 50 ps of the mean | tile 41.2 ps at SS, 30.4 at TT, 26.7 at FF; top clock sinks within 10 ps of their target at SS and FF blended at the tree (placement parasitics), one branch of the centre's subtree 50 ps late once routed | r16 |
-| clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 51.1 ps at TT at register pins; 17 pins over 80 ps at SS under the lane-best gate (open; none in trial t1b of ef8e47e) | r16 |
+| clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 51.1 ps at TT at register pins; 17 pins over 80 ps at SS under the lane-best gate; none at any corner in r18's tile (ef8e47e) | r16; r18 |
 | throughput | at most 528 cycles a pass | 528 cycles a pass, 176 hypotheses a pass in the workload (192 in a full pass at 24 slots) | bench workload, r12 |
 | tile size | about 24,000 cells (ceiling 48,000) | 33,375 synthesized, 35,182 routed, at SLOTS = 24 | r16 |
 | top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized; 28,696 placed (576 scan-feed repeaters), 42,856 after the tree (12,403 hold buffers), 44,896 after the routed ECO | r04; r16 |
