@@ -31,7 +31,7 @@ r15    2c33de7   top     routed ECO       -309.4    -17545  -8.9      0         
 r15    2c33de7   tile    sign-off         +30.4     0       +5.1      0         0     r14's routed tile signed again after 7ae335c: SIGNOFF PASS; own clock-slew check fails (41 pins at SS)
 r16    f400b55*  tile    sign-off         +33.5     0       +9.3      0         0     35,182 cells, 55.0%; make signoff, clean checkout; FAIL record only (wire length), PASS with --record; 17 clock pins over 80 ps at SS
 r17    489b87e   top     detailed route   -100.0    -517    -8.5      0         2     r14's tile, open abstract; GR figures; feeds down the channel on M3; stopped in the detailed route
-r16    8a11a6e*  top     routed ECO       -2311.7   -78839  -10.1     0         1     44,896 cells; feeds met at GR (-32.1 ps); centre clock detoured once routed (hold -58.6 ps); ECO buffers detoured
+r16    8a11a6e*  top     routed ECO       -2311.7   -78839  -10.1     0         1     44,896 cells; feeds met at GR (-32.1 ps); centre clock detoured once routed; stopped in the slew session's route
 r18    ef8e47e*  tile    sign-off         +38.4     0       +9.6      0         0     35,093 cells, 54.9%; make signoff, clean checkout; own checks all pass; FAIL electrical (slew session's BUFx4, 55 SE pins)
 r18    59c2b10*  top     global route     -13.9     -41     -8.3      0         n/a   running when recorded; M6 obstruction 40 nm inside the tile edges
 =====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
