@@ -214,7 +214,7 @@ other, at the corner of the channel and the gap above tile 6, drive 46 to 82 fF
 each with 341 to 600 ps of wire delay, and ``u_centre.feed_data[67]`` to
 ``g_row[0].u_row.feed_data[67]`` missed setup by 2,311.7 ps. The slew session
 then found 241 pins over their limits, left the kept feed nets (dont_touch) and
-repaired 104 nets. Its detailed route stood at 2 violations after its fourth
+repaired 104 nets. Its detailed route stood at 1 violation after its sixteenth
 iteration when r16 was stopped, at 09:17, to give r18 the cores; r16's top has no
 final database, views or sign-off.
 
