@@ -636,6 +636,14 @@ where the ``ICGx1`` drove that wire at up to 155.9 ps of slew at SS once routed
 (r14). A stronger gate adds no stage. On r14's placement it resized 18 gates, and
 the routed tile (before its ECO) had no root over the SDC's 80 ps at SS.
 
+Once the target is set, each buffer inside a gate's subtree whose loads read over
+80 ps at SS on placement parasitics is given the next size up, and the subtrees
+are measured again. In r16 one ``BUFx4`` of the lane-best subtree drove 16 leaf
+buffers at up to 82.9 ps once routed; r18's tile, built with this step, had no
+clock pin over 80 ps at any corner. Taken before the target, the same step made
+the deepest subtree, and the target with it, 14 ps earlier, and gates that found
+no tap early enough within 25 um came up to 121 ps late.
+
 **Top.** The tiles' clock pins are detached before the tree and fed after it by a
 tree of their own: a trunk from a buffer at the clock port to the middle of the
 central channel, which all eight clock pins face, then halves down the channel
