@@ -33,7 +33,7 @@ r16    f400b55*  tile    sign-off         +33.5     0       +9.3      0         
 r17    489b87e   top     detailed route   -100.0    -517    -8.5      0         2     r14's tile, open abstract; GR figures; feeds down the channel on M3; stopped in the detailed route
 r16    8a11a6e*  top     routed ECO       -2311.7   -78839  -10.1     0         1     44,896 cells; feeds met at GR (-32.1 ps); centre clock detoured once routed; stopped in the slew session's route
 r18    ef8e47e*  tile    sign-off         +38.4     0       +9.6      0         0     35,093 cells, 54.9%; make signoff, clean checkout; own checks all pass; FAIL electrical (slew session's BUFx4, 55 SE pins)
-r18    59c2b10*  top     global route     -13.9     -41     -8.3      0         n/a   running when recorded; M6 obstruction 40 nm inside the tile edges
+r18    59c2b10*  top     global route     -13.9     -41     -8.3      0         n/a   in the detailed route when recorded (18 violations after 5 iterations)
 =====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit. r11

@@ -273,4 +273,5 @@ size up instead. It was checked only by a dry run of the session on r18's tile,
 after the fact (the code path and the resize, no routing); the tile's ECO has
 not run with it. r18's top reached its global route at -13.9 ps of setup at SS
 (TNS -41 ps) and -8.3 ps of hold at FF, and was in its detailed route when this
-was written.
+was written, at 18 violations after its fifth iteration (8,699 after the first);
+whether the M6 shorts at the tile edges are gone is not known yet.
