@@ -77,6 +77,35 @@ if {$closed != 8 * [llength $tile_closed_layers]} {
 }
 puts "power grid: $tile_closed_layers obstructed over the 8 tiles"
 
+# Obstruct M7 in a band along each tile's west and east edges
+# M7 stays open over the tiles, but M6 beneath it is closed, so a via down
+# from an M7 track over a tile lands on the obstruction. The global router
+# counts every M7 track of a cell that straddles the edge, and in r18's top
+# its cell beside the tiles' east edge (146.49 to 147.06 um) lay 510 of its
+# 570 nm over the tile: the detailed route ended on 13 shorts and 2 spacing
+# markers on M6 against the tile obstruction, each the landing of a via from
+# an M7 track over the tile (146.62 to 146.94 um), none on the east tiles'
+# west edge, where the cell lies 84 nm over the tile. A band wider than the
+# router's cell leaves it only the tracks beside the tile, where a via lands
+# in the channel.
+set m7_edge_band [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
+set banded 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "acq_tile"} {
+    continue
+  }
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block [$tech findLayer M7] [$box xMin] [$box yMin] \
+    [expr {[$box xMin] + $m7_edge_band}] [$box yMax]
+  odb::dbObstruction_create $block [$tech findLayer M7] [expr {[$box xMax] - $m7_edge_band}] \
+    [$box yMin] [$box xMax] [$box yMax]
+  incr banded
+}
+if {$banded != 8} {
+  error "power grid: M7 edge bands on $banded tiles, expected 8"
+}
+puts "power grid: M7 obstructed 0.6 um inside the west and east edges of the 8 tiles"
+
 # Give M8 and M9 the resistance of the extraction rules, which the kit's
 # layers lack, so that the grid check can build its network
 set_layer_rc -layer M8 -resistance 8.4e-3
