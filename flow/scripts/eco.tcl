@@ -30,6 +30,19 @@ if {$eco_repair} {
   # 4 cells swapped to a faster threshold), and hold repair after it left
   # +5.0 ps at FF. It removes no buffer, since a buffer removed while the route
   # is incremental can stop the router (GRT-0229, see global_route.tcl).
+  # The scan feeds' repeaters and port buffers may change size on the
+  # extracted wires; their nets stay kept (dont_touch), so that repair puts no
+  # buffer on them. In a trial detailed route from r18's global route,
+  # scan_out[166] missed setup by 77.2 ps at SS: the BUFx6f above tile 6 drove
+  # its first span, 87 um on M6 and 120 um on M7 (56 fF), at 160 ps of slew.
+  set kept_cells 0
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      incr kept_cells
+    }
+  }
+  puts "eco: $kept_cells kept cells freed for sizing"
   set before [eco_lock]
   read_guides $build/6_2_route.guide
   foreach {layer adjustment} $routing_adjustments {

@@ -13,11 +13,11 @@ proc eco_lock {} {
 }
 
 # Legalize, remove the wires of every net whose pins changed, unlock the
-# cells, and route the changed nets
+# cells, and route the changed nets, with any others given
 # The incremental global route counts the detailed wires against capacity
 # and reports congestion around the new cells, so it is allowed here, and the
 # detailed route settles it.
-proc eco_route {before step guide} {
+proc eco_route {before step guide {extra_nets {}}} {
   global build reports
   set block [ord::get_db_block]
 
@@ -47,7 +47,8 @@ proc eco_route {before step guide} {
       }
     }
   }
-  set changed [lsort -unique $changed]
+  # Nets that lost pins to a new cell's net, whose old wires still reach them
+  set changed [lsort -unique [concat $changed $extra_nets]]
   foreach net $changed {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

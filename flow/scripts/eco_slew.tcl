@@ -15,6 +15,8 @@ set build $::env(BUILD_DIR)
 # order of strength
 set slew_buffer BUFx4_ASAP7_75t_R
 set slew_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
+# A strong buffer with at least this many loads shares them with a copy of itself
+set slew_split_loads 16
 set reports $build/reports
 read_db $build/6_4_eco.odb
 set block [ord::get_db_block]
@@ -43,21 +45,70 @@ foreach {layer adjustment} $routing_adjustments {
 global_route -start_incremental
 set units [$block getDbUnitsPerMicron]
 set index 0
+set split_nets {}
 foreach net [eco_slew_nets] {
-  # Leave the nets that the flow keeps from repair, such as the top's scan
-  # feed repeaters, and say so
-  if {[[sta::sta_to_db_net [get_nets $net]] isDoNotTouch]} {
-    puts "eco slew: $net is kept from repair (dont_touch) and stays over its limit"
+  set driver [[sta::sta_to_db_net [get_nets $net]] getFirstOutput]
+  set kept [[sta::sta_to_db_net [get_nets $net]] isDoNotTouch]
+  if {$driver eq "NULL"} {
+    puts "eco slew: $net is driven by a port and stays over its limit"
     continue
   }
-  set driver [[sta::sta_to_db_net [get_nets $net]] getFirstOutput]
-  # A buffer at least as strong as the slew buffer gets the next size up in
-  # its place: a weaker buffer after it would only slow the net. In r18's
-  # tile a BUFx4 put after the BUFx16f of a scan-enable branch took its 55
-  # loads from 321 to 453 ps.
+  # A buffer at least as strong as the slew buffer with many loads shares
+  # them with a copy of itself: the half of the loads farthest from it move
+  # to a copy at their centre, fed from the same net. In r19's tile the
+  # BUFx16f of a scan-enable branch drove 55 flops in one bit-slice column,
+  # 28 ps of slew at its output and up to 327 ps at the far flops, over the
+  # wire's resistance: a BUFx4 after it (r18) took them to 453 ps, and a BUFx24
+  # in its place (r19) left 18 over the limit of 320 ps.
   set master [[$driver getInst] getMaster]
-  if {[regexp {^(BUFx\d+f?)_(.*)$} [$master getName] -> size flavour] &&
-      [lsearch -exact $slew_sizes $size] >= [lsearch -exact $slew_sizes [lindex [split $slew_buffer _] 0]]} {
+  set strong [expr {[regexp {^(BUFx\d+f?)_(.*)$} [$master getName] -> size flavour] &&
+    [lsearch -exact $slew_sizes $size] >= [lsearch -exact $slew_sizes [lindex [split $slew_buffer _] 0]]}]
+  set db_net [sta::sta_to_db_net [get_nets $net]]
+  set loads {}
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$strong && !$kept && [llength $loads] >= $slew_split_loads} {
+    lassign [[$driver getInst] getLocation] dx dy
+    set by_distance {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] lx ly
+      lappend by_distance [list [expr {abs($lx - $dx) + abs($ly - $dy)}] $iterm]
+    }
+    set far [lmap entry [lrange [lsort -integer -decreasing -index 0 $by_distance] 0 \
+      [expr {[llength $loads] / 2 - 1}]] {lindex $entry 1}]
+    set cx 0
+    set cy 0
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] lx ly
+      incr cx $lx
+      incr cy $ly
+    }
+    set copy [odb::dbInst_create $block $master slew_copy_$index]
+    $copy setLocation [expr {$cx / [llength $far]}] [expr {$cy / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block slew_copy_net_$index]
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lappend split_nets $db_net
+    puts "eco slew: [[$driver getInst] getName] on $net shares [llength $far] of its [llength $loads] loads\
+      with slew_copy_$index ([$master getName])"
+    incr index
+    continue
+  }
+  # A strong buffer with few loads gets the next size up in its place: a
+  # weaker buffer after it would only slow the net.
+  if {$strong} {
     set step [lsearch -exact $slew_sizes $size]
     if {$step == [llength $slew_sizes] - 1} {
       puts "eco slew: $net is driven by the strongest buffer, [$master getName], and stays over its limit"
@@ -69,19 +120,25 @@ foreach net [eco_slew_nets] {
     incr index
     continue
   }
+  # Put no buffer on a net that the flow keeps from repair, such as the top's
+  # scan feeds, whose drivers only change size, and say so
+  if {$kept} {
+    puts "eco slew: $net is kept from repair (dont_touch), driven by [$master getName], and stays over its limit"
+    continue
+  }
   lassign [[$driver getInst] getLocation] x y
   insert_buffer -net [get_nets $net] -buffer_cell $slew_buffer \
     -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
     -buffer_name slew_eco_$index -net_name slew_eco_net_$index
   incr index
 }
-puts "eco slew: $index nets repaired, by a stronger buffer or a $slew_buffer after their driver"
+puts "eco slew: $index nets repaired, by a copy of their driver, a stronger buffer or a $slew_buffer after it"
 if {$index == 0} {
   # Nothing changed: routing again would only redo the whole detailed route
   # (r15's top: every net over a limit was kept from repair)
   exit
 }
-eco_route $before "slew repair" $build/6_4_eco_slew.guide
+eco_route $before "slew repair" $build/6_4_eco_slew.guide $split_nets
 
 # Save the routes, then report timing on the extracted wires
 eco_save
