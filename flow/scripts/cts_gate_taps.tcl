@@ -79,6 +79,44 @@ proc balance_unpad_pin {iterm} {
   return 1
 }
 
+# Remove the pad after a cluster's first buffer, if the chain of single-load
+# pads goes on below it, and hang that pad's loads on the first buffer
+proc balance_unpad_chain {iterm} {
+  set inst [$iterm getInst]
+  if {![regexp {^clkbuf_(pad|top_pad)_} [$inst getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+    return 0
+  }
+  set next ""
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      set next [$pin getInst]
+    }
+  }
+  if {$next eq "" || ![regexp {^clkbuf_(pad|top_pad)_} [$next getName]]} {
+    return 0
+  }
+  set output [[$next findITerm Y] getNet]
+  set loads {}
+  foreach pin [$output getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend loads $pin
+    }
+  }
+  foreach pin $loads {
+    $pin disconnect
+  }
+  odb::dbInst_destroy $next
+  odb::dbNet_destroy $output
+  foreach pin $loads {
+    $pin connect $net
+  }
+  return 1
+}
+
 # Collect the ungated clusters: for each net that drives registers, the first
 # buffer of the chain of single-load pads above it, with the registers below
 proc balance_clusters {} {
@@ -270,9 +308,16 @@ for {set pass 1} {$pass <= $top_balance_passes + $top_balance_settle_passes} {in
       incr padded $count
       continue
     }
-    # Late: take off pads of this script's if there are some, else tap earlier
+    # Late: take off pads of this script's if there are some, then the
+    # padding below a cluster's first buffer, else tap earlier. Taking off a
+    # sink's own pads moves no other sink. In r19's top, clusters left late
+    # with only the padding of the balance below them found no earlier tap in
+    # the last passes, and 39 sinks ended more than 10 ps off (worst +115.3 ps).
     set count 0
     while {$count < max(1, int(round($late / $step))) && [balance_unpad_pin $sink]} {
+      incr count
+    }
+    while {$count < max(1, int(round($late / $step))) && [balance_unpad_chain $sink]} {
       incr count
     }
     if {$count > 0} {
