@@ -483,6 +483,17 @@ does not close the layer above it. In a trial global route of the top on r14's
 placement so (ideal clocks), the feeds' worst slack went from -125.9 to +19.2 ps
 at ``scan_out`` and from -87.8 to +114.2 ps at ``scan_in``.
 
+M7 stays open over the tiles, but a via down from an M7 track over a tile lands
+on the tile's M6 obstruction. The global router's cells are 0.57 um wide, and the
+cell that straddles the east edge of the western tiles lies 510 nm over the tile:
+the router counts its M7 tracks as free, and in a detailed route from r18's global
+route the detailed router ended on 13 shorts and 2 spacing markers on M6 there,
+each the landing of a via from an M7 track 56 to 376 nm inside the tile. The top
+therefore also obstructs M7 in a band 0.6 um wide inside each tile's west and east
+edges (``pdn_top.tcl``), which leaves the router only M7 tracks whose vias land in
+the channel. With the band the global route of r18's tree had no overflow and the
+same slack (-13.9 ps at SS), with 0.9% less M7 resource.
+
 **Bit-slice array.** The slot registers are placed by script as bit slices. Each
 register bit has a placement row of its own, which holds that bit of all slots, and slot
 ``s`` lies in column ``s`` counted from the west. A slot has 84 register bits
@@ -673,7 +684,13 @@ repeat eight times, since each move loads its tap, and three more passes only
 add and take off pads, which move no other sink: the moving passes swing the
 worst sink by a few hundred ps as taps gain and lose loads (r14: +241 to -342
 ps), and the settling passes bring every sink to within about 10 ps (r15: worst
-+13.6 ps, ungated registers 574.6 to 619.5 ps at SS). An SRAM gate whose lead exceeds
++13.6 ps, ungated registers 574.6 to 619.5 ps at SS). A late cluster first sheds
+the padding below its first buffer, which moves no other sink, and only then
+moves to an earlier tap: on r19's placement, where clusters late with only that
+padding below them were moved instead, 39 of 139 sinks ended more than 10 ps off
+(worst +115.3 ps), and hold repair at the tree stopped at its limit of 30%
+buffers; with the padding shed first, one sink ended off (+27.1 ps), with
+ungated registers from 575.5 to 610.9 ps at SS (trial on r19's placement). An SRAM gate whose lead exceeds
 the SRAM clock lead below by more than the tolerance is delayed the same way,
 and the tiles' tree is among its taps. The tiles' and the top's trees are both chains
 of buffers with short wires, so they scale alike across corners, and the tile

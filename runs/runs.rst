@@ -33,7 +33,9 @@ r16    f400b55*  tile    sign-off         +33.5     0       +9.3      0         
 r17    489b87e   top     detailed route   -100.0    -517    -8.5      0         2     r14's tile, open abstract; GR figures; feeds down the channel on M3; stopped in the detailed route
 r16    8a11a6e*  top     routed ECO       -2311.7   -78839  -10.1     0         1     44,896 cells; feeds met at GR (-32.1 ps); centre clock detoured once routed; stopped in the slew session's route
 r18    ef8e47e*  tile    sign-off         +38.4     0       +9.6      0         0     35,093 cells, 54.9%; make signoff, clean checkout; own checks all pass; FAIL electrical (slew session's BUFx4, 55 SE pins)
-r18    59c2b10*  top     global route     -13.9     -41     -8.3      0         n/a   in the detailed route when recorded (18 violations after 5 iterations)
+r18    59c2b10*  top     detailed route   -13.9     -41     -8.3      0         22    GR figures; 13 M6 shorts at the west tiles' east edge, 22 violations after 18 iterations; stopped
+r19    487e12e   tile    sign-off         +39.6     0       +10.0     0         0     35,092 cells, 54.9%; make signoff, clean checkout; own checks all pass; FAIL electrical (18 SE pins, BUFx24)
+r20    347d5cf   tile    sign-off         +31.6     0       +10.0     0         0     34,951 cells, 54.8%; make signoff, clean checkout; own checks all pass; SIGNOFF PASS
 =====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit. r11
@@ -45,7 +47,11 @@ the tile's routed ECO and 8a11a6e before the top's placement; r17 ran the top
 alone from r14's tile, in a copy of r15's build folder
 (``records/r16-straight-feeds.rst``). r18 is ``make signoff`` in a clean checkout of
 ef8e47e, with ea5c963 pulled in before the tile's routed ECO and 59c2b10 and
-3693d4e before the top's power grid.
+3693d4e before the top's power grid. r19 is ``make signoff`` in a clean checkout of
+487e12e, with 6041039 pulled in before the top's power grid and 347d5cf before the
+top's routed ECO; r20 is ``make signoff`` in a clean checkout of 347d5cf, with
+08ddfa2 (read by the top's tree only) pulled in before the top's clock tree
+(``records/r19-tile-edges.rst``).
 r14's tile ran to its detailed route at 1b267b8 and from its routed ECO on at
 894c5d2, pulled into the checkout while it ran; r15 ran the top only, in a copy of
 r14's build folder with make's ``-o`` keeping the tile and the top's synthesis

@@ -41,19 +41,19 @@ in `signoff/pending` with its figure and cause.
 | clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +33.5 ps; top -32.1 ps at the global route, -2,311.7 ps after the routed ECO (flow reports; detoured clock and ECO nets in the central channel), -297.6 ps at r08's sign-off, flat -377.0 ps in r08 | r16, fa4b719; r16, 8a11a6e; r08 |
 | hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +9.3 ps at FF, +13.8 ps at SS; top -58.6 ps at FF after the detailed route, -10.1 ps at FF after the routed ECO (flow reports), -235.4 ps at r08's sign-off | r16; r08 |
 | clock port skew | port registers within 50 ps of the mean | tile 41.2 ps at SS, 30.4 at TT, 26.7 at FF; top clock sinks within 10 ps of their target at SS and FF blended at the tree (placement parasitics), one branch of the centre's subtree 50 ps late once routed | r16 |
-| clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 51.1 ps at TT at register pins; 17 pins over 80 ps at SS under the lane-best gate; none at any corner in r18's tile (ef8e47e) | r16; r18 |
+| clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 49.0 ps (sign-off); no pin over 80 ps at any corner, worst margin 6.2 ps at SS (`flow/checks/clock_slew.tcl`) | r20, 347d5cf |
 | throughput | at most 528 cycles a pass | 528 cycles a pass, 176 hypotheses a pass in the workload (192 in a full pass at 24 slots) | bench workload, r12 |
-| tile size | about 24,000 cells (ceiling 48,000) | 33,375 synthesized, 35,182 routed, at SLOTS = 24 | r16 |
+| tile size | about 24,000 cells (ceiling 48,000) | 33,375 synthesized, 34,951 routed, at SLOTS = 24 | r20 |
 | top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized; 28,696 placed (576 scan-feed repeaters), 42,856 after the tree (12,403 hold buffers), 44,896 after the routed ECO | r04; r16 |
-| tile outline and utilization | near-square at 52% | 90.3 x 107.9 um (1.20, 9,745.9 um2), 52.8% in the floorplan (held there, at most 53%), 55.0% routed | r16 |
+| tile outline and utilization | near-square at 52% | 90.3 x 107.9 um (1.20, 9,745.9 um2), 52.8% in the floorplan (held there, at most 53%), 54.8% routed | r20 |
 | top outline and channels | 2:1, channels at most 12 um | 250.0 x 500.0 um, channels 11.5 and 12.0 um | r05, 37a0fde |
-| SLVT share | at most 28% of cells at each level | tile 16.8% routed, top 6.7% after r13's routed ECO | r16; r13 |
-| scan chains | at most 300 flops, one clock each | tile 24 chains of 225 or 226; top 23 clk_core chains of 245 or 246 and one clk_cfg chain of 93 | r16; r08 |
-| static IR drop | 1% in the tile, 2% at the top | tile 0.24%; top passes (fed at its 12 M9 pins, tiles' current not included) | r16; r08 |
-| tile power | reported | 7.24 mW at TT from the workload | r16 |
-| bit slices | every register within 1 um of its site | 2,016 registers, none moved, on the routed tile | r16 |
-| mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 26 and 13 (open, the seven survivors argued in `signoff/pending`) | r16; 5852384 |
-| coverage | 90% of lines and branches | tile 100% lines, 99.0% branches; top 99.8% and 99.8% | r16; c2f08c2 |
+| SLVT share | at most 28% of cells at each level | tile 16.9% routed, top 6.7% after r13's routed ECO | r20; r13 |
+| scan chains | at most 300 flops, one clock each | tile 24 chains of 225 or 226; top 23 clk_core chains of 245 or 246 and one clk_cfg chain of 93 | r20; r08 |
+| static IR drop | 1% in the tile, 2% at the top | tile 0.24%; top passes (fed at its 12 M9 pins, tiles' current not included) | r20; r08 |
+| tile power | reported | 7.23 mW at TT from the workload | r20 |
+| bit slices | every register within 1 um of its site | 2,016 registers, none moved, on the routed tile | r20 |
+| mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 26 and 13 (open, the seven survivors argued in `signoff/pending`) | r20; 5852384 |
+| coverage | 90% of lines and branches | tile 100% lines, 99.0% branches; top 99.8% and 99.8% | r20; c2f08c2 |
 | sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS (r16's routed tile, `signoff run --record`; in the make run FAIL on record only); top not yet signed off since r08 (FAIL) | r16; r08 |
 
 The tile's figures come from r16's `signoff run` and the project's own checks
