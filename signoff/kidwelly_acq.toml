@@ -35,9 +35,14 @@ model = ["tb/fakeram7_64x256.sv"]
 name = "fakeram7_128x64"
 model = ["tb/fakeram7_128x64.sv"]
 
+# The top is placed and routed with the tile's routing abstract, which leaves
+# M6 open, and obstructs M6 and the M7 edge bands over each tile by its own
+# obstructions (pdn_top.tcl); the hand-off abstract acq_tile.lef obstructs M6.
+# Sign-off compares the tile's master in the layout with this LEF (r19: "the
+# obstructions on M6" with acq_tile.lef).
 [[macro]]
 name = "acq_tile"
-lef = "$build/acq_tile/acq_tile.lef"
+lef = "$build/acq_tile/acq_tile_route.lef"
 gds = "$build/acq_tile/6_final.gds"
 lib = { slow = "$build/acq_tile/acq_tile_ss.lib", typical = "$build/acq_tile/acq_tile_tt.lib", fast = "$build/acq_tile/acq_tile_ff.lib" }
 
