@@ -78,11 +78,22 @@ proc feed_spots {tile pin_xy port_xy direction} {
   set half_width [expr {[$feed_master getWidth] / 2}]
   set spots {}
   set near [expr {round(20 * $feed_dbu)}]
+  # In r19's routed top the first span of tile 6's scan_out[22] ran 87 um along
+  # the gap and 120 um over the next tile row (56 fF), and the slew session
+  # left 17 pins at the end of such spans over 320 ps (up to 459.7 ps) with
+  # BUFx8 drivers
+  set feed_turn [expr {round(30 * $feed_dbu)}]
   foreach top $tops {
     set y [expr {$top + $clearance}]
     # The port buffer serves a spot next to the port
     if {abs($qy - $y) < $near} {
       continue
+    }
+    # A scan_out feed whose pin lies far from its port's line gets a second
+    # spot in the same gap, at the turn, so that its first span is not the
+    # run along the gap and a tile row together
+    if {$direction eq "out" && $spots eq {} && abs($px - $qx) > $feed_turn} {
+      lappend spots [list [expr {($px - $half_width) / double($feed_dbu)}] [expr {$y / double($feed_dbu)}]]
     }
     set x [expr {($direction eq "out" && $spots eq {} ? $px : $qx) - $half_width}]
     lappend spots [list [expr {$x / double($feed_dbu)}] [expr {$y / double($feed_dbu)}]]
