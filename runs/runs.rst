@@ -35,6 +35,7 @@ r16    8a11a6e*  top     routed ECO       -2311.7   -78839  -10.1     0         
 r18    ef8e47e*  tile    sign-off         +38.4     0       +9.6      0         0     35,093 cells, 54.9%; make signoff, clean checkout; own checks all pass; FAIL electrical (slew session's BUFx4, 55 SE pins)
 r18    59c2b10*  top     detailed route   -13.9     -41     -8.3      0         22    GR figures; 13 M6 shorts at the west tiles' east edge, 22 violations after 18 iterations; stopped
 r19    487e12e   tile    sign-off         +39.6     0       +10.0     0         0     35,092 cells, 54.9%; make signoff, clean checkout; own checks all pass; FAIL electrical (18 SE pins, BUFx24)
+r19    487e12e*  top     sign-off         -27.0     -203    -3.0      0         0     44,828 cells; first top sign-off since r08; tree unsettled (39 sinks off); FAIL slack, electrical (17 feed pins), LVS (1 short), mutants, macros and routing (settings since mended)
 r20    347d5cf   tile    sign-off         +31.6     0       +10.0     0         0     34,951 cells, 54.8%; make signoff, clean checkout; own checks all pass; SIGNOFF PASS
 =====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
 

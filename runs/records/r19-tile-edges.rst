@@ -121,3 +121,36 @@ r20's top tree, built with 08ddfa2 on its own placement (138 sinks), settled in 
 passes with every sink within 10 ps (worst -9.2 ps, target 588.4 ps at SS and 353.1 ps
 at FF). Hold repair put in 10,540 buffers, to +0.4 ps at FF, with setup at -84.8 ps at
 SS.
+
+r19's top: routed ECO and sign-off
+----------------------------------
+
+After the detailed route (no violation) the routed ECO read -56.4 ps of setup at SS
+and -28.6 ps of hold at FF. It freed the 960 kept feed cells for sizing and added
+1,076 cells; its route ended with no violation. The slew session then found 39 pins
+over a limit. It gave 39 feed drivers the next size (``BUFx6f`` to ``BUFx8``), and 17
+pins stayed over. The final report read -30.3 ps at SS and -3.0 ps at FF, with 44,828
+cells.
+
+Sign-off (``signoff run`` in the make run) passed placement, size, structure, grid,
+design, equiv, parasitics, corners, bench, coverage, crossings, gatesim, power and
+IR drop. It judged these:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13: slew at every corner and mode, 17 pins over at SS (worst wire1138/A 459.7 ps, limit 320 ps)
+   OPEN  slack        32 of 36: setup -27.0 ps at SS (20 of 14,902 endpoints, u_pass_control.u_config_fetch.entry_q[86]),
+                      output setup -30.7 ps (scan_out[214]), hold -3.0 ps at FF (u_gather.feed_data[189]/SI), func and shift
+   FAIL  macros       14 of 15: the tile's LEF in the toml (acq_tile.lef) is not the one the top was made with
+   FAIL  routing      6 of 7: nothing fails under the pending routing row, which should go
+   OPEN  lvs          6 of 7: one short, VDD to VSS to g_row[2].u_row.feed_data[53] to the inside of g_tile[0].u_tile
+   OPEN  mutants      1 of 2: 13 of 20 caught in control logic (1 more proved equivalent)
+
+The rest of that sign-off (drc, clocks, timing constraints, levels) was still running
+when this was written. ``signoff run --only macros`` on r19's top, with the toml naming
+the routing abstract (f0a89c7), passed 15 of 15 items. The routing row left
+``signoff/pending`` (7efa6ce).
+
+The LVS short was not found. The net it names runs only between tiles 4 and 5, in the
+row-2 channel (y = 239.7 um), with no wire near tile 0. The short is therefore
+elsewhere on the supply nets, and sign-off wrote no place for it.

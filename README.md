@@ -9,42 +9,37 @@ the tile `acq_tile`, hardened once and placed eight times, and the top `kidwelly
 
 ![Routed correlator tile](runs/acq_tile_route.png)
 
-The design is **not signed off**, and Release 1.0 is not declared. The last
-`make signoff` run is r16 (`runs/records/r16-straight-feeds.rst`), in a clean
-checkout of fa4b719 with later commits pulled in before the stages that read them
-(f400b55 before the tile's routed ECO, 8a11a6e before the top's placement, ea5c963
-and 3693d4e before the top's routed ECO). Its tile passes every check of sign-off
-but `record`, whose wire length lay 2.7% from the figure recorded for r13; a
-second `signoff run --record` on the same tile gave **SIGNOFF PASS acq_tile**
-(+33.5 ps setup at SS, +9.3 ps hold at FF, port skew 41.2 ps at SS) and renewed
-`runs/signoff.csv`. Of the project's own checks on that tile, clock slew fails at
-17 pins at SS under the lane-best gate, and scan shift needed a model of the
-`ICGx3` gate (c822e1e, passes when run again); a trial with the fix of ef8e47e
-passed clock slew at every corner. The top's scan feeds now meet their budgets
-at the global route (straight repeaters, resistance-aware layer assignment), but
-once routed one branch of the centre's clock was 50 ps late on a net that the
-detailed router took out of its guide in the central channel, hold fell to
--58.6 ps at FF, and the routed ECO's hold buffers there were routed round a
-congested corner: setup ended at -2,311.7 ps at SS. The top has had no sign-off
-since r08. r18, a clean `make signoff` of ef8e47e with the later fixes pulled
-in, was still running when this was written: its tile passes all seven of the
-project's own checks, clock slew at every corner included, and sign-off on every
-check but electrical, which failed on 55 scan-enable pins that the routed ECO's
-slew session had slowed with a weak buffer (mended in 3693d4e, not yet run).
-The RTL is frozen (`doc/plan.rst`, section RTL freeze). Every known miss stands
+The design is **not signed off**, and Release 1.0 is not declared. The tile is:
+r20, `make signoff` in a clean checkout of 347d5cf (`runs/records/r19-tile-edges.rst`),
+gave **SIGNOFF PASS acq_tile** with all 27 checks (+31.6 ps setup at SS, +10.0 ps
+hold at FF, port skew 44.9 ps), and all seven of the project's own checks passed on
+it, clock slew at every corner included. The top is not yet signed off. r19, `make
+signoff` in a clean checkout of 487e12e with 6041039 and 347d5cf pulled in before
+the top's stages that read them, was the first top since r08 to reach sign-off: its
+detailed route ended with no violation (M7 obstructed beside the tiles' edges), and
+sign-off passed placement, grid, design, equiv, bench, coverage, crossings, gatesim,
+power, IR drop and corners. It missed setup by 27.0 ps at SS on 20 endpoints and by
+30.7 ps on 2 scan outputs, and hold by 3.0 ps at FF on one endpoint, from a clock
+tree whose balance had not settled (mended in 08ddfa2). It also missed slew on 17 pins
+at the ends of scan_out feeds (up to 459.7 ps against 320 ps; 8eb2fe7 adds a repeater
+at the turn, not yet routed), LVS on one short (VDD, VSS, a row feed net and the
+inside of tile 0, not yet found), mutants in control logic (13 of 20), and two checks
+on settings since mended (the tile's LEF entry, a pending row). r19's tile failed
+electrical on a slew-session buffer (mended in 347d5cf). r20's top was still being
+routed when this was written. The RTL is frozen (`doc/plan.rst`, section RTL freeze). Every known miss stands
 in `signoff/pending` with its figure and cause.
 
 ## Targets and measured results
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +33.5 ps; top -32.1 ps at the global route, -2,311.7 ps after the routed ECO (flow reports; detoured clock and ECO nets in the central channel), -297.6 ps at r08's sign-off, flat -377.0 ps in r08 | r16, fa4b719; r16, 8a11a6e; r08 |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +9.3 ps at FF, +13.8 ps at SS; top -58.6 ps at FF after the detailed route, -10.1 ps at FF after the routed ECO (flow reports), -235.4 ps at r08's sign-off | r16; r08 |
-| clock port skew | port registers within 50 ps of the mean | tile 41.2 ps at SS, 30.4 at TT, 26.7 at FF; top clock sinks within 10 ps of their target at SS and FF blended at the tree (placement parasitics), one branch of the centre's subtree 50 ps late once routed | r16 |
+| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +31.6 ps; top -27.0 ps at sign-off (20 endpoints; scan outputs -30.7 ps), -7.9 ps at r20's global route (flow report); flat -377.0 ps in r08 | r20, 347d5cf; r19, 487e12e*; r20; r08 |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +10.0 ps at FF, +18.7 ps at SS; top -3.0 ps at FF at sign-off (1 endpoint) | r20; r19 |
+| clock port skew | port registers within 50 ps of the mean | tile 44.9 ps (sign-off); top: all 138 balance sinks within 10 ps of their target at SS and FF blended at r20's tree (placement parasitics), sign-off's clocks check on r19 not yet read | r20 |
 | clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 49.0 ps (sign-off); no pin over 80 ps at any corner, worst margin 6.2 ps at SS (`flow/checks/clock_slew.tcl`) | r20, 347d5cf |
 | throughput | at most 528 cycles a pass | 528 cycles a pass, 176 hypotheses a pass in the workload (192 in a full pass at 24 slots) | bench workload, r12 |
 | tile size | about 24,000 cells (ceiling 48,000) | 33,375 synthesized, 34,951 routed, at SLOTS = 24 | r20 |
-| top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized; 28,696 placed (576 scan-feed repeaters), 42,856 after the tree (12,403 hold buffers), 44,896 after the routed ECO | r04; r16 |
+| top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized; 44,828 routed (12,305 hold buffers at the tree, 1,076 cells added by the routed ECO); 10,540 hold buffers at r20's tree | r04; r19; r20 |
 | tile outline and utilization | near-square at 52% | 90.3 x 107.9 um (1.20, 9,745.9 um2), 52.8% in the floorplan (held there, at most 53%), 54.8% routed | r20 |
 | top outline and channels | 2:1, channels at most 12 um | 250.0 x 500.0 um, channels 11.5 and 12.0 um | r05, 37a0fde |
 | SLVT share | at most 28% of cells at each level | tile 16.9% routed, top 6.7% after r13's routed ECO | r20; r13 |
@@ -54,15 +49,15 @@ in `signoff/pending` with its figure and cause.
 | bit slices | every register within 1 um of its site | 2,016 registers, none moved, on the routed tile | r20 |
 | mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 26 and 13 (open, the seven survivors argued in `signoff/pending`) | r20; 5852384 |
 | coverage | 90% of lines and branches | tile 100% lines, 99.0% branches; top 99.8% and 99.8% | r20; c2f08c2 |
-| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS (r16's routed tile, `signoff run --record`; in the make run FAIL on record only); top not yet signed off since r08 (FAIL) | r16; r08 |
+| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS in `make signoff`; top not signed off (r19: slack, electrical, LVS, mutants and two mended settings) | r20; r19 |
 
-The tile's figures come from r16's `signoff run` and the project's own checks
-(`make checks-acq_tile`: four-state, chains, bit slices, SLVT and floorplan
-pass; clock slew fails; scan shift passed when run again with c822e1e). The top's
-r16 figures are the flow's own reports (global-route parasitics, then
-extraction after routing). The r08 figures come from `signoff run` on the top
-routed at commit 7640d30 with the stage scripts run directly
-(`runs/records/r08-top-first-route.rst`). `runs/runs.rst` lists every run.
+The tile's figures come from r20's `signoff run` in `make signoff` and the
+project's own checks in the same run (four-state, scan shift, chains, bit
+slices, SLVT, floorplan and clock slew all pass). The top's r19 figures come from
+`signoff run` in r19's `make signoff`, with commits pulled in as
+`runs/runs.rst` says (marked *); r20's are the flow's own reports. The r08 figures
+come from `signoff run` on the top routed at commit 7640d30 with the stage scripts
+run directly (`runs/records/r08-top-first-route.rst`). `runs/runs.rst` lists every run.
 
 ## Using the repository
 
