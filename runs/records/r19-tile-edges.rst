@@ -154,3 +154,19 @@ the routing abstract (f0a89c7), passed 15 of 15 items. The routing row left
 The LVS short was not found. The net it names runs only between tiles 4 and 5, in the
 row-2 channel (y = 239.7 um), with no wire near tile 0. The short is therefore
 elsewhere on the supply nets, and sign-off wrote no place for it.
+
+r20's top, as far as it had gone
+--------------------------------
+
+r20's top (08ddfa2's balance, r20's tile) read -7.9 ps of setup at SS and -8.5 ps of
+hold at FF at its global route, the best of any top so far. Its detailed route ended
+with no violation. Extracted, setup was -11.8 ps at SS, but hold fell to -63.4 ps at
+FF. The misses are the scan-enable pins of ``u_feeder.g_plane[1].select_q``
+(``scan_en`` is left free in the flow's constraints). Their gate's clock arrives at
+478.6 ps at FF, against a target of 353.1 ps. The gate is tapped early, and its
+clock comes down a chain of long-wire buffers that repair put in (``wire9879`` to
+``wire9875``). Once routed, that chain carried 50.5 and 35.5 fF, with 94.3 ps in
+``wire9875`` and 66.2 ps in the pad after it (``clkbuf_top_pad_209``). So a clock
+gate's early tap far from the gate, through the congested west strip, is what the
+detailed route lengthens, as the centre's subtree was in r16. The routed ECO added
+404 cells; r20 was in the ECO's detailed route when this was written.
