@@ -146,7 +146,10 @@ IR drop. It judged these:
    OPEN  lvs          6 of 7: one short, VDD to VSS to g_row[2].u_row.feed_data[53] to the inside of g_tile[0].u_tile
    OPEN  mutants      1 of 2: 13 of 20 caught in control logic (1 more proved equivalent)
 
-The rest of that sign-off (drc, clocks, timing constraints, levels) was still running
+Later in the same run, exceptions, constrained and sdc passed, and clocks was judged
+OPEN (13 of 16). Port registers came up to 78.6 ps from their mean at SS (266 of
+1,622 over 50 ps), from the unsettled balance. Clock-pin slew reached 98.7 ps at TT
+on the gather flops (107 of 5,730 pins over 60 ps). drc and levels were still running
 when this was written. ``signoff run --only macros`` on r19's top, with the toml naming
 the routing abstract (f0a89c7), passed 15 of 15 items. The routing row left
 ``signoff/pending`` (7efa6ce).
