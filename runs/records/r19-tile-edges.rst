@@ -149,8 +149,18 @@ IR drop. It judged these:
 Later in the same run, exceptions, constrained and sdc passed, and clocks was judged
 OPEN (13 of 16). Port registers came up to 78.6 ps from their mean at SS (266 of
 1,622 over 50 ps), from the unsettled balance. Clock-pin slew reached 98.7 ps at TT
-on the gather flops (107 of 5,730 pins over 60 ps). drc and levels were still running
-when this was written. ``signoff run --only macros`` on r19's top, with the toml naming
+on the gather flops (107 of 5,730 pins over 60 ps). Last came drc, OPEN with 67
+markers of M6.AUX.3 (M6 may not bend) and 100 of M6.S.1 (M6 spacing). All of them
+lie in the top's own shapes 0.2 to 4 um inside the west tiles' east edges, at (145.24,
+239.72), (146.77, 239.72), (145.91, 487.83) and (142.98, 353.14) um among others.
+145.91 um is where the tile's M6 supply pins end in the mirrored tiles. Then levels,
+OPEN, since r19's tile had failed its own sign-off, and record, FAIL, since the
+top's rows of ``runs/signoff.csv`` are still r08's. The verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL kidwelly_acq (not signed off): 19 passed; failed: macros, routing, record;
+   open: mutants, drc, lvs, slack, clocks, electrical, levels ``signoff run --only macros`` on r19's top, with the toml naming
 the routing abstract (f0a89c7), passed 15 of 15 items. The routing row left
 ``signoff/pending`` (7efa6ce).
 
