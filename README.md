@@ -23,8 +23,11 @@ power, IR drop and corners. It missed setup by 27.0 ps at SS on 20 endpoints and
 tree whose balance had not settled (mended in 08ddfa2). It also missed slew on 17 pins
 at the ends of scan_out feeds (up to 459.7 ps against 320 ps; 8eb2fe7 adds a repeater
 at the turn, not yet routed), LVS on one short (VDD, VSS, a row feed net and the
-inside of tile 0, not yet found), mutants in control logic (13 of 20), and two checks
-on settings since mended (the tile's LEF entry, a pending row). r19's tile failed
+inside of tile 0, not yet found), DRC on 167 M6 markers inside the west tiles' east
+edges, clocks (port skew 78.6 ps at SS, gather clock-pin slew 98.7 ps at TT),
+mutants in control logic (13 of 20), levels (its tile had failed), record (the top's
+recorded figures are r08's), and two checks on settings since mended (the tile's LEF
+entry, a pending row). r19's tile failed
 electrical on a slew-session buffer (mended in 347d5cf). r20's top was still being
 routed when this was written. The RTL is frozen (`doc/plan.rst`, section RTL freeze). Every known miss stands
 in `signoff/pending` with its figure and cause.
@@ -35,7 +38,7 @@ in `signoff/pending` with its figure and cause.
 |---|---|---|---|
 | clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +31.6 ps; top -27.0 ps at sign-off (20 endpoints; scan outputs -30.7 ps), -7.9 ps at r20's global route (flow report); flat -377.0 ps in r08 | r20, 347d5cf; r19, 487e12e*; r20; r08 |
 | hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +10.0 ps at FF, +18.7 ps at SS; top -3.0 ps at FF at sign-off (1 endpoint) | r20; r19 |
-| clock port skew | port registers within 50 ps of the mean | tile 44.9 ps (sign-off); top: all 138 balance sinks within 10 ps of their target at SS and FF blended at r20's tree (placement parasitics), sign-off's clocks check on r19 not yet read | r20 |
+| clock port skew | port registers within 50 ps of the mean | tile 44.9 ps (sign-off); top: all 138 balance sinks within 10 ps of their target at SS and FF blended at r20's tree (placement parasitics), r19's sign-off: 78.6 ps at SS (266 of 1,622 over 50 ps, unsettled balance) | r20; r19 |
 | clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 49.0 ps (sign-off); no pin over 80 ps at any corner, worst margin 6.2 ps at SS (`flow/checks/clock_slew.tcl`) | r20, 347d5cf |
 | throughput | at most 528 cycles a pass | 528 cycles a pass, 176 hypotheses a pass in the workload (192 in a full pass at 24 slots) | bench workload, r12 |
 | tile size | about 24,000 cells (ceiling 48,000) | 33,375 synthesized, 34,951 routed, at SLOTS = 24 | r20 |
@@ -49,7 +52,7 @@ in `signoff/pending` with its figure and cause.
 | bit slices | every register within 1 um of its site | 2,016 registers, none moved, on the routed tile | r20 |
 | mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 26 and 13 (open, the seven survivors argued in `signoff/pending`) | r20; 5852384 |
 | coverage | 90% of lines and branches | tile 100% lines, 99.0% branches; top 99.8% and 99.8% | r20; c2f08c2 |
-| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS in `make signoff`; top not signed off (r19: slack, electrical, LVS, mutants and two mended settings) | r20; r19 |
+| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS in `make signoff`; top not signed off (r19: FAIL; slack, electrical, DRC, LVS, clocks, mutants, levels and record open or failed, two settings since mended) | r20; r19 |
 
 The tile's figures come from r20's `signoff run` in `make signoff` and the
 project's own checks in the same run (four-state, scan shift, chains, bit
