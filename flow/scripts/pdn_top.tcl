@@ -57,27 +57,8 @@ pdngen
 # M6 lies 44 nm or more inside those edges in r16's tile (the end of one wire,
 # whose centre line stops at 60 nm; the supply pins at 1.08 um), so the band
 # leaves no tile shape open, and it is too narrow for a wire with its spacing.
-set tech [[ord::get_db] getTech]
-set block [ord::get_db_block]
-set inset [expr {round(0.04 * [$block getDbUnitsPerMicron])}]
-set closed 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "acq_tile"} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach layer $tile_closed_layers {
-    odb::dbObstruction_create $block [$tech findLayer $layer] [expr {[$box xMin] + $inset}] [$box yMin] \
-      [expr {[$box xMax] - $inset}] [$box yMax]
-    incr closed
-  }
-}
-if {$closed != 8 * [llength $tile_closed_layers]} {
-  error "power grid: $closed tile obstructions, expected [expr {8 * [llength $tile_closed_layers]}]"
-}
-puts "power grid: $tile_closed_layers obstructed over the 8 tiles"
-
-# Obstruct M7 in a band along each tile's west and east edges
+#
+# M7 is also obstructed in a band along each tile's west and east edges.
 # M7 stays open over the tiles, but M6 beneath it is closed, so a via down
 # from an M7 track over a tile lands on the obstruction. The global router
 # counts every M7 track of a cell that straddles the edge, and in r18's top
@@ -88,23 +69,30 @@ puts "power grid: $tile_closed_layers obstructed over the 8 tiles"
 # west edge, where the cell lies 84 nm over the tile. A band wider than the
 # router's cell leaves it only the tracks beside the tile, where a via lands
 # in the channel.
+set tech [[ord::get_db] getTech]
+set block [ord::get_db_block]
+set inset [expr {round(0.04 * [$block getDbUnitsPerMicron])}]
 set m7_edge_band [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
-set banded 0
+set tiles 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "acq_tile"} {
     continue
   }
   set box [$inst getBBox]
+  foreach layer $tile_closed_layers {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [expr {[$box xMin] + $inset}] [$box yMin] \
+      [expr {[$box xMax] - $inset}] [$box yMax]
+  }
   odb::dbObstruction_create $block [$tech findLayer M7] [$box xMin] [$box yMin] \
     [expr {[$box xMin] + $m7_edge_band}] [$box yMax]
   odb::dbObstruction_create $block [$tech findLayer M7] [expr {[$box xMax] - $m7_edge_band}] \
     [$box yMin] [$box xMax] [$box yMax]
-  incr banded
+  incr tiles
 }
-if {$banded != 8} {
-  error "power grid: M7 edge bands on $banded tiles, expected 8"
+if {$tiles != 8} {
+  error "power grid: obstructions over $tiles tiles, expected 8"
 }
-puts "power grid: M7 obstructed 0.6 um inside the west and east edges of the 8 tiles"
+puts "power grid: $tile_closed_layers obstructed over the 8 tiles, and M7 0.6 um inside their west and east edges"
 
 # Give M8 and M9 the resistance of the extraction rules, which the kit's
 # layers lack, so that the grid check can build its network
