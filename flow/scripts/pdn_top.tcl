@@ -45,10 +45,16 @@ define_pdn_grid -macro -name tile -voltage_domains CORE -cells acq_tile \
   -halo [list 0 0 0 $tile_pin_clearance]
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-pdngen
-
 # Obstruct the layers over each tile that the tile's routing abstract leaves
-# open, after the grid has landed its vias on the tiles' M6 pins
+# open, before the grid is built
+# The grid generator takes a layer that the abstract leaves open as free, so
+# with these obstructions added after it, r19's top had 140 M6 straps running
+# through the tiles over the tiles' own M6 wires. Its sign-off found the LVS
+# short of VDD, VSS and tile nets and the M6.S.1 and M6.AUX.3 markers there.
+# Built over the obstructions, the M6 straps stop 0.12 to 0.35 um outside the
+# tiles, and the grid still lands its 1,280 vias per supply on the tiles' M6
+# pins.
+#
 # The obstruction stops 40 nm short of the tile's west and east edges. Flush
 # with them, the detailed route of r16's top ended on two shorts of 3 by 32 nm
 # where the M6 end of a clock net's via on the channel's first M5 track
@@ -57,8 +63,28 @@ pdngen
 # M6 lies 44 nm or more inside those edges in r16's tile (the end of one wire,
 # whose centre line stops at 60 nm; the supply pins at 1.08 um), so the band
 # leaves no tile shape open, and it is too narrow for a wire with its spacing.
-#
-# M7 is also obstructed in a band along each tile's west and east edges.
+set tech [[ord::get_db] getTech]
+set block [ord::get_db_block]
+set inset [expr {round(0.04 * [$block getDbUnitsPerMicron])}]
+set tile_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "acq_tile"} {
+    lappend tile_boxes [$inst getBBox]
+  }
+}
+if {[llength $tile_boxes] != 8} {
+  error "power grid: found [llength $tile_boxes] tiles, expected 8"
+}
+foreach box $tile_boxes {
+  foreach layer $tile_closed_layers {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [expr {[$box xMin] + $inset}] [$box yMin] \
+      [expr {[$box xMax] - $inset}] [$box yMax]
+  }
+}
+
+pdngen
+
+# Obstruct M7 in a band along each tile's west and east edges, after the grid
 # M7 stays open over the tiles, but M6 beneath it is closed, so a via down
 # from an M7 track over a tile lands on the obstruction. The global router
 # counts every M7 track of a cell that straddles the edge, and in r18's top
@@ -68,31 +94,16 @@ pdngen
 # an M7 track over the tile (146.62 to 146.94 um), none on the east tiles'
 # west edge, where the cell lies 84 nm over the tile. A band wider than the
 # router's cell leaves it only the tracks beside the tile, where a via lands
-# in the channel.
-set tech [[ord::get_db] getTech]
-set block [ord::get_db_block]
-set inset [expr {round(0.04 * [$block getDbUnitsPerMicron])}]
+# in the channel. Added before the grid, the bands would cut the M7 straps
+# that cross them.
 set m7_edge_band [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
-set tiles 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "acq_tile"} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach layer $tile_closed_layers {
-    odb::dbObstruction_create $block [$tech findLayer $layer] [expr {[$box xMin] + $inset}] [$box yMin] \
-      [expr {[$box xMax] - $inset}] [$box yMax]
-  }
+foreach box $tile_boxes {
   odb::dbObstruction_create $block [$tech findLayer M7] [$box xMin] [$box yMin] \
     [expr {[$box xMin] + $m7_edge_band}] [$box yMax]
   odb::dbObstruction_create $block [$tech findLayer M7] [expr {[$box xMax] - $m7_edge_band}] \
     [$box yMin] [$box xMax] [$box yMax]
-  incr tiles
 }
-if {$tiles != 8} {
-  error "power grid: obstructions over $tiles tiles, expected 8"
-}
-puts "power grid: $tile_closed_layers obstructed over the 8 tiles, and M7 0.6 um inside their west and east edges"
+puts "power grid: $tile_closed_layers obstructed over the 8 tiles before the grid, and M7 0.6 um inside their west and east edges"
 
 # Give M8 and M9 the resistance of the extraction rules, which the kit's
 # layers lack, so that the grid check can build its network
