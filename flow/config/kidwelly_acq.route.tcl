@@ -10,6 +10,8 @@ set cts_cluster_size 24
 set cts_cluster_diameter 20
 # Longest clock wire without a buffer, some 6 ps on M5
 set clock_max_wire 60
+# Buffer for each group of registers that a spread leaf net is cut into
+set clock_leaf_buffer BUFx4_ASAP7_75t_L
 
 # The tree is built without insertion delays, with the SRAM gates and the
 # tiles' clock pins detached. After it, the tiles get a tree of their own, a
