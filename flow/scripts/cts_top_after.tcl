@@ -27,10 +27,3 @@ foreach inst [$block getInsts] {
   }
 }
 source flow/scripts/cts_macros_attach.tcl
-
-# Buffer the wires that the moves to early taps left long
-# A gate tapped up to 150 um away hangs on an unbuffered wire, which routed
-# slower than its estimate: in r19 a BUFx4 drove four such loads over 104 by
-# 177 um (41.6 fF), and g_row[2]'s gate clock pin came at 250.4 ps of slew at
-# TT. Repeaters every 60 um add about the wire delay that they take off.
-repair_clock_nets -max_wire_length $clock_max_wire
