@@ -671,7 +671,14 @@ r12's placement the ungated registers came between 346 and 639 ps at SS before
 padding, and hold repair at the tree found 3,490 endpoints in r12 and 3,705 in r13's
 first tree.
 Long clock wires are therefore buffered first (at most 60 um, some 6 ps of wire),
-since a wire's delay does not shrink with the cells' at FF. Then every sink, each
+since a wire's delay does not shrink with the cells' at FF. The tree builder
+clusters the sinks of large nets only, so below the gates of 192 registers (gather,
+centre and rows) the last tree level drove about 12 registers over 18 by 50 um, and
+the long-wire repair then left up to 23 on one buffer along the spine (r19's
+gather registers routed to 98.7 ps of clock slew at TT). Each clock net's registers
+are therefore cut by place into groups no larger than one of the builder's clusters
+(24 registers, 20 um), each driven by a ``BUFx4`` at its centre
+(``cts_leaf_split.tcl``; 43 nets into 128 groups on r20's placement). Then every sink, each
 clock gate and each ungated cluster (the first buffer of the chain above a group
 of registers), is measured against the target in one pass over all of them
 (``cts_gate_taps.tcl``): a late sink moves to the latest tap within 150 um,
@@ -731,7 +738,11 @@ Power
 The tile grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6.
 The top grid has M1 and M2 rails in its rows, M5 straps over the SRAMs to reach
 their M4 supply pins, M7 straps that land on the tiles' M6 pins, and an M8 and M9
-mesh whose M9 straps are the top's supply pins.
+mesh whose M9 straps are the top's supply pins. The top's M5 and M6 straps stop
+outside the tiles: M6, which the tile's routing abstract leaves open, is obstructed
+over each tile before the grid is built, because the grid generator otherwise takes
+it as free and runs its M6 straps over the tiles' own M6 wires (r19: 140 straps, an
+LVS short of VDD, VSS and tile nets, and 167 M6 markers).
 
 The static IR drop limit of 3% per rail is divided into 2% for the top and 1% inside
 the tile, because the two drops add. Sign-off adds 2 mW for each history macro and
