@@ -79,7 +79,7 @@ if {$eco_repair} {
         -buffer_name hold_eco_${round}_$index -net_name hold_eco_net_${round}_$index
       if {$kept} {
         $net setDoNotTouch 1
-        [$block findNet hold_eco_net_${round}_$index] setDoNotTouch 1
+        [sta::sta_to_db_net [get_nets -of_objects $pin]] setDoNotTouch 1
       }
       incr index
     }
