@@ -37,6 +37,9 @@ r18    59c2b10*  top     detailed route   -13.9     -41     -8.3      0         
 r19    487e12e   tile    sign-off         +39.6     0       +10.0     0         0     35,092 cells, 54.9%; make signoff, clean checkout; own checks all pass; FAIL electrical (18 SE pins, BUFx24)
 r19    487e12e*  top     sign-off         -27.0     -203    -3.0      0         0     44,828 cells; first top sign-off since r08; tree unsettled (39 sinks off); FAIL slack, electrical (17 feed pins), LVS (1 short), mutants, macros and routing (settings since mended)
 r20    347d5cf   tile    sign-off         +31.6     0       +10.0     0         0     34,951 cells, 54.8%; make signoff, clean checkout; own checks all pass; SIGNOFF PASS
+r20    347d5cf*  top     routed ECO       -0.7      -1      -0.9      0         0     42,308 cells; after the ECO's hold repair (flow report); stopped in its slew session at the end of a session
+r21    43bc353*  tile    sign-off         +40.7     0       +9.9      0         0     35,074 cells, 54.9%; make signoff, clean checkout; own checks all pass; SIGNOFF PASS
+r22    622e0e2*  top     routed ECO       -50.0     -441    -38.3     0         0     extracted, before the ECO; leaf split and the repair after the balance (6f45343); ECO stopped twice on a kept feed
 =====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit. r11
@@ -52,7 +55,12 @@ ef8e47e, with ea5c963 pulled in before the tile's routed ECO and 59c2b10 and
 487e12e, with 6041039 pulled in before the top's power grid and 347d5cf before the
 top's routed ECO; r20 is ``make signoff`` in a clean checkout of 347d5cf, with
 08ddfa2 (read by the top's tree only) pulled in before the top's clock tree
-(``records/r19-tile-edges.rst``).
+(``records/r19-tile-edges.rst``). r21 is ``make signoff`` in a clean checkout of
+43bc353, with 622e0e2 pulled in before the top's first stage, 6f45343 and 7608f4f
+before the top's clock tree, and 6ce632b and 0380422 before the top's routed ECO;
+r22 ran the top alone in a copy of r20's build folder, from 622e0e2 on, with
+6f45343's clock tree and the two ECO commits
+(``records/r21-top-grid-and-leaves.rst``).
 r14's tile ran to its detailed route at 1b267b8 and from its routed ECO on at
 894c5d2, pulled into the checkout while it ran; r15 ran the top only, in a copy of
 r14's build folder with make's ``-o`` keeping the tile and the top's synthesis
@@ -80,3 +88,5 @@ Records
 - ``records/r13-tile-and-top-tree.rst``: r13, the tile with repair margins and the top's clock tree rebuilt.
 - ``records/r14-scan-feeds-and-top-route.rst``: r14 and r15, the tile's routed ECO, the top's scan feeds, the global router over the tiles and the settling passes of the top's tree.
 - ``records/r16-straight-feeds.rst``: r16 and r17, the tile signed off, the top's open abstract, straight scan feeds, and the tile's clock slew under the lane-best gate.
+- ``records/r19-tile-edges.rst``: r18 to r20, the M7 band at the tiles' edges, the top's settled balance and the tile signed off in make signoff.
+- ``records/r21-top-grid-and-leaves.rst``: r21 and r22, the top's grid kept off the tiles, the clock leaves split by place, and hold buffers on kept scan feeds.
