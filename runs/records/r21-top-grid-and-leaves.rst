@@ -57,3 +57,49 @@ r22's ECO stopped in its last hold rounds: ``insert_buffer`` refused a buffer on
 g_tile[0].u_tile/scan_in[4] (RSZ-3017), the end of a kept scan feed that hold
 repair had left 9.3 ps under its hold at FF. 6ce632b frees such a net for its
 buffer and keeps it again.
+
+Results
+-------
+
+r21's tile passed sign-off and all seven of the project's own checks, as r20's did.
+r21's top routed with no violation, and its routed ECO repaired hold but left setup
+and routing violations of its own. Flow figures:
+
+=====================  =================  ==================  ===================
+stage                  setup at SS (ps)   hold at FF (ps)     other
+=====================  =================  ==================  ===================
+r20 global route       -7.9               -8.5                no overflow
+r21 global route       -74.3              -22.5               no overflow
+r21 detailed route     n/a                n/a                 0 violations
+r21 extracted          -25.4              -29.2               before the ECO
+r21 routed ECO         -32.7              +0.7                111 violations, 43,575 cells
+=====================  =================  ==================  ===================
+
+::
+
+    Startpoint: u_centre.feed_last$_SDFF_PN0_
+    Endpoint: scan_out[214] (output port clocked by clk_core)
+      588.1 ^ u_centre.feed_last$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
+     1197.0 v scan_out[214] (out)
+     1164.3   data required time
+      -32.7   slack (VIOLATED)
+
+The worst setup path runs from the spine's centre to a scan output through 16
+buffers; the tap_data inputs into capture plane 1 follow at -21.4 ps. The ECO put
+in 1,195 cells (r20's: 404) and routed 2,750 nets again (858), and its detailed
+route stopped at 111 violations, most on M2 and M3 among the port buffers at the
+die's west edge (x under 10 um, y 320 to 400 um) and in the row gap between tiles 4
+and 6 beside the spine. Nets there came out at up to 691.2 ps of slew
+(u_centre.tile_reset_n and the hold buffers after it, x 143 to 151 um, y 138 to
+141 um).
+
+Not done
+--------
+
+- r21's top was in its slew session when this was written; its final stages,
+  views and sign-off had not run. r22 was stopped by hand after its ECO had
+  stopped twice on the kept feed.
+- The top's long wires to early taps are still unbuffered. ``repair_clock_nets``
+  refuses a net that is kept (RSZ-3006), so it cannot be told to leave the tiles'
+  tree alone; a repeater chain placed when a sink moves is the next attempt.
+- The top's sign-off of the grid fix (DRC, LVS) has not run.

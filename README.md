@@ -10,55 +10,54 @@ the tile `acq_tile`, hardened once and placed eight times, and the top `kidwelly
 ![Routed correlator tile](runs/acq_tile_route.png)
 
 The design is **not signed off**, and Release 1.0 is not declared. The tile is:
-r20, `make signoff` in a clean checkout of 347d5cf (`runs/records/r19-tile-edges.rst`),
-gave **SIGNOFF PASS acq_tile** with all 27 checks (+31.6 ps setup at SS, +10.0 ps
-hold at FF, port skew 44.9 ps), and all seven of the project's own checks passed on
-it, clock slew at every corner included. The top is not yet signed off. r19, `make
-signoff` in a clean checkout of 487e12e with 6041039 and 347d5cf pulled in before
-the top's stages that read them, was the first top since r08 to reach sign-off: its
-detailed route ended with no violation (M7 obstructed beside the tiles' edges), and
-sign-off passed placement, grid, design, equiv, bench, coverage, crossings, gatesim,
-power, IR drop and corners. It missed setup by 27.0 ps at SS on 20 endpoints and by
-30.7 ps on 2 scan outputs, and hold by 3.0 ps at FF on one endpoint, from a clock
-tree whose balance had not settled (mended in 08ddfa2). It also missed slew on 17 pins
-at the ends of scan_out feeds (up to 459.7 ps against 320 ps; 8eb2fe7 adds a repeater
-at the turn, not yet routed), LVS on one short (VDD, VSS, a row feed net and the
-inside of tile 0, not yet found), DRC on 167 M6 markers inside the west tiles' east
-edges, clocks (port skew 78.6 ps at SS, gather clock-pin slew 98.7 ps at TT),
-mutants in control logic (13 of 20), levels (its tile had failed), record (the top's
-recorded figures are r08's), and two checks on settings since mended (the tile's LEF
-entry, a pending row). r19's tile failed
-electrical on a slew-session buffer (mended in 347d5cf). r20's top was still being
-routed when this was written. The RTL is frozen (`doc/plan.rst`, section RTL freeze). Every known miss stands
-in `signoff/pending` with its figure and cause.
+r21, `make signoff` in a clean checkout of 43bc353 (`runs/records/r21-top-grid-and-leaves.rst`),
+gave **SIGNOFF PASS acq_tile** with all 27 checks (+40.7 ps setup at SS, +9.9 ps
+hold at FF, port skew 37.9 ps), and all seven of the project's own checks passed on
+it, clock slew at every corner included. The top is not signed off. Its last
+sign-off, r19's, failed slack, electrical, LVS, DRC, clocks and mutants, among
+others (`runs/runs.rst`). Two of those causes are found and mended since: the top's
+M6 supply straps ran through the tiles over the tiles' own M6 wires (the LVS short
+and the 167 M6 markers; the grid is now built over the tiles' M6 obstruction), and
+below the gates of 192 registers the tree builder left up to 23 registers on one
+buffer over 50 um (the gather's clock-pin slew; the leaves are now split by place).
+r21's top, in the same `make signoff` with those commits pulled in before the
+stages that read them, routed with no violation, but its routed ECO left setup
+-32.7 ps at SS (scan outputs from the spine), hold +0.7 ps at FF, 111 routing
+violations in the ECO's own route (most among the port buffers at the die's west
+edge and in the row gap between tiles 4 and 6) and slew up to 691 ps on nets of
+that gap; it had not reached sign-off at the time of writing. The mutants bar in
+control logic (14 of 20) cannot be met at the top: the seven survivors change no
+output under any legal input (`signoff/pending`). The RTL is frozen (`doc/plan.rst`,
+section RTL freeze). Every known miss stands in `signoff/pending` with its figure
+and cause.
 
 ## Targets and measured results
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +31.6 ps; top -27.0 ps at sign-off (20 endpoints; scan outputs -30.7 ps), -7.9 ps at r20's global route (flow report); flat -377.0 ps in r08 | r20, 347d5cf; r19, 487e12e*; r20; r08 |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +10.0 ps at FF, +18.7 ps at SS; top -3.0 ps at FF at sign-off (1 endpoint) | r20; r19 |
-| clock port skew | port registers within 50 ps of the mean | tile 44.9 ps (sign-off); top: all 138 balance sinks within 10 ps of their target at SS and FF blended at r20's tree (placement parasitics), r19's sign-off: 78.6 ps at SS (266 of 1,622 over 50 ps, unsettled balance) | r20; r19 |
-| clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 49.0 ps (sign-off); no pin over 80 ps at any corner, worst margin 6.2 ps at SS (`flow/checks/clock_slew.tcl`) | r20, 347d5cf |
+| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +40.7 ps; top -27.0 ps at sign-off (20 endpoints; scan outputs -30.7 ps), -32.7 ps after r21's routed ECO (flow report, a scan output from the spine); flat -377.0 ps in r08 | r21, 43bc353; r19, 487e12e*; r21*; r08 |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +9.9 ps at FF, +20.5 ps at SS; top -3.0 ps at FF at sign-off (1 endpoint), +0.7 ps at FF and +8.5 ps at SS after r21's routed ECO (flow report) | r21; r19; r21* |
+| clock port skew | port registers within 50 ps of the mean | tile 37.9 ps (sign-off); top: all 161 balance sinks within 10 ps of their target at SS and FF blended at r21's tree (placement parasitics), r19's sign-off: 78.6 ps at SS (266 of 1,622 over 50 ps, unsettled balance) | r21; r19 |
+| clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 49.2 ps (sign-off); no pin over 80 ps at any corner, worst margin 4.0 ps at SS (`flow/checks/clock_slew.tcl`); top 98.7 ps at TT in r19's sign-off (gather registers, since split) | r21, 43bc353; r19 |
 | throughput | at most 528 cycles a pass | 528 cycles a pass, 176 hypotheses a pass in the workload (192 in a full pass at 24 slots) | bench workload, r12 |
-| tile size | about 24,000 cells (ceiling 48,000) | 33,375 synthesized, 34,951 routed, at SLOTS = 24 | r20 |
-| top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized; 44,828 routed (12,305 hold buffers at the tree, 1,076 cells added by the routed ECO); 10,540 hold buffers at r20's tree | r04; r19; r20 |
-| tile outline and utilization | near-square at 52% | 90.3 x 107.9 um (1.20, 9,745.9 um2), 52.8% in the floorplan (held there, at most 53%), 54.8% routed | r20 |
+| tile size | about 24,000 cells (ceiling 48,000) | 33,375 synthesized, 35,074 routed, at SLOTS = 24 | r21 |
+| top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized; 44,828 routed in r19 (12,305 hold buffers at the tree, 1,076 cells added by the routed ECO); 43,575 after r21's routed ECO (1,195 cells added by it) | r04; r19; r21* |
+| tile outline and utilization | near-square at 52% | 90.3 x 107.9 um (1.20, 9,745.9 um2), 52.8% in the floorplan (held there, at most 53%), 54.9% routed | r21 |
 | top outline and channels | 2:1, channels at most 12 um | 250.0 x 500.0 um, channels 11.5 and 12.0 um | r05, 37a0fde |
-| SLVT share | at most 28% of cells at each level | tile 16.9% routed, top 6.7% after r13's routed ECO | r20; r13 |
-| scan chains | at most 300 flops, one clock each | tile 24 chains of 225 or 226; top 23 clk_core chains of 245 or 246 and one clk_cfg chain of 93 | r20; r08 |
-| static IR drop | 1% in the tile, 2% at the top | tile 0.24%; top passes (fed at its 12 M9 pins, tiles' current not included) | r20; r08 |
-| tile power | reported | 7.23 mW at TT from the workload | r20 |
-| bit slices | every register within 1 um of its site | 2,016 registers, none moved, on the routed tile | r20 |
-| mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 26 and 13 (open, the seven survivors argued in `signoff/pending`) | r20; 5852384 |
-| coverage | 90% of lines and branches | tile 100% lines, 99.0% branches; top 99.8% and 99.8% | r20; c2f08c2 |
-| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS in `make signoff`; top not signed off (r19: FAIL; slack, electrical, DRC, LVS, clocks, mutants, levels and record open or failed, two settings since mended) | r20; r19 |
+| SLVT share | at most 28% of cells at each level | tile 16.8% routed, top 6.6% after r21's routed ECO | r21; r21* |
+| scan chains | at most 300 flops, one clock each | tile 24 chains of 225 or 226; top 23 clk_core chains of 245 or 246 and one clk_cfg chain of 93 | r21; r08 |
+| static IR drop | 1% in the tile, 2% at the top | tile 0.25%; top passes (fed at its 12 M9 pins, tiles' current not included) | r21; r19 |
+| tile power | reported | 7.23 mW at TT from the workload | r21 |
+| bit slices | every register within 1 um of its site | 2,016 registers, none moved, on the routed tile | r21 |
+| mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 26 and 13 (open, the seven survivors argued in `signoff/pending`) | r21; r19 |
+| coverage | 90% of lines and branches | tile 100% lines, 99.0% branches; top 99.8% and 99.8% | r21; c2f08c2 |
+| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS in `make signoff`; top not signed off (r19: FAIL; slack, electrical, DRC, LVS, clocks, mutants, levels and record open or failed; r21's top had not reached sign-off) | r21; r19 |
 
-The tile's figures come from r20's `signoff run` in `make signoff` and the
+The tile's figures come from r21's `signoff run` in `make signoff` and the
 project's own checks in the same run (four-state, scan shift, chains, bit
 slices, SLVT, floorplan and clock slew all pass). The top's r19 figures come from
 `signoff run` in r19's `make signoff`, with commits pulled in as
-`runs/runs.rst` says (marked *); r20's are the flow's own reports. The r08 figures
+`runs/runs.rst` says (marked *); r21's top figures (r21*) are the flow's own reports after its routed ECO, from the same run with the commits that `runs/runs.rst` lists pulled in. The r08 figures
 come from `signoff run` on the top routed at commit 7640d30 with the stage scripts
 run directly (`runs/records/r08-top-first-route.rst`). `runs/runs.rst` lists every run.
 
