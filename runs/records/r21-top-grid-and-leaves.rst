@@ -101,5 +101,9 @@ Not done
   stopped twice on the kept feed.
 - The top's long wires to early taps are still unbuffered. ``repair_clock_nets``
   refuses a net that is kept (RSZ-3006), so it cannot be told to leave the tiles'
-  tree alone; a repeater chain placed when a sink moves is the next attempt.
+  tree alone. A trial on r21's placement that hangs a moved sink on its tap
+  through a repeater every 60 um (CTS stage only, not committed) left four gates
+  late after the settling passes (u_centre's +76.4 ps, capture plane 1's +50.6
+  ps), because the tap search still estimates the wire and not the repeaters'
+  delay; the search must count them before this can go in.
 - The top's sign-off of the grid fix (DRC, LVS) has not run.
