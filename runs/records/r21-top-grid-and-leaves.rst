@@ -96,8 +96,9 @@ and 6 beside the spine. Nets there came out at up to 691.2 ps of slew
 Not done
 --------
 
-- r21's top was in its slew session when this was written; its final stages,
-  views and sign-off had not run. r22 was stopped by hand after its ECO had
+- r21's top was in its slew session when this was written (22 pins over their
+  limits, 13 nets repaired, two scan feed drivers among them, and routing again);
+  its final stages, views and sign-off had not run. r22 was stopped by hand after its ECO had
   stopped twice on the kept feed.
 - The top's long wires to early taps are still unbuffered. ``repair_clock_nets``
   refuses a net that is kept (RSZ-3006), so it cannot be told to leave the tiles'
