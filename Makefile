@@ -125,10 +125,12 @@ $$($(1)_DIR)/6_3_route.odb: $$($(1)_DIR)/6_3_route.stamp
 	@echo "detailed route: $(1)"
 	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_3_route.log,$(OPENROAD) flow/scripts/detail_route.tcl)
 
-$$($(1)_DIR)/6_4_eco.stamp: $$($(1)_DIR)/6_3_route.odb $$($(1)_DIR)/6_3_route.spef flow/scripts/eco.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_procs.tcl $$($(1)_TIMING) $$($(1)_ROUTE_CONFIG) FORCE
+$$($(1)_DIR)/6_4_eco.stamp: $$($(1)_DIR)/6_3_route.odb $$($(1)_DIR)/6_3_route.spef flow/scripts/eco_clock.tcl flow/scripts/clock_balance_procs.tcl flow/scripts/eco.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_procs.tcl $$($(1)_TIMING) $$($(1)_ROUTE_CONFIG) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $$($(1)_DIR)/6_4_eco.odb: $$($(1)_DIR)/6_4_eco.stamp
+	@echo "clock balance on the routes: $(1)"
+	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_4_clock.log,$(OPENROAD) flow/scripts/eco_clock.tcl)
 	@echo "hold repair on the routes: $(1)"
 	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_4_eco.log,$(OPENROAD) flow/scripts/eco.tcl)
 	@echo "slew repair on the routes: $(1)"
@@ -155,7 +157,7 @@ CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds
   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # Tile
-acq_tile_CTS_SCRIPTS := flow/scripts/cts_balance.tcl
+acq_tile_CTS_SCRIPTS := flow/scripts/cts_balance.tcl flow/scripts/clock_balance_procs.tcl
 acq_tile_GDS := $(CELL_GDS)
 acq_tile_PIN_SCRIPT := flow/scripts/pins_tile.tcl
 acq_tile_FLOORPLAN_SCRIPTS := flow/scripts/bit_slices.tcl $(acq_tile_PIN_SCRIPT)
@@ -174,7 +176,7 @@ $(eval $(call level_latency,kidwelly_acq))
 TILE_LATENCY := $(foreach corner,SS TT FF,$(BUILD)/acq_tile/clock_latency_$(corner).tcl)
 TOP_LATENCY := $(foreach corner,SS TT FF,$(BUILD)/kidwelly_acq/clock_latency_$(corner).tcl)
 kidwelly_acq_CTS_SCRIPTS := flow/scripts/cts_macros_detach.tcl flow/scripts/cts_macros_attach.tcl \
-  flow/scripts/cts_balance.tcl flow/scripts/cts_gate_taps.tcl flow/scripts/cts_tile_tree.tcl flow/scripts/cts_top_before.tcl flow/scripts/cts_top_after.tcl \
+  flow/scripts/cts_balance.tcl flow/scripts/clock_balance_procs.tcl flow/scripts/cts_gate_taps.tcl flow/scripts/cts_tile_tree.tcl flow/scripts/cts_top_before.tcl flow/scripts/cts_top_after.tcl \
   flow/scripts/cts_leaf_split.tcl \
   $(TILE_LATENCY)
 kidwelly_acq_GDS := $(CELL_GDS) $(BUILD)/acq_tile/6_final.gds

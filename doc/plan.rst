@@ -704,6 +704,24 @@ of buffers with short wires, so they scale alike across corners, and the tile
 edge is judged at FF by the same figures (reported by the balance script) and by
 flat timing.
 
+The balance runs on estimated wires, and routing moves the sinks. In r21's routed
+top (read from the extraction of its detailed route) the tree came 49 ps earlier at
+SS than the global route's estimate on the mean, and 25 ps at FF, with a spread of
+12 and 8 ps between sinks, while the tiles' tree, long wires on strong buffers,
+came only 25 and 13 ps earlier. Every group of top registers then came before the
+tiles' port registers: the rows by 27 ps, the capture planes by 37 ps and the
+centre stage by 58 ps at SS. The capture planes missed setup from ``tap_data`` by
+22.5 ps at SS, and the centre stage's feeds into the rows missed hold by 29.2 ps at
+FF, with 116 ps between the two registers' clocks. The routed ECO therefore
+balances the sinks again before its hold repair (``eco_clock.tcl``): each gate
+with registers and each ungated cluster is measured on the extracted wires
+against the tiles' port registers, blended between SS and FF as above, an early
+sink gets one ``BUFx2`` pad before it for each 17 ps, a late one loses its pads,
+and only the nets that changed are routed again. The tiles' and the SRAMs' clock
+pins are no sinks there, and a cluster with another sink, a tile or a gate below
+its first buffer is left alone. On r21's routes it measured 161 sinks, 156 of them
+more than 10 ps off (worst -76.6 ps, blended), and added 326 pads.
+
 The tile edges need the tiles' port registers within the setup and hold budgets
 of the paths between the levels. Setup at SS allows the tile to come up to the
 slack of the top-to-tile paths late. Hold at FF allows it to come up to the hold
@@ -797,9 +815,13 @@ Scan and clock gating
 Full scan uses odb scripts of the project, because ``scan_replace`` fails on
 ASAP7. Flops are swapped to ``SDFHx1`` right after synthesis and stitched by location
 after global placement. Each clock's flops are cut into strips by x, one strip a
-chain, and each strip is threaded down its west half and up its east half, so that a
-chain starts and ends near its pins on the north edge. A chain holds at most 300
-flops and one clock, and never ends on a synchronizer's first stage. ``SDFHx1`` has
+chain, and each strip is threaded down its west half and up its east half. The
+strip's flop nearest the chain's ``scan_in`` pin then goes first and the one
+nearest its ``scan_out`` pin last, since both port paths are timed in ``func`` too,
+at 40% of the period: the U's ends can lie far from the pins, and in r21's top
+chain 214 ended on the centre stage's flop in the spine and reached ``scan_out[214]``
+above the history column through 16 repeaters, 32.7 ps late at SS. A chain holds at
+most 300 flops and one clock, and never ends on a synchronizer's first stage. ``SDFHx1`` has
 only ``QN``, so every flop inverts the bit that it passes on. Shift runs at 100 MHz on
 both clocks.
 

@@ -58,3 +58,6 @@ cts-top: $(BUILD)/kidwelly_acq/6_1_cts.odb
 global-route-top: $(BUILD)/kidwelly_acq/6_2_global_route.odb
 route-top: $(BUILD)/kidwelly_acq/6_3_route.odb
 final-top: $(BUILD)/kidwelly_acq/6_final.odb $(BUILD)/kidwelly_acq/6_final.gds
+
+# The clock balance on the routes measures the top against the tiles' port registers
+$(BUILD)/kidwelly_acq/6_4_eco.stamp: $(TILE_LATENCY)

@@ -70,6 +70,12 @@ set max_hold_buffer_percent 30
 set routed_repair 1
 set eco_repair 1
 
+# Balance the clock sinks again on the extracted routes, before hold repair
+# there (eco_clock.tcl), a pad each 17 ps off the target: a BUFx2 pad is some
+# 18 ps at SS and 9 at FF, which the blend scales to 16 ps
+set eco_clock_balance 1
+set eco_clock_pad_step 17
+
 # Global route capacity by layer
 set routing_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 # Assign layers by resistance, so that long nets such as the tiles' scan

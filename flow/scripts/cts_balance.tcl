@@ -8,71 +8,7 @@
 # by buffer levels above their clock pins, and tap each gate where its
 # registers reach the target.
 
-# Find the arrival of a rising clock edge at a pin, at one corner
-proc balance_arrival {pin {corner slow}} {
-  sta::worst_slack_cmd max
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  dict for {clock corners} $arrivals {
-    if {[dict exists $corners $corner]} {
-      return [expr {[dict get $corners $corner] * 1e12}]
-    }
-  }
-  error "clock balance: no clock arrival at [get_full_name $pin]"
-}
-
-proc balance_pin {iterm} {
-  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-proc balance_mean {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [balance_arrival [balance_pin $pin]]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-proc balance_mean_fast {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [balance_arrival [balance_pin $pin] fast]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-# Collect the nets of a tree from its root through buffers
-proc balance_tree {root} {
-  set nets [list $root]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach pin [[lindex $nets $index] getITerms] {
-      set inst [$pin getInst]
-      if {[$pin isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $nets
-}
-
-# Collect the register clock pins below a tree root, and the gates hung on it
-proc balance_sinks {root} {
-  set registers {}
-  set gates {}
-  foreach net [balance_tree $root] {
-    foreach pin [$net getITerms] {
-      set master [[$pin getInst] getMaster]
-      if {![$pin isInputSignal] || [string match BUF* [$master getName]]} {
-        continue
-      }
-      if {[string match ICG* [$master getName]]} {
-        lappend gates [$pin getInst]
-      } elseif {[$master isSequential]} {
-        lappend registers $pin
-      }
-    }
-  }
-  return [list $registers $gates]
-}
+source flow/scripts/clock_balance_procs.tcl
 
 # Find a tap's arrival at its loads, and where it drives from
 proc balance_tap {net} {

@@ -5,7 +5,14 @@ source flow/config/$::env(LEVEL).tcl
 source flow/config/$::env(LEVEL).route.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
-read_db $build/6_3_route.odb
+# Start from the clock balance on the routes where the level has one (eco_clock.tcl)
+set start 6_3_route
+set start_guide 6_2_route
+if {[info exists eco_clock_balance] && $eco_clock_balance} {
+  set start 6_4_clock
+  set start_guide 6_4_clock
+}
+read_db $build/$start.odb
 set ::clock_tree_built 1
 source flow/scripts/timing_setup.tcl
 set block [ord::get_db_block]
@@ -13,8 +20,8 @@ set block [ord::get_db_block]
 # Time the routed wires as extracted after routing, since extraction in
 # this session would drop the wires' patches, and read the constraints
 # again so that the port budgets follow the extracted tree
-read_spef -corner slow $build/6_3_route.spef
-read_spef -corner fast $build/6_3_route.spef
+read_spef -corner slow $build/$start.spef
+read_spef -corner fast $build/$start.spef
 read_constraints
 puts [format "eco: before, setup %.1f ps (SS), hold %.1f ps (FF)" [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 
@@ -44,7 +51,7 @@ if {$eco_repair} {
   }
   puts "eco: $kept_cells kept cells freed for sizing"
   set before [eco_lock]
-  read_guides $build/6_2_route.guide
+  read_guides $build/$start_guide.guide
   foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }

@@ -109,13 +109,13 @@ proc eco_slew_nets {} {
   return [lsort -unique $nets]
 }
 
-# Save the ECO's database, extract it, and time the extracted wires at both corners
-proc eco_save {} {
+# Save an ECO's database, extract it, and time the extracted wires at both corners
+proc eco_save {{stage 6_4_eco}} {
   global build platform_dir
-  write_db $build/6_4_eco.odb
+  write_db $build/$stage.odb
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build/6_4_eco.spef
-  read_spef -corner slow $build/6_4_eco.spef
-  read_spef -corner fast $build/6_4_eco.spef
+  write_spef $build/$stage.spef
+  read_spef -corner slow $build/$stage.spef
+  read_spef -corner fast $build/$stage.spef
   read_constraints
 }

@@ -104,19 +104,45 @@ dict for {root flops} $flops_by_clock {
   }
 }
 
-# Keep a synchronizer's first stage off the end of a chain, by swapping in the last flop that is not one
-dict for {chain flops} $chain_flops {
-  set index [expr {[llength $flops] - 1}]
-  while {$index >= 0 && [regexp $sync_first_stage [[lindex $flops $index] getName]]} {
-    incr index -1
+# Find the centre of a port's first pin
+proc port_centre {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Find the flop of a list nearest a point, leaving out those that match a pattern
+proc nearest_flop {flops x y {excluded {}}} {
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach flop $flops {
+    lassign [$flop getLocation] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {($excluded eq {} || ![regexp $excluded [$flop getName]]) && ($best < 0 || $distance < $best_distance)} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
   }
-  if {$index < 0} {
+  return $best
+}
+
+# Begin each chain at the flop nearest its scan_in port and end it at the
+# flop nearest its scan_out port, since both port paths are timed in the
+# functional mode too, at 40% of the period. The U's ends can lie far from the
+# ports: in r21's top, chain 214's strip ran down the spine and its last flop,
+# the centre stage's, reached scan_out[214] above the history column through
+# 16 repeaters, 32.7 ps late at SS. A synchronizer's first stage ends no chain.
+dict for {chain flops} $chain_flops {
+  set first [nearest_flop $flops {*}[port_centre "scan_in\[$chain\]"]]
+  set flops [concat [list [lindex $flops $first]] [lreplace $flops $first $first]]
+  set rest [lrange $flops 1 end]
+  set last [nearest_flop $rest {*}[port_centre "scan_out\[$chain\]"] $sync_first_stage]
+  if {$last < 0} {
     error "scan stitch: chain $chain holds only synchronizer first stages"
   }
-  set last [lindex $flops end]
-  lset flops end [lindex $flops $index]
-  lset flops $index $last
-  dict set chain_flops $chain $flops
+  set rest [concat [lreplace $rest $last $last] [list [lindex $rest $last]]]
+  dict set chain_flops $chain [concat [list [lindex $flops 0]] $rest]
 }
 
 # Connect scan enable to every flop

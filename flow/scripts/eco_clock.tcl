@@ -1,0 +1,232 @@
+# Clock balance on the routed wires
+
+# The tree stage balances the top's sinks on estimated wires, and routing
+# moves them. In r21's top the routed tree came 49 ps earlier than the global
+# route's estimate at SS and 25 ps at FF on the mean, with a spread of 12 and
+# 8 ps between sinks (from -80 to -22 ps at SS), and the tiles' own tree only
+# 25 and 13 ps earlier: every group of top registers came before the tiles'
+# port registers, by 27 ps (the rows) to 58 ps (the centre stage) at SS. The
+# capture planes then missed setup from tap_data by 22.5 ps at SS, and the
+# centre stage's feeds into the rows missed hold by 29.2 ps at FF, 116 ps of
+# skew between two top registers. Hold repair on those routes put in 1,181
+# buffers, whose route did not close.
+#
+# So each sink, each clock gate with registers and each ungated cluster, is
+# measured again on the extracted wires against the tiles' port registers,
+# blended between SS and FF as the tree stage does, and an early sink gets
+# pads before it, a late one loses pads, and only those nets are routed again.
+
+source flow/config/platform.tcl
+source flow/config/$::env(LEVEL).tcl
+source flow/config/$::env(LEVEL).route.tcl
+if {![info exists eco_clock_balance] || !$eco_clock_balance} {
+  puts "eco clock: no clock balance on the routes at $::env(LEVEL)"
+  exit
+}
+set build $::env(BUILD_DIR)
+set reports $build/reports
+read_db $build/6_3_route.odb
+set ::clock_tree_built 1
+source flow/scripts/timing_setup.tcl
+set block [ord::get_db_block]
+read_spef -corner slow $build/6_3_route.spef
+read_spef -corner fast $build/6_3_route.spef
+read_constraints
+foreach corner {SS TT FF} {
+  source $::env(BUILD)/acq_tile/clock_latency_$corner.tcl
+}
+source flow/scripts/eco_procs.tcl
+source flow/scripts/clock_balance_procs.tcl
+
+# The tiles' clock pins, the register tree's root and the tiles' tree
+set clock_root [[$block findBTerm $balance_clock] getNet]
+set balance_blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst findITerm clk_core] ne "NULL"} {
+    lappend balance_blocks [$inst findITerm clk_core]
+  }
+}
+set roots [list $clock_root]
+set tile_drive [$block findInst tile_clock_root_drive]
+if {$tile_drive ne "NULL"} {
+  lappend roots [[$tile_drive findITerm Y] getNet]
+}
+
+# Keep the registers of a list of clock pins: the tiles' and the SRAMs' clock
+# pins count as sequential, and their gates and taps are set apart, the
+# SRAMs' to lead their launching flops (cts_macros_attach.tcl)
+proc eco_clock_registers {pins} {
+  return [lmap pin $pins {
+    if {[[[$pin getInst] getMaster] isBlock]} continue
+    set pin
+  }]
+}
+
+# Gather the sinks: each gate with registers behind it, and each ungated
+# cluster on either tree, since the tree stage taps sinks on both
+proc eco_clock_sinks {} {
+  global roots block
+  set groups [dict create]
+  set tree_nets [dict create]
+  foreach root $roots {
+    foreach net [balance_tree $root] {
+      dict set tree_nets $net 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] ||
+        ![dict exists $tree_nets [[$inst findITerm CLK] getNet]]} {
+      continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set registers [eco_clock_registers [lindex [balance_sinks $output] 0]]
+    if {$registers ne {}} {
+      dict set groups [$inst findITerm CLK] $registers
+    }
+  }
+  set root_kept $::clock_root
+  foreach root $roots {
+    set ::clock_root $root
+    dict for {sink registers} [balance_clusters] {
+      set registers [eco_clock_registers $registers]
+      if {$registers ne {}} {
+        dict set groups $sink $registers
+      }
+    }
+  }
+  set ::clock_root $root_kept
+  return $groups
+}
+
+# Where the tiles' port registers come, at SS and FF
+proc eco_clock_targets {} {
+  global balance_blocks clock_latency target fast_target
+  set sum 0.0
+  foreach pin $balance_blocks {
+    set sum [expr {$sum + [balance_arrival [balance_pin $pin]] + [dict get $clock_latency [[[$pin getInst] getMaster] getName] SS]}]
+  }
+  set target [expr {$sum / [llength $balance_blocks]}]
+  set fast_target [balance_fast_target]
+}
+
+# Report how far the sinks come from the targets
+proc eco_clock_report {groups when} {
+  global target fast_target gate_tolerance
+  set worst 0.0
+  set off 0
+  set early 0
+  dict for {sink registers} $groups {
+    set late [balance_group_late $registers]
+    if {abs($late) > $gate_tolerance} {
+      incr off
+    }
+    if {$late < -$gate_tolerance} {
+      incr early
+    }
+    if {abs($late) > abs($worst)} {
+      set worst $late
+      set worst_sink "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+    }
+  }
+  if {$off > 0} {
+    puts "eco clock: $when, worst sink $worst_sink"
+  }
+  puts [format "eco clock: %s, %d sinks, %d more than %.0f ps from the target %.1f ps (SS) and %.1f ps (FF), %d of them early, blended, worst %+.1f ps" \
+    $when [dict size $groups] $off $gate_tolerance $target $fast_target $early $worst]
+  puts [format "eco clock: %s, setup %.1f ps (SS), hold %.1f ps (FF)" $when \
+    [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+}
+
+set groups [eco_clock_sinks]
+eco_clock_targets
+eco_clock_report $groups before
+
+# Leave alone a cluster with other sinks, a tile or a clock gate below its
+# first buffer, since its pads would move them too, and say how many
+set sink_nets [dict create]
+dict for {sink registers} $groups {
+  dict lappend sink_nets [$sink getNet] $sink
+}
+foreach pin $balance_blocks {
+  dict lappend sink_nets [$pin getNet] $pin
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+    dict lappend sink_nets [[$inst findITerm CLK] getNet] [$inst findITerm CLK]
+  }
+}
+set nested 0
+dict for {sink registers} $groups {
+  if {[string match ICG* [[[$sink getInst] getMaster] getName]]} {
+    continue
+  }
+  foreach net [lrange [balance_tree [[[$sink getInst] findITerm Y] getNet]] 0 end] {
+    if {[dict exists $sink_nets $net]} {
+      dict unset groups $sink
+      incr nested
+      break
+    }
+  }
+}
+puts "eco clock: $nested clusters with other sinks below them left as they are"
+
+# Measure every sink first, then change the pads, since a change takes the
+# extracted wires off the nets that it touches
+set lates [dict create]
+dict for {sink registers} $groups {
+  dict set lates $sink [balance_group_late $registers]
+}
+set before [eco_lock]
+read_guides $build/6_2_route.guide
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+set pad_count 0
+set padded 0
+set unpadded 0
+set stuck 0
+set unpadded_nets {}
+dict for {sink late} $lates {
+  if {abs($late) <= $gate_tolerance} {
+    continue
+  }
+  set count [expr {max(1, int(round(abs($late) / $eco_clock_pad_step)))}]
+  if {$late < 0} {
+    for {set index 0} {$index < $count} {incr index} {
+      balance_pad_pin $sink $gate_pad_cell clkbuf_top_pad_eco_$pad_count
+      incr pad_count
+    }
+    incr padded $count
+    continue
+  }
+  # A late sink loses its own pads, then the padding below a cluster's first buffer
+  set removed 0
+  while {$removed < $count && [balance_unpad_pin $sink]} {
+    incr removed
+  }
+  while {$removed < $count && [balance_unpad_chain $sink]} {
+    incr removed
+  }
+  if {$removed == 0} {
+    incr stuck
+    continue
+  }
+  incr unpadded $removed
+  lappend unpadded_nets [$sink getNet]
+  set output [[$sink getInst] findITerm Y]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    lappend unpadded_nets [$output getNet]
+  }
+}
+puts "eco clock: $padded pads added, $unpadded taken off, $stuck late sinks with no pad to take off"
+eco_route $before "clock balance" $build/6_4_clock.guide $unpadded_nets
+
+# Save the routes, then measure the sinks and time the extracted wires
+eco_save 6_4_clock
+set groups [eco_clock_sinks]
+eco_clock_targets
+eco_clock_report $groups after
