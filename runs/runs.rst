@@ -40,6 +40,7 @@ r20    347d5cf   tile    sign-off         +31.6     0       +10.0     0         
 r20    347d5cf*  top     routed ECO       -0.7      -1      -0.9      0         0     42,308 cells; after the ECO's hold repair (flow report); stopped in its slew session at the end of a session
 r21    43bc353*  tile    sign-off         +40.7     0       +9.9      0         0     35,074 cells, 54.9%; make signoff, clean checkout; own checks all pass; SIGNOFF PASS
 r22    622e0e2*  top     routed ECO       -50.0     -441    -38.3     0         0     extracted, before the ECO; leaf split and the repair after the balance (6f45343); ECO stopped twice on a kept feed
+r21    0380422*  top     sign-off         -26.7     -301    +1.0      0         0     43,586 cells; slew session left 1 pin over; first top sign-off since r19; DRC, LVS and levels clean; FAIL only on stale pending rows and the record; OPEN slack, clocks, electrical, mutants
 =====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit. r11
@@ -60,7 +61,10 @@ top's routed ECO; r20 is ``make signoff`` in a clean checkout of 347d5cf, with
 before the top's clock tree, and 6ce632b and 0380422 before the top's routed ECO;
 r22 ran the top alone in a copy of r20's build folder, from 622e0e2 on, with
 6f45343's clock tree and the two ECO commits
-(``records/r21-top-grid-and-leaves.rst``).
+(``records/r21-top-grid-and-leaves.rst``). r21's top slew session, final stages,
+views and sign-off ran in the next session in the same checkout and build folder
+(at 0380422's scripts; make's ``-o`` kept the tile's routed ECO, whose inputs
+0380422 had changed after it ran) (``records/r23-routed-clock-balance.rst``).
 r14's tile ran to its detailed route at 1b267b8 and from its routed ECO on at
 894c5d2, pulled into the checkout while it ran; r15 ran the top only, in a copy of
 r14's build folder with make's ``-o`` keeping the tile and the top's synthesis
@@ -90,3 +94,4 @@ Records
 - ``records/r16-straight-feeds.rst``: r16 and r17, the tile signed off, the top's open abstract, straight scan feeds, and the tile's clock slew under the lane-best gate.
 - ``records/r19-tile-edges.rst``: r18 to r20, the M7 band at the tiles' edges, the top's settled balance and the tile signed off in make signoff.
 - ``records/r21-top-grid-and-leaves.rst``: r21 and r22, the top's grid kept off the tiles, the clock leaves split by place, and hold buffers on kept scan feeds.
+- ``records/r23-routed-clock-balance.rst``: r21's top signed off (DRC, LVS and levels clean), its flat timing and own checks, the routed tree against its estimates, and r23, the clock balance on the routes.

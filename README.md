@@ -13,19 +13,21 @@ The design is **not signed off**, and Release 1.0 is not declared. The tile is:
 r21, `make signoff` in a clean checkout of 43bc353 (`runs/records/r21-top-grid-and-leaves.rst`),
 gave **SIGNOFF PASS acq_tile** with all 27 checks (+40.7 ps setup at SS, +9.9 ps
 hold at FF, port skew 37.9 ps), and all seven of the project's own checks passed on
-it, clock slew at every corner included. The top is not signed off. Its last
-sign-off, r19's, failed slack, electrical, LVS, DRC, clocks and mutants, among
-others (`runs/runs.rst`). Two of those causes are found and mended since: the top's
-M6 supply straps ran through the tiles over the tiles' own M6 wires (the LVS short
-and the 167 M6 markers; the grid is now built over the tiles' M6 obstruction), and
-below the gates of 192 registers the tree builder left up to 23 registers on one
-buffer over 50 um (the gather's clock-pin slew; the leaves are now split by place).
-r21's top, in the same `make signoff` with those commits pulled in before the
-stages that read them, routed with no violation, but its routed ECO left setup
--32.7 ps at SS (scan outputs from the spine), hold +0.7 ps at FF, 111 routing
-violations in the ECO's own route (most among the port buffers at the die's west
-edge and in the row gap between tiles 4 and 6) and slew up to 691 ps on nets of
-that gap; it had not reached sign-off at the time of writing. The mutants bar in
+it, clock slew at every corner included. The top is not signed off. r21's top (the
+same `make signoff`, with the commits that `runs/runs.rst` lists pulled in before
+the stages that read them, its last stages and sign-off in the next session) gave
+SIGNOFF FAIL, but DRC, LVS, levels, gate-level simulation and equivalence are clean
+at the top now; it fails only on the pending rows that those checks made stale and
+on the record, which still holds r08's figures. Open there: setup -25.0 ps at SS on
+85 tap_data inputs into one capture plane and -26.7 ps on scan_out[214], port skew
+111.1 ps at SS and clock-pin slew 105.4 ps at TT (the gather registers), one pin at
+322 ps against the 320 ps slew limit, and the mutants bar
+(`runs/records/r23-routed-clock-balance.rst`). The timing and skew misses come from
+routing: the tree stage balanced every sink within 10 ps on estimated wires, and
+the routed tree came 22 to 80 ps earlier, sink by sink, than the estimate, while
+the tiles' tree moved only 25 ps. The routed ECO now balances the sinks again on
+the extracted routes (d1bc785), and scan chains end at the flop nearest their
+scan_out pin; neither has been signed off yet. The mutants bar in
 control logic (14 of 20) cannot be met at the top: the seven survivors change no
 output under any legal input (`signoff/pending`). The RTL is frozen (`doc/plan.rst`,
 section RTL freeze). Every known miss stands in `signoff/pending` with its figure
