@@ -658,7 +658,9 @@ no tap early enough within 25 um came up to 121 ps late.
 **Top.** The tiles' clock pins are detached before the tree and fed after it by a
 tree of their own: a trunk from a buffer at the clock port to the middle of the
 central channel, which all eight clock pins face, then halves down the channel
-to one ``BUFx16f`` at each tile row, with a repeater at most every 150 um. The
+to one ``BUFx16f`` at each tile row, with a repeater at most every 100 um (150 um
+in r21: there a 150 um span reached its next buffer at 127.8 ps of
+slew at SS). The
 tile's latency is taken at its port registers, not at its latest register, from
 the tile's final netlist and parasitics at each corner (``clock_latency.tcl``).
 The top's target arrival is the latest tile's pin arrival plus that latency at

@@ -15,7 +15,7 @@ set clock_leaf_buffer BUFx4_ASAP7_75t_L
 
 # The tree is built without insertion delays, with the SRAM gates and the
 # tiles' clock pins detached. After it, the tiles get a tree of their own, a
-# buffer at each tile row and a repeater every 150 um, the top's registers
+# buffer at each tile row and a repeater every 100 um, the top's registers
 # are delayed to meet the tiles' port registers, at their latency from the
 # tile's final run, and each clock gate is tapped where its registers do
 # (doc/plan.rst, Clock tree).
@@ -28,7 +28,11 @@ set gate_tap_port 0
 set gate_tap_distance 100
 set tile_tree_root {INVx6_ASAP7_75t_L INVx13_ASAP7_75t_L}
 set tile_tree_cell BUFx16f_ASAP7_75t_L
-set tile_tree_span 150
+# In r21's routed top a 150 um span of the tiles' tree reached its next
+# BUFx16f at 127.8 ps of slew at SS (tile_clock_branch_1_1/A), over the SDC's
+# 80 ps; the span's wire is some 2.9 kohm and 26 fF on M5 at 150 um, 1.9 kohm
+# and 17 fF at 100 um
+set tile_tree_span 100
 set tap_capacity 2
 set gate_tolerance 10
 set balance_max_levels 10
