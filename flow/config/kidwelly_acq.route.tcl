@@ -52,6 +52,9 @@ set top_balance_fast_weight 0.5
 # Wire delay to a sink's clock pin in ps per square um: half of M5's 19.3
 # ohm/um times its 0.172 fF/um (the platform's layer values)
 set gate_tap_wire 1.66e-3
+# Delay of a repeater on a moved sink's tap wire, a BUFx4 driving 60 um and
+# the next repeater, at SS on estimated wires
+set clock_hop_delay 28
 foreach corner {SS TT FF} {
   source $::env(BUILD)/acq_tile/clock_latency_$corner.tcl
 }

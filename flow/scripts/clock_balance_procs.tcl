@@ -87,28 +87,6 @@ proc balance_pad_pin {iterm cell name} {
   $iterm connect $output
 }
 
-# Put buffers before a clock pin until a measure rises to a floor: the first
-# buffer gives the step, and as many as the step allows then go in at once
-proc balance_pad {iterm cell name level max_levels measure floor} {
-  set value [{*}$measure]
-  set step 0.0
-  while {$value < $floor && $level < $max_levels} {
-    set count 1
-    if {$step > 0.0} {
-      set count [expr {max(1, min($max_levels - $level, int(($floor - $value) / $step)))}]
-    }
-    for {set index 0} {$index < $count} {incr index} {
-      incr level
-      balance_pad_pin $iterm $cell ${name}_$level
-    }
-    estimate_parasitics -placement
-    set measured [{*}$measure]
-    set step [expr {($measured - $value) / $count}]
-    set value $measured
-  }
-  return [list $level $value]
-}
-
 # Remove the buffer that drives a clock pin, if it is one of this script's
 # pads with no other load, and hang the pin on the buffer's input net
 proc balance_unpad_pin {iterm} {
@@ -204,57 +182,6 @@ proc balance_is_pad {inst} {
   return [regexp {^clkbuf_(top|sram)_pad_} [$inst getName]]
 }
 
-# Collect the taps: the register tree without the port's own net and the
-# pads' nets, and the tiles' tree below its inverter pair, each with its
-# driver's arrival and place
-proc balance_gate_taps {} {
-  global clock_root block
-  set nets [lrange [balance_tree $clock_root] 1 end]
-  set drive [$block findInst tile_clock_root_drive]
-  if {$drive ne "NULL"} {
-    lappend nets {*}[balance_tree [[$drive findITerm Y] getNet]]
-  }
-  set taps {}
-  foreach net $nets {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [balance_is_pad [$driver getInst]]} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] x y
-    lappend taps [list $net [balance_arrival [balance_pin $driver]] $x $y]
-  }
-  return $taps
-}
-
-# Find the latest tap within reach of a pin that arrives a tolerance before
-# it is wanted, since padding can only delay, and no more than the padding
-# span before, which keeps the chain of buffers short. A tap's arrival is
-# taken at its driver's output plus the delay of the wire to the pin, at half
-# its resistance times its capacitance for the squared distance: at the top a
-# wire of 150 um adds some 40 ps.
-proc balance_early_tap {iterm wanted taps reach added excluded} {
-  global gate_tolerance gate_pad_span gate_tap_wire tap_capacity
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_arrival -1e9
-  foreach tap $taps {
-    lassign $tap net arrival x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}]
-    set arrival [expr {$arrival + $gate_tap_wire * $distance * $distance}]
-    if {$arrival > $wanted - $gate_tolerance || $arrival < $wanted - $gate_pad_span || $arrival <= $best_arrival ||
-        $distance > $reach || [dict exists $excluded $net] ||
-        ([dict exists $added $net] && [dict get $added $net] >= $tap_capacity)} {
-      continue
-    }
-    set best $net
-    set best_arrival $arrival
-  }
-  return $best
-}
-
 # Find how far a group of registers comes from the target: at SS, blended
 # with its distance at FF from the tiles' port registers, scaled to SS. The
 # tree's wires do not shrink with the cells at FF, so a sink balanced at SS
@@ -274,26 +201,4 @@ proc balance_fast_target {} {
     set sum [expr {$sum + [balance_arrival [balance_pin $pin] fast] + [dict get $clock_latency [[[$pin getInst] getMaster] getName] FF]}]
   }
   return [expr {$sum / [llength $balance_blocks]}]
-}
-
-# Remove the tree buffers that the moves left without loads, from the leaves up
-proc balance_remove_unloaded {} {
-  global clock_root
-  set removed 0
-  while {1} {
-    set found 0
-    foreach net [lreverse [balance_tree $clock_root]] {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || [llength [$net getITerms]] > 1} {
-        continue
-      }
-      odb::dbInst_destroy [$driver getInst]
-      odb::dbNet_destroy $net
-      incr found
-    }
-    incr removed $found
-    if {$found == 0} {
-      return $removed
-    }
-  }
 }

@@ -19,8 +19,173 @@
 #   step learnt for each sink from its buffers of the pass before;
 # - a sink that its buffers made late loses as many as it came late.
 # The passes repeat, since each move loads its tap and moves the sinks on it.
-# The procedures are in clock_balance_procs.tcl, and the sinks come from
-# cts_balance.tcl, sourced before.
+# The shared procedures are in clock_balance_procs.tcl, and the sinks come
+# from cts_balance.tcl, sourced before.
+
+# Put buffers before a clock pin until a measure rises to a floor: the first
+# buffer gives the step, and as many as the step allows then go in at once
+proc balance_pad {iterm cell name level max_levels measure floor} {
+  set value [{*}$measure]
+  set step 0.0
+  while {$value < $floor && $level < $max_levels} {
+    set count 1
+    if {$step > 0.0} {
+      set count [expr {max(1, min($max_levels - $level, int(($floor - $value) / $step)))}]
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      incr level
+      balance_pad_pin $iterm $cell ${name}_$level
+    }
+    estimate_parasitics -placement
+    set measured [{*}$measure]
+    set step [expr {($measured - $value) / $count}]
+    set value $measured
+  }
+  return [list $level $value]
+}
+
+# Collect the taps: the register tree without the port's own net and the
+# pads' nets, and the tiles' tree below its inverter pair, each with its
+# driver's arrival and place
+proc balance_gate_taps {} {
+  global clock_root block
+  set nets [lrange [balance_tree $clock_root] 1 end]
+  set drive [$block findInst tile_clock_root_drive]
+  if {$drive ne "NULL"} {
+    lappend nets {*}[balance_tree [[$drive findITerm Y] getNet]]
+  }
+  set taps {}
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [balance_is_pad [$driver getInst]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    lappend taps [list $net [balance_arrival [balance_pin $driver]] $x $y]
+  }
+  return $taps
+}
+
+# Count the repeaters on a clock wire of a length, one every clock_max_wire
+proc balance_hops {distance} {
+  global clock_max_wire
+  return [expr {max(0, int(ceil($distance / $clock_max_wire)) - 1)}]
+}
+
+# Move a point out of every hard block (the tiles and the SRAMs), to the
+# nearest of the block's edges and a micron beyond, since a repeater placed
+# inside a tile lies farther from a legal site than legalizing reaches
+proc balance_outside_blocks {x y} {
+  set block [ord::get_db_block]
+  set margin [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] - $margin}]
+    set right [expr {[$box xMax] + $margin}]
+    set bottom [expr {[$box yMin] - $margin}]
+    set top [expr {[$box yMax] + $margin}]
+    if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} {
+      continue
+    }
+    set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+      [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+
+# Hang a pin on a tap through repeaters spread along the way from the tap's
+# driver, so that no moved sink waits on one long wire. In r21's routed top a
+# gate moved to an early tap 104 by 177 um away, on a BUFx4 with three other
+# such loads, came to 182.0 ps of clock slew at SS.
+proc balance_hop_connect {iterm tap} {
+  global clock_leaf_buffer
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  lassign [[[$tap getFirstOutput] getInst] getLocation] from_x from_y
+  set box [$iterm getBBox]
+  set to_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set to_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set hops [balance_hops [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($units)}]]
+  set net $tap
+  for {set hop 1} {$hop <= $hops} {incr hop} {
+    set fraction [expr {double($hop) / ($hops + 1)}]
+    set name clkbuf_top_hop_$::hop_count
+    incr ::hop_count
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $clock_leaf_buffer] $name]
+    $inst setLocation {*}[balance_outside_blocks [expr {round($from_x + $fraction * ($to_x - $from_x))}] \
+      [expr {round($from_y + $fraction * ($to_y - $from_y))}]]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_clock]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    set net $output
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  return $hops
+}
+set ::hop_count 0
+
+# Find the latest tap within reach of a pin that arrives a tolerance before
+# it is wanted, since padding can only delay, and no more than the padding
+# span before, which keeps the chain of buffers short. A tap's arrival is
+# taken at its driver's output plus the repeaters that a long wire gets on
+# the way (balance_hop_connect) and the delay of each span of wire, at half
+# its resistance times its capacitance for the squared length: at the top a
+# wire of 150 um would add some 40 ps.
+proc balance_early_tap {iterm wanted taps reach added excluded} {
+  global gate_tolerance gate_pad_span gate_tap_wire tap_capacity clock_max_wire clock_hop_delay
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_arrival -1e9
+  foreach tap $taps {
+    lassign $tap net arrival x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}]
+    set hops [balance_hops $distance]
+    set span [expr {$distance / ($hops + 1)}]
+    set arrival [expr {$arrival + $hops * $clock_hop_delay + ($hops + 1) * $gate_tap_wire * $span * $span}]
+    if {$arrival > $wanted - $gate_tolerance || $arrival < $wanted - $gate_pad_span || $arrival <= $best_arrival ||
+        $distance > $reach || [dict exists $excluded $net] ||
+        ([dict exists $added $net] && [dict get $added $net] >= $tap_capacity)} {
+      continue
+    }
+    set best $net
+    set best_arrival $arrival
+  }
+  return $best
+}
+
+# Remove the tree buffers that the moves left without loads, from the leaves up
+proc balance_remove_unloaded {} {
+  global clock_root
+  set removed 0
+  while {1} {
+    set found 0
+    foreach net [lreverse [balance_tree $clock_root]] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [llength [$net getITerms]] > 1} {
+        continue
+      }
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+      incr found
+    }
+    incr removed $found
+    if {$found == 0} {
+      return $removed
+    }
+  }
+}
 
 # Gather the sinks: each gate with its registers, each cluster with its own
 set sink_groups [dict create]
@@ -45,6 +210,7 @@ for {set pass 1} {$pass <= $top_balance_passes + $top_balance_settle_passes} {in
   set taps [balance_gate_taps]
   set added [dict create]
   set moved 0
+  set hops_added 0
   set padded 0
   set unpadded 0
   set stuck 0
@@ -113,16 +279,15 @@ for {set pass 1} {$pass <= $top_balance_passes + $top_balance_settle_passes} {in
       incr stuck
       continue
     }
-    $sink disconnect
-    $sink connect $tap
+    incr hops_added [balance_hop_connect $sink $tap]
     dict incr added $tap
     incr moved
   }
   set pad_changes $next_changes
   set removed [balance_remove_unloaded]
   estimate_parasitics -placement
-  puts [format "clock top balance: pass %d, %d sinks, worst %+.1f ps before it; %d moved to earlier taps, %d buffers added, %d removed, %d late with no tap; %d unloaded tree buffers removed" \
-    $pass [dict size $lates] $worst $moved $padded $unpadded $stuck $removed]
+  puts [format "clock top balance: pass %d, %d sinks, worst %+.1f ps before it; %d moved to earlier taps through %d repeaters, %d buffers added, %d removed, %d late with no tap; %d unloaded tree buffers removed" \
+    $pass [dict size $lates] $worst $moved $hops_added $padded $unpadded $stuck $removed]
 }
 
 # Report the spread of the sinks left
