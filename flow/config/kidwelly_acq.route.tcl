@@ -52,9 +52,12 @@ set top_balance_fast_weight 0.5
 # Wire delay to a sink's clock pin in ps per square um: half of M5's 19.3
 # ohm/um times its 0.172 fF/um (the platform's layer values)
 set gate_tap_wire 1.66e-3
-# Delay of a repeater on a moved sink's tap wire, a BUFx4 driving 60 um and
-# the next repeater, at SS on estimated wires
-set clock_hop_delay 28
+# Delay of a repeater on a moved sink's tap wire, a BUFx4 driving up to 60 um
+# and the next repeater, at SS on estimated wires, less the span's own wire
+# term: 40 to 50 ps a repeater over 27 to 60 um in a trial of the tree stage
+# on r21's placement at 1c8a0b2, which had counted 28 ps and left g_row[3]'s
+# gate +35.5 ps late after the settling passes
+set clock_hop_delay 44
 foreach corner {SS TT FF} {
   source $::env(BUILD)/acq_tile/clock_latency_$corner.tcl
 }

@@ -37,31 +37,31 @@ and cause.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +40.7 ps; top -27.0 ps at sign-off (20 endpoints; scan outputs -30.7 ps), -32.7 ps after r21's routed ECO (flow report, a scan output from the spine); flat -377.0 ps in r08 | r21, 43bc353; r19, 487e12e*; r21*; r08 |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +9.9 ps at FF, +20.5 ps at SS; top -3.0 ps at FF at sign-off (1 endpoint), +0.7 ps at FF and +8.5 ps at SS after r21's routed ECO (flow report) | r21; r19; r21* |
-| clock port skew | port registers within 50 ps of the mean | tile 37.9 ps (sign-off); top: all 161 balance sinks within 10 ps of their target at SS and FF blended at r21's tree (placement parasitics), r19's sign-off: 78.6 ps at SS (266 of 1,622 over 50 ps, unsettled balance) | r21; r19 |
-| clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 49.2 ps (sign-off); no pin over 80 ps at any corner, worst margin 4.0 ps at SS (`flow/checks/clock_slew.tcl`); top 98.7 ps at TT in r19's sign-off (gather registers, since split) | r21, 43bc353; r19 |
+| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +40.7 ps; top -25.0 ps at sign-off (85 tap_data inputs into capture plane 1), scan_out[214] -26.7 ps; flat -43.6 ps | r21, 43bc353; r21* (top sign-off and flat timing) |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +9.9 ps at FF, +20.5 ps at SS; top +1.0 ps at FF at sign-off; flat -7.8 ps at SS, -5.4 ps at FF (tap_data inputs, see `signoff/pending`) | r21; r21* |
+| clock port skew | port registers within 50 ps of the mean | tile 37.9 ps (sign-off); top 111.1 ps at SS at sign-off (259 of 1,622 over 50 ps; u_gather.feed_data[176]) | r21; r21* |
+| clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 49.2 ps (sign-off); no pin over 80 ps at any corner, worst margin 4.0 ps at SS (`flow/checks/clock_slew.tcl`); top 105.4 ps at TT at sign-off (149 of 5,730 over 60 ps), 79 pins over 80 ps at SS, worst 182.0 ps (an unbuffered tap wire) | r21, 43bc353; r21* |
 | throughput | at most 528 cycles a pass | 528 cycles a pass, 176 hypotheses a pass in the workload (192 in a full pass at 24 slots) | bench workload, r12 |
 | tile size | about 24,000 cells (ceiling 48,000) | 33,375 synthesized, 35,074 routed, at SLOTS = 24 | r21 |
-| top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized; 44,828 routed in r19 (12,305 hold buffers at the tree, 1,076 cells added by the routed ECO); 43,575 after r21's routed ECO (1,195 cells added by it) | r04; r19; r21* |
+| top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized; 43,586 routed in r21 (1,195 cells added by the routed ECO) | r04; r21* |
 | tile outline and utilization | near-square at 52% | 90.3 x 107.9 um (1.20, 9,745.9 um2), 52.8% in the floorplan (held there, at most 53%), 54.9% routed | r21 |
 | top outline and channels | 2:1, channels at most 12 um | 250.0 x 500.0 um, channels 11.5 and 12.0 um | r05, 37a0fde |
-| SLVT share | at most 28% of cells at each level | tile 16.8% routed, top 6.6% after r21's routed ECO | r21; r21* |
+| SLVT share | at most 28% of cells at each level | tile 16.8% routed, top 6.6% | r21; r21* |
 | scan chains | at most 300 flops, one clock each | tile 24 chains of 225 or 226; top 23 clk_core chains of 245 or 246 and one clk_cfg chain of 93 | r21; r08 |
-| static IR drop | 1% in the tile, 2% at the top | tile 0.25%; top passes (fed at its 12 M9 pins, tiles' current not included) | r21; r19 |
+| static IR drop | 1% in the tile, 2% at the top | tile 0.25%; top passes (fed at its 12 M9 pins, tiles' current not included) | r21; r21* |
 | tile power | reported | 7.23 mW at TT from the workload | r21 |
 | bit slices | every register within 1 um of its site | 2,016 registers, none moved, on the routed tile | r21 |
-| mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 26 and 13 (open, the seven survivors argued in `signoff/pending`) | r21; r19 |
+| mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 13 of 20 in control logic (open, the seven survivors argued in `signoff/pending`) | r21; r21* |
 | coverage | 90% of lines and branches | tile 100% lines, 99.0% branches; top 99.8% and 99.8% | r21; c2f08c2 |
-| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS in `make signoff`; top not signed off (r19: FAIL; slack, electrical, DRC, LVS, clocks, mutants, levels and record open or failed; r21's top had not reached sign-off) | r21; r19 |
+| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS in `make signoff`; top SIGNOFF FAIL (drc, lvs and levels on stale pending rows only, record on r08's figures; slack, clocks, electrical and mutants open) | r21; r21* |
 
 The tile's figures come from r21's `signoff run` in `make signoff` and the
 project's own checks in the same run (four-state, scan shift, chains, bit
-slices, SLVT, floorplan and clock slew all pass). The top's r19 figures come from
-`signoff run` in r19's `make signoff`, with commits pulled in as
-`runs/runs.rst` says (marked *); r21's top figures (r21*) are the flow's own reports after its routed ECO, from the same run with the commits that `runs/runs.rst` lists pulled in. The r08 figures
-come from `signoff run` on the top routed at commit 7640d30 with the stage scripts
-run directly (`runs/records/r08-top-first-route.rst`). `runs/runs.rst` lists every run.
+slices, SLVT, floorplan and clock slew all pass). The top's figures (r21*) come
+from `signoff run`, `make flat-timing` and `make checks-kidwelly_acq` on r21's top,
+from the same `make signoff` with the commits that `runs/runs.rst` lists pulled in
+before the stages that read them, its last stages run in the next session
+(`runs/records/r23-routed-clock-balance.rst`). `runs/runs.rst` lists every run.
 
 ## Using the repository
 
