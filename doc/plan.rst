@@ -686,9 +686,17 @@ of registers), is measured against the target in one pass over all of them
 (``cts_gate_taps.tcl``): a late sink moves to the latest tap within 150 um,
 the tiles' tree included, whose arrival at the sink comes 10 to 320 ps before it
 is wanted; an early sink gets ``BUFx2`` buffers before it, one per 15 ps; a
-sink that its buffers made late loses one. A tap's arrival at a sink is taken
-at its driver plus the wire's delay, half of M5's resistance times its
-capacitance for the squared distance (about 37 ps over 150 um). The passes
+sink that its buffers made late loses one. A moved sink hangs on its tap through
+a ``BUFx4`` every 60 um along the way, placed outside the tiles and SRAMs: on one
+unbuffered wire, r21's g_row[3] gate (104 by 177 um from a ``BUFx4`` with three
+other such loads) reached 182.0 ps of clock slew at SS once routed. A tap's
+arrival at a sink is taken at its driver plus 44 ps for each repeater and the
+delay of each span of wire, half of M5's resistance times its capacitance for
+the squared length. A trial of the tree stage on r21's placement measured 40 to
+50 ps a repeater; counted at 28 ps, g_row[3]'s gate ended 35.5 ps late, and at
+44 ps one sink of 161 ended more than 10 ps off (-10.9 ps), and the clock pins
+over 80 ps at SS on placement estimates fell from 71 to 54 (the moved gates'
+long wires among them). The passes
 repeat eight times, since each move loads its tap, and three more passes only
 add and take off pads, which move no other sink: the moving passes swing the
 worst sink by a few hundred ps as taps gain and lose loads (r14: +241 to -342

@@ -132,3 +132,27 @@ Its detailed route stopped once on a pin without access (DRT-1231,
 u_pass_control.position_q[1]/SE) and ran again from the start after that net's
 wires were removed, as ``eco_procs.tcl`` does, ending at 22 violations for the hold
 session's route to settle.
+
+r23's routed ECO
+----------------
+
+The hold session started from the clock balance's database: setup -66.8 ps at SS
+(two scan_in feeds into tile 6: the register nearest the mean, which sets the port
+budgets, now came 40 ps later, and the feeds' spans were as long as before),
+hold -17.7 ps at FF. Its repair put in 942 hold buffers (r21's: 1,181), and its
+detailed route ended with no violation (r21's: 111).
+
+=====================  =================  ==================  ===================
+stage                  setup, SS (ps)     hold, FF (ps)       route
+=====================  =================  ==================  ===================
+r21 extracted          -25.4              -29.2               0 violations
+r21 routed ECO         -32.7              +0.7                111 violations, 43,575 cells
+r23 clock balance      -66.8              -17.7               22 violations, 326 pads
+r23 hold session       -34.3              -0.4                0 violations, 43,663 cells
+r23 slew session       -34.3              -0.4                0 violations; 2 feed drivers to BUFx8, 1 pin left over
+=====================  =================  ==================  ===================
+
+The flow's final report of r23 (6_final) names three setup misses at SS:
+scan_out[214] at -34.3 ps (the chain still ends on the centre stage, since r23
+kept r21's stitch), tap_data[709] into capture plane 1 at -13.6 ps, and
+tap_data[360] into capture plane 0 at -0.6 ps.
