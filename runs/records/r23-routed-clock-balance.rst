@@ -156,3 +156,82 @@ The flow's final report of r23 (6_final) names three setup misses at SS:
 scan_out[214] at -34.3 ps (the chain still ends on the centre stage, since r23
 kept r21's stitch), tap_data[709] into capture plane 1 at -13.6 ps, and
 tap_data[360] into capture plane 0 at -0.6 ps.
+
+Repeaters on moved sinks' tap wires (trials of the tree stage)
+--------------------------------------------------------------
+
+Two trials ran the top's tree stage alone on r21's placement (r21's tile views),
+in scratch build folders, at 6 and then 4 threads: 1c8a0b2 (a ``BUFx4`` every 60
+um on a moved sink's tap wire, counted at 28 ps a repeater by the tap search) and
+9ce5922 (44 ps a repeater). Both also carry fa50c95 (a repeater every 100 um on
+the tiles' own tree, which moves the target from 589.3 to 595.1 ps at SS). Clock
+pins over 80 ps were counted on placement estimates (either corner), as the tree
+stage sees them:
+
+===================================  ==============  ==============  ==============
+item                                 r21's tree      1c8a0b2         9ce5922
+===================================  ==============  ==============  ==============
+sinks more than 10 ps off, blended   0 of 161        3 of 161        1 of 161
+worst sink                           -9.7 ps         +35.5 ps        -10.9 ps
+repeaters added over the passes    0               43              17
+clock pins over 80 ps (estimate)     71              n/a             54
+setup at SS after the stage          -84.3 ps        -99.8 ps        -105.5 ps
+hold at FF after the stage           +1.8 ps         +2.3 ps         -4.0 ps
+===================================  ==============  ==============  ==============
+
+The repeaters measured 40 to 50 ps each at SS (a ``BUFx4`` over 27 to 60 um),
+hence 9ce5922. The worst setup paths of both trials are the scan_in feeds into
+tile 6, into r21's tile, whose chains still begin at the U's corner and not at
+the flop nearest the pin (d1bc785 changes that in the tile's next run). Over
+80 ps on estimates there remain the SRAM clock of u_history_0 (151.5 ps), the
+clock port's own net (wire9968/A and tile_clock_root/A, 139.4 and 136.5 ps: the
+SDC drives every input, the clock port too, from a ``BUFx2``), and the gather
+registers behind their gate (up to 94.0 ps).
+
+r23 at sign-off
+---------------
+
+::
+
+    SIGNOFF FAIL kidwelly_acq (not signed off): 21 passed; failed: drc, lvs, record;
+      open: mutants, slack, clocks, electrical, levels
+
+drc and lvs fail only on their stale pending rows (r23's checkout is d1bc785,
+before 8bc0d95 took them out), the record on r08's figures. levels is open
+because r23's build folder links r21's tile and holds no sign-off run of the
+tile itself; for the same reason the power check counted no tile (48.7 mW, where
+r21's counted each tile at its own run's 7.235 mW, 106.2 mW).
+
+====================  ==========================  ==========================
+check                 r21 (sign-off)              r23 (sign-off)
+====================  ==========================  ==========================
+setup, SS, func       -25.0 ps, 85 endpoints      -13.6 ps, 2 endpoints
+output setup, SS      -26.7 ps, scan_out[214]     -34.3 ps, scan_out[214]
+hold, FF              +1.0 ps                     -0.4 ps, 1 endpoint
+port skew, SS         111.1 ps, 259 over 50 ps    97.3 ps, 17 over
+port skew, TT / FF    86.8 / 72.3 ps              77.2 / 65.2 ps, 1 over each
+clock-pin slew, TT    105.4 ps, 149 over 60 ps    106.3 ps, 146 over
+slew, SS              1 pin, 322 ps               1 pin, 322 ps
+DRC, LVS              clean                       clean
+====================  ==========================  ==========================
+
+The port-skew outlier, u_gather.feed_data[176] at 501.9 ps against a mean of
+599.2 ps at SS, lies inside the gather gate's subtree: the balance on the routes
+measures a gate by the mean of all its registers, and a group below the gate
+that comes early stays so. The clock-pin slew sits on the gather and centre
+registers' leaves.
+
+Not done
+--------
+
+- scan_out[214]: d1bc785 ends each chain at the flop nearest its scan_out pin, and
+  starts it at the one nearest its scan_in pin, but no top has been stitched with
+  it yet (r24, below, will be the first).
+- The balance on the routes does not look inside a gate's subtree, and no step
+  repairs clock-pin slew on the routes: eco_slew.tcl reads
+  ``report_check_types -max_slew``, which did not list the clock pins that
+  ``flow/checks/clock_slew.tcl`` finds over the SDC's 80 ps.
+- r24 is ``make signoff`` in a clean checkout of 8bc0d95, with fa50c95, 1c8a0b2
+  and 9ce5922 (top tree scripts and the shared balance procedures, which the tile's
+  tree stage reads) pulled in during the tile's global placement, before its
+  tree stage. It was still running when this was written.

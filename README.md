@@ -18,16 +18,18 @@ same `make signoff`, with the commits that `runs/runs.rst` lists pulled in befor
 the stages that read them, its last stages and sign-off in the next session) gave
 SIGNOFF FAIL, but DRC, LVS, levels, gate-level simulation and equivalence are clean
 at the top now; it fails only on the pending rows that those checks made stale and
-on the record, which still holds r08's figures. Open there: setup -25.0 ps at SS on
-85 tap_data inputs into one capture plane and -26.7 ps on scan_out[214], port skew
-111.1 ps at SS and clock-pin slew 105.4 ps at TT (the gather registers), one pin at
-322 ps against the 320 ps slew limit, and the mutants bar
-(`runs/records/r23-routed-clock-balance.rst`). The timing and skew misses come from
-routing: the tree stage balanced every sink within 10 ps on estimated wires, and
-the routed tree came 22 to 80 ps earlier, sink by sink, than the estimate, while
-the tiles' tree moved only 25 ps. The routed ECO now balances the sinks again on
-the extracted routes (d1bc785), and scan chains end at the flop nearest their
-scan_out pin; neither has been signed off yet. The mutants bar in
+on the record, which still holds r08's figures. Its timing and skew misses came
+from routing: the tree stage balanced every sink within 10 ps on estimated wires,
+and the routed tree came 22 to 80 ps earlier than the estimate, sink by sink,
+while the tiles' tree moved only 25 ps. The routed ECO now balances the sinks
+again on the extracted routes (d1bc785); r23, that ECO on a copy of r21's route,
+gave at sign-off (SIGNOFF FAIL) setup -13.6 ps at SS on 2 tap_data inputs and -34.3 ps on
+scan_out[214], hold -0.4 ps at FF on one endpoint, port skew 97.3 ps at SS (17
+of 1,622 over 50 ps, from r21's 259), clock-pin slew 106.3 ps at TT and one pin at
+322 ps against the 320 ps slew limit (`runs/records/r23-routed-clock-balance.rst`).
+Scan chains now end at the flop nearest their scan_out pin, and moved clock sinks
+hang on their taps through repeaters; neither has been through a full run yet.
+The mutants bar in
 control logic (14 of 20) cannot be met at the top: the seven survivors change no
 output under any legal input (`signoff/pending`). The RTL is frozen (`doc/plan.rst`,
 section RTL freeze). Every known miss stands in `signoff/pending` with its figure
@@ -37,13 +39,13 @@ and cause.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +40.7 ps; top -25.0 ps at sign-off (85 tap_data inputs into capture plane 1), scan_out[214] -26.7 ps; flat -43.6 ps | r21, 43bc353; r21* (top sign-off and flat timing) |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +9.9 ps at FF, +20.5 ps at SS; top +1.0 ps at FF at sign-off; flat -7.8 ps at SS, -5.4 ps at FF (tap_data inputs, see `signoff/pending`) | r21; r21* |
-| clock port skew | port registers within 50 ps of the mean | tile 37.9 ps (sign-off); top 111.1 ps at SS at sign-off (259 of 1,622 over 50 ps; u_gather.feed_data[176]) | r21; r21* |
-| clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 49.2 ps (sign-off); no pin over 80 ps at any corner, worst margin 4.0 ps at SS (`flow/checks/clock_slew.tcl`); top 105.4 ps at TT at sign-off (149 of 5,730 over 60 ps), 79 pins over 80 ps at SS, worst 182.0 ps (an unbuffered tap wire) | r21, 43bc353; r21* |
+| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +40.7 ps; top -13.6 ps at sign-off (2 tap_data inputs), scan_out[214] -34.3 ps (r21: -25.0 ps on 85 endpoints, scan_out[214] -26.7 ps); flat -43.6 ps (r21) | r21, 43bc353; r23, d1bc785*; r21* |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +9.9 ps at FF, +20.5 ps at SS; top -0.4 ps at FF at sign-off (1 endpoint; r21: +1.0 ps); flat -7.8 ps at SS, -5.4 ps at FF (r21; tap_data inputs, see `signoff/pending`) | r21; r23*; r21* |
+| clock port skew | port registers within 50 ps of the mean | tile 37.9 ps (sign-off); top 97.3 ps at SS at sign-off (17 of 1,622 over 50 ps; u_gather.feed_data[176]), r21: 111.1 ps (259 over) | r21; r23*; r21* |
+| clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 49.2 ps (sign-off); no pin over 80 ps at any corner, worst margin 4.0 ps at SS (`flow/checks/clock_slew.tcl`); top 106.3 ps at TT at sign-off (146 of 5,730 over 60 ps); r21: 79 pins over 80 ps at SS, worst 182.0 ps (an unbuffered tap wire) | r21, 43bc353; r23*; r21* |
 | throughput | at most 528 cycles a pass | 528 cycles a pass, 176 hypotheses a pass in the workload (192 in a full pass at 24 slots) | bench workload, r12 |
 | tile size | about 24,000 cells (ceiling 48,000) | 33,375 synthesized, 35,074 routed, at SLOTS = 24 | r21 |
-| top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized; 43,586 routed in r21 (1,195 cells added by the routed ECO) | r04; r21* |
+| top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized; 43,586 routed in r21 (1,195 cells added by the routed ECO), 43,663 in r23 | r04; r21*; r23* |
 | tile outline and utilization | near-square at 52% | 90.3 x 107.9 um (1.20, 9,745.9 um2), 52.8% in the floorplan (held there, at most 53%), 54.9% routed | r21 |
 | top outline and channels | 2:1, channels at most 12 um | 250.0 x 500.0 um, channels 11.5 and 12.0 um | r05, 37a0fde |
 | SLVT share | at most 28% of cells at each level | tile 16.8% routed, top 6.6% | r21; r21* |
@@ -53,7 +55,7 @@ and cause.
 | bit slices | every register within 1 um of its site | 2,016 registers, none moved, on the routed tile | r21 |
 | mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 13 of 20 in control logic (open, the seven survivors argued in `signoff/pending`) | r21; r21* |
 | coverage | 90% of lines and branches | tile 100% lines, 99.0% branches; top 99.8% and 99.8% | r21; c2f08c2 |
-| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS in `make signoff`; top SIGNOFF FAIL (drc, lvs and levels on stale pending rows only, record on r08's figures; slack, clocks, electrical and mutants open) | r21; r21* |
+| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS in `make signoff`; top SIGNOFF FAIL (drc, lvs and levels fail on stale pending rows only, record on r08's figures; slack, clocks, electrical and mutants open) | r21; r21*, r23* |
 
 The tile's figures come from r21's `signoff run` in `make signoff` and the
 project's own checks in the same run (four-state, scan shift, chains, bit
@@ -61,7 +63,9 @@ slices, SLVT, floorplan and clock slew all pass). The top's figures (r21*) come
 from `signoff run`, `make flat-timing` and `make checks-kidwelly_acq` on r21's top,
 from the same `make signoff` with the commits that `runs/runs.rst` lists pulled in
 before the stages that read them, its last stages run in the next session
-(`runs/records/r23-routed-clock-balance.rst`). `runs/runs.rst` lists every run.
+(`runs/records/r23-routed-clock-balance.rst`). r23* is d1bc785's routed ECO run on a
+copy of r21's detailed route, with r21's tile, and its sign-off (same record).
+`runs/runs.rst` lists every run.
 
 ## Using the repository
 
