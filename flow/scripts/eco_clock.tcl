@@ -62,6 +62,39 @@ proc eco_clock_registers {pins} {
   }]
 }
 
+# Collect the clusters inside a gate's subtree: for each net below the gate
+# that drives registers through a buffer, the first buffer of the chain of
+# single-load pads above it, with the registers below. A gate with 192
+# registers spreads them over its subtree's leaves, and in r23's sign-off one
+# gather register came 97.3 ps before the mean at SS while its gate, measured
+# by the mean of all 192, sat on the target.
+proc eco_clock_gate_clusters {root} {
+  set clusters [dict create]
+  foreach net [balance_tree $root] {
+    set registers [eco_clock_registers [lmap pin [$net getITerms] {
+      set master [[$pin getInst] getMaster]
+      if {![$pin isInputSignal] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+      set pin
+    }]]
+    set driver [$net getFirstOutput]
+    if {$registers eq {} || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    while {1} {
+      set above [[$inst findITerm A] getNet]
+      set up [$above getFirstOutput]
+      if {$above eq $root || $up eq "NULL" || [llength [$above getITerms]] != 2 ||
+          ![regexp {^clkbuf_(pad|top_pad)_} [[$up getInst] getName]]} {
+        break
+      }
+      set inst [$up getInst]
+    }
+    dict lappend clusters [$inst findITerm A] {*}$registers
+  }
+  return $clusters
+}
+
 # Gather the sinks: each gate with registers behind it, and each ungated
 # cluster on either tree, since the tree stage taps sinks on both
 proc eco_clock_sinks {} {
@@ -84,7 +117,12 @@ proc eco_clock_sinks {} {
     }
     set registers [eco_clock_registers [lindex [balance_sinks $output] 0]]
     if {$registers ne {}} {
-      dict set groups [$inst findITerm CLK] $registers
+      set gate [$inst findITerm CLK]
+      dict set groups $gate $registers
+      dict for {sink cluster} [eco_clock_gate_clusters $output] {
+        dict set groups $sink $cluster
+        dict set ::sink_gate $sink $gate
+      }
     }
   }
   set root_kept $::clock_root
@@ -140,6 +178,7 @@ proc eco_clock_report {groups when} {
     [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 }
 
+set sink_gate [dict create]
 set groups [eco_clock_sinks]
 eco_clock_targets
 eco_clock_report $groups before
@@ -175,9 +214,38 @@ puts "eco clock: $nested clusters with other sinks below them left as they are"
 
 # Measure every sink first, then change the pads, since a change takes the
 # extracted wires off the nets that it touches
+# A cluster inside a gate's subtree is measured from its gate's registers,
+# since the gate's own pads move it too
 set lates [dict create]
 dict for {sink registers} $groups {
   dict set lates $sink [balance_group_late $registers]
+}
+# The gate then comes later by its clusters' planned pads, weighted by their
+# registers, so its own pads count them
+set gate_shift [dict create]
+dict for {sink registers} $groups {
+  if {![dict exists $sink_gate $sink] || ![dict exists $lates [dict get $sink_gate $sink]]} {
+    continue
+  }
+  set gate [dict get $sink_gate $sink]
+  set late [expr {[dict get $lates $sink] - [dict get $lates $gate]}]
+  dict set lates $sink $late
+  if {$late < -$gate_tolerance} {
+    set shift [expr {max(1, int(round(-$late / $eco_clock_pad_step))) * $eco_clock_pad_step}]
+    dict set gate_shift $gate [expr {([dict exists $gate_shift $gate] ? [dict get $gate_shift $gate] : 0.0) +
+      $shift * [llength $registers] / [llength [dict get $groups $gate]]}]
+  }
+}
+dict for {gate shift} $gate_shift {
+  dict set lates $gate [expr {[dict get $lates $gate] + $shift}]
+}
+set inside [llength [lmap sink [dict keys $groups] {if {![dict exists $sink_gate $sink]} continue; set sink}]]
+puts "eco clock: $inside of the sinks are clusters inside a gate's subtree, measured from their gate"
+if {[info exists ::env(ECO_CLOCK_DRY_RUN)]} {
+  foreach item [lrange [lsort -real -index 1 [lmap {sink late} $lates {list "[[$sink getInst] getName]/[[$sink getMTerm] getName]" $late}]] 0 9] {
+    puts [format "eco clock: dry run, %s %+.1f ps" {*}$item]
+  }
+  exit
 }
 set before [eco_lock]
 read_guides $build/6_2_route.guide
