@@ -730,7 +730,14 @@ sink gets one ``BUFx2`` pad before it for each 17 ps, a late one loses its pads,
 and only the nets that changed are routed again. The tiles' and the SRAMs' clock
 pins are no sinks there, and a cluster with another sink, a tile or a gate below
 its first buffer is left alone. On r21's routes it measured 161 sinks, 156 of them
-more than 10 ps off (worst -76.6 ps, blended), and added 326 pads.
+more than 10 ps off (worst -76.6 ps, blended), and added 326 pads; r23, the ECO
+with it on r21's routes, took the sign-off's port skew from 111.1 to 97.3 ps at SS
+(17 of 1,622 port registers over 50 ps, from 259) and the setup misses from 85
+endpoints to 2. The one register left far off lay inside the gather gate's subtree,
+which the balance had measured by the mean of its 192 registers, so each cluster
+inside a gate's subtree is now a sink too, measured from its gate, and the gate
+counts its clusters' planned pads (not yet routed; a dry run on r21's routes found
+252 such clusters, the largest lead 63.6 ps).
 
 The tile edges need the tiles' port registers within the setup and hold budgets
 of the paths between the levels. Setup at SS allows the tile to come up to the
