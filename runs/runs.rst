@@ -42,6 +42,7 @@ r21    43bc353*  tile    sign-off         +40.7     0       +9.9      0         
 r22    622e0e2*  top     routed ECO       -50.0     -441    -38.3     0         0     extracted, before the ECO; leaf split and the repair after the balance (6f45343); ECO stopped twice on a kept feed
 r21    0380422*  top     sign-off         -26.7     -301    +1.0      0         0     43,586 cells; slew session left 1 pin over; first top sign-off since r19; DRC, LVS and levels clean; FAIL only on stale pending rows and the record; OPEN slack, clocks, electrical, mutants
 r23    d1bc785*  top     sign-off         -34.3     -48     -0.4      0         0     43,663 cells; d1bc785's routed ECO on r21's route: clock balance on the routes (326 pads), 942 hold buffers; port skew 97.3 ps; FAIL on stale rows and the record; levels open (no tile run in its folder)
+r24    8bc0d95*  tile    sign-off         +34.2     0       +9.9      0         0     35,184 cells; make signoff, clean checkout; chains start and end at the flops nearest their pins; SIGNOFF PASS; own checks not yet run (they follow the top)
 =====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit. r11
@@ -67,7 +68,11 @@ views and sign-off ran in the next session in the same checkout and build folder
 (at 0380422's scripts; make's ``-o`` kept the tile's routed ECO, whose inputs
 0380422 had changed after it ran) (``records/r23-routed-clock-balance.rst``). r23
 ran d1bc785's routed ECO on a copy of r21's detailed route, with r21's tile linked
-in; its TNS is the flow's final report's, the rest sign-off's (same record).
+in; its TNS is the flow's final report's, the rest sign-off's (same record). r24 is
+``make signoff`` in a clean checkout of 8bc0d95, with fa50c95, 1c8a0b2 and 9ce5922
+pulled in during the tile's global placement, before its tree stage, the only
+tile stage that they feed; it was in the top's global placement when the session
+ended.
 r14's tile ran to its detailed route at 1b267b8 and from its routed ECO on at
 894c5d2, pulled into the checkout while it ran; r15 ran the top only, in a copy of
 r14's build folder with make's ``-o`` keeping the tile and the top's synthesis
