@@ -13,7 +13,10 @@ The design is **not signed off**, and Release 1.0 is not declared. The tile is:
 r21, `make signoff` in a clean checkout of 43bc353 (`runs/records/r21-top-grid-and-leaves.rst`),
 gave **SIGNOFF PASS acq_tile** with all 27 checks (+40.7 ps setup at SS, +9.9 ps
 hold at FF, port skew 37.9 ps), and all seven of the project's own checks passed on
-it, clock slew at every corner included. The top is not signed off. r21's top (the
+it, clock slew at every corner included. r24, `make signoff` in a clean checkout of
+8bc0d95 with its chains now ending at the flops nearest their pins, gave SIGNOFF
+PASS acq_tile again (+34.2 ps setup, +9.9 ps hold); its own checks run after the
+top and had not run when the session ended. The top is not signed off. r21's top (the
 same `make signoff`, with the commits that `runs/runs.rst` lists pulled in before
 the stages that read them, its last stages and sign-off in the next session) gave
 SIGNOFF FAIL, but DRC, LVS, levels, gate-level simulation and equivalence are clean
