@@ -71,8 +71,8 @@ ran d1bc785's routed ECO on a copy of r21's detailed route, with r21's tile link
 in; its TNS is the flow's final report's, the rest sign-off's (same record). r24 is
 ``make signoff`` in a clean checkout of 8bc0d95, with fa50c95, 1c8a0b2 and 9ce5922
 pulled in during the tile's global placement, before its tree stage, the only
-tile stage that they feed; it was in the top's global placement when the session
-ended.
+tile stage that they feed; it was in the top's global route when the session
+ended, after a tree stage that settled all 157 sinks within 10 ps (same record).
 r14's tile ran to its detailed route at 1b267b8 and from its routed ECO on at
 894c5d2, pulled into the checkout while it ran; r15 ran the top only, in a copy of
 r14's build folder with make's ``-o`` keeping the tile and the top's synthesis

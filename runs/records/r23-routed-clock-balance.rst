@@ -237,5 +237,12 @@ Not done
   tree stage. Its tile gave SIGNOFF PASS acq_tile with all 27 checks (+34.2 ps of
   setup at SS, +9.9 ps of hold at FF, 35,184 cells, 7.24 mW), with the chains
   that begin and end at the flops nearest their pins; the tile's own checks run
-  after the top in make signoff and had not run. The top was in its global
-  placement when this was written.
+  after the top in make signoff and had not run. The top's tree stage, the
+  first with the repeaters on moved sinks' tap wires and the tiles' tree at 100
+  um spans, settled all 157 sinks within 10 ps (worst -9.7 ps, target 588.4 ps at
+  SS and 347.1 ps at FF) after 20 moves through 21 repeaters, with setup -83.8 ps
+  at SS (TNS -2,406.8 ps) and hold +3.5 ps at FF on placement estimates, 42,132
+  cells. Its worst setup paths are still the scan_in feeds into tile 6 (about
+  -80 ps), so the tile's restitch did not close them: the feeds' own spans on the
+  top, 107 and 128 ps a stage in r21, remain. The top was in its global route
+  when this was written.
