@@ -65,6 +65,33 @@ proc leaf_groups {pins max_loads max_span} {
     [leaf_groups [lrange $sorted $half end] $max_loads $max_span]]
 }
 
+# Farthest register pin from the net's driver, in DBU
+# The long-wire repair above buffers a leaf net every 60 um from its driver,
+# and so leaves its last buffer up to 60 um from the registers that it
+# drives. In r23's routed top 20 such nets, each a cluster of up to 21
+# gather or centre registers within 20 um, hung 47 to 68 um from their
+# BUFx12f driver (net10021: 20 registers, 106.3 ps of clock slew at TT on
+# u_gather.feed_data[7]). A cluster that lies farther than a cluster's span
+# from its driver therefore gets its own buffer at its centre, as a cut group does.
+proc leaf_reach {net registers} {
+  set driver {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver $pin
+    }
+  }
+  if {$driver eq {}} {
+    return 0
+  }
+  lassign [leaf_pin_place $driver] dx dy
+  set reach 0
+  foreach pin $registers {
+    lassign [leaf_pin_place $pin] x y
+    set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
+  }
+  return $reach
+}
+
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set leaf_span [expr {round($cts_cluster_diameter * $units)}]
@@ -84,7 +111,7 @@ foreach net [leaf_clock_nets [[$block findBTerm $balance_clock] getNet]] {
     continue
   }
   set groups [leaf_groups $registers $cts_cluster_size $leaf_span]
-  if {[llength $groups] < 2} {
+  if {[llength $groups] < 2 && [leaf_reach $net $registers] <= $leaf_span} {
     continue
   }
 
@@ -114,4 +141,4 @@ foreach net [leaf_clock_nets [[$block findBTerm $balance_clock] getNet]] {
   }
 }
 estimate_parasitics -placement
-puts "clock leaves: $split_nets nets split, $leaf_buffers leaf buffers of $clock_leaf_buffer"
+puts "clock leaves: $split_nets nets split or far from their driver, $leaf_buffers leaf buffers of $clock_leaf_buffer"
