@@ -125,7 +125,7 @@ $$($(1)_DIR)/6_3_route.odb: $$($(1)_DIR)/6_3_route.stamp
 	@echo "detailed route: $(1)"
 	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_3_route.log,$(OPENROAD) flow/scripts/detail_route.tcl)
 
-$$($(1)_DIR)/6_4_eco.stamp: $$($(1)_DIR)/6_3_route.odb $$($(1)_DIR)/6_3_route.spef flow/scripts/eco_clock.tcl flow/scripts/clock_balance_procs.tcl flow/scripts/eco.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_procs.tcl $$($(1)_TIMING) $$($(1)_ROUTE_CONFIG) FORCE
+$$($(1)_DIR)/6_4_eco.stamp: $$($(1)_DIR)/6_3_route.odb $$($(1)_DIR)/6_3_route.spef flow/scripts/eco_clock.tcl flow/scripts/clock_balance_procs.tcl flow/scripts/eco.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_procs.tcl $$($(1)_TIMING) $$($(1)_ROUTE_CONFIG) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $$($(1)_DIR)/6_4_eco.odb: $$($(1)_DIR)/6_4_eco.stamp
@@ -135,6 +135,8 @@ $$($(1)_DIR)/6_4_eco.odb: $$($(1)_DIR)/6_4_eco.stamp
 	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_4_eco.log,$(OPENROAD) flow/scripts/eco.tcl)
 	@echo "slew repair on the routes: $(1)"
 	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_4_eco_slew.log,$(OPENROAD) flow/scripts/eco_slew.tcl)
+	@echo "setup recovery by threshold: $(1)"
+	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_4_eco_vt.log,$(OPENROAD) flow/scripts/eco_vt.tcl)
 
 $$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/6_4_eco.odb flow/scripts/final.tcl flow/config/fill.tcl $$($(1)_TIMING) $$($(1)_ROUTE_CONFIG) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)

@@ -739,6 +739,18 @@ inside a gate's subtree is now a sink too, measured from its gate, and the gate
 counts its clusters' planned pads (not yet routed; a dry run on r21's routes found
 252 such clusters, the largest lead 63.6 ps).
 
+The hold buffers that the earlier stages put in on estimated wires stay after the
+routed balance has moved their registers: in r23 each ``tap_data`` input into a
+capture plane kept eight, with +47.8 ps of hold left at FF, and missed setup at SS
+by 13.6 ps. The ECO's setup repair removes no buffer on the incremental route, so
+the routed ECO ends with a session of its own (``eco_vt.tcl``): each combinational
+cell on a path that misses setup at SS takes its SLVT twin, whose layout differs
+only in the threshold implant, so that no wire changes, and the swap stays only
+if the worst hold slack at the cell's output, at either corner, stays at the hold
+margin or above. Registers and clock-tree cells keep their threshold. On r23's ECO
+database it swapped 18 cells and took setup from -34.3 to -2.9 ps at SS (the last
+on ``scan_out[214]``) with hold unchanged at -0.4 ps.
+
 The tile edges need the tiles' port registers within the setup and hold budgets
 of the paths between the levels. Setup at SS allows the tile to come up to the
 slack of the top-to-tile paths late. Hold at FF allows it to come up to the hold
