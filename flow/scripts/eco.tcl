@@ -62,36 +62,10 @@ if {$eco_repair} {
   repair_hold
 
   # Put a buffer before each endpoint that repair left under the margin at either corner
-  # Hold repair puts no buffer on a kept net, and insert_buffer refuses one
-  # too (RSZ-3017), so a kept scan feed is freed for its buffer and kept
-  # again with the buffer's net: r22's ECO stopped there on
-  # g_tile[0].u_tile/scan_in[4], 9.3 ps under its hold at FF.
   for {set round 1} {$round <= 3} {incr round} {
-    set path_ends [find_timing_paths -path_delay min -group_path_count 1000 \
-      -endpoint_path_count 1 -slack_max $hold_margin]
-    if {$path_ends eq {}} {
+    if {[eco_hold_buffers $hold_margin hold_eco_$round] == 0} {
       break
     }
-    set index 0
-    set kept_endpoints 0
-    foreach path_end $path_ends {
-      set pin [$path_end pin]
-      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-      set kept [$net isDoNotTouch]
-      if {$kept} {
-        $net setDoNotTouch 0
-        incr kept_endpoints
-      }
-      insert_buffer -load_pins [list $pin] -buffer_cell [lindex $buffer_cell 0] \
-        -buffer_name hold_eco_${round}_$index -net_name hold_eco_net_${round}_$index
-      if {$kept} {
-        $net setDoNotTouch 1
-        [sta::sta_to_db_net [get_nets -of_objects $pin]] setDoNotTouch 1
-      }
-      incr index
-    }
-    puts "eco: round $round, $kept_endpoints of the endpoints on kept nets"
-    puts "eco: round $round, $index endpoints under the hold margin buffered"
   }
   eco_route $before "hold repair" $build/6_4_eco.guide
 }

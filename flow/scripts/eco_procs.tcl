@@ -85,6 +85,38 @@ proc eco_route {before step guide {extra_nets {}}} {
   }
 }
 
+# Put a buffer before each endpoint under a hold slack at either corner, and
+# return how many
+# Hold repair puts no buffer on a kept net, and insert_buffer refuses one
+# too (RSZ-3017), so a kept scan feed is freed for its buffer and kept
+# again with the buffer's net: r22's ECO stopped there on
+# g_tile[0].u_tile/scan_in[4], 9.3 ps under its hold at FF.
+proc eco_hold_buffers {slack prefix} {
+  global buffer_cell
+  set path_ends [find_timing_paths -path_delay min -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $slack]
+  set pins [lmap path_end $path_ends {$path_end pin}]
+  set index 0
+  set kept_endpoints 0
+  foreach pin $pins {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set kept [$net isDoNotTouch]
+    if {$kept} {
+      $net setDoNotTouch 0
+      incr kept_endpoints
+    }
+    insert_buffer -load_pins [list $pin] -buffer_cell [lindex $buffer_cell 0] \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+    if {$kept} {
+      $net setDoNotTouch 1
+      [sta::sta_to_db_net [get_nets -of_objects $pin]] setDoNotTouch 1
+    }
+    incr index
+  }
+  puts "eco: $prefix, $index endpoints under $slack ps buffered, $kept_endpoints of them on kept nets"
+  return $index
+}
+
 # Count the pins over their slew or capacitance limit at either corner
 proc eco_slew_violations {} {
   utl::teeStringBegin

@@ -1,4 +1,4 @@
-# Slew and capacitance repair on the extracted ECO routes
+# Slew, capacitance and last hold repair on the extracted ECO routes
 
 # The nets that the ECO routes again can detour round its new cells: in r13's
 # tile a flop output went from 2.9 to 22.2 fF of wire and 410 ps of slew. This
@@ -29,7 +29,13 @@ read_constraints
 
 set violations [eco_slew_violations]
 puts "eco slew: $violations pins over their slew or capacitance limit"
-if {!$eco_repair || $violations == 0} {
+# Hold misses that the ECO's own route left, after its hold rounds: in r23's
+# top, -0.4 ps at FF on u_pass_control.u_load_generator.load_record[124] to
+# cursor_q[4]/SI. They get a buffer each here, routed with the slew repair.
+set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 1000 \
+  -endpoint_path_count 1 -slack_max 0]]
+puts "eco slew: $hold_misses endpoints under their hold at either corner"
+if {!$eco_repair || ($violations == 0 && $hold_misses == 0)} {
   exit
 }
 
@@ -133,6 +139,9 @@ foreach net [eco_slew_nets] {
   incr index
 }
 puts "eco slew: $index nets repaired, by a copy of their driver, a stronger buffer or a $slew_buffer after it"
+if {$hold_misses > 0} {
+  incr index [eco_hold_buffers 0 hold_eco_slew]
+}
 if {$index == 0} {
   # Nothing changed: routing again would only redo the whole detailed route
   # (r15's top: every net over a limit was kept from repair)

@@ -82,7 +82,7 @@ set swapped 0
 set kept 0
 for {set round 1} {$round <= $vt_rounds} {incr round} {
   set path_ends [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max [expr {$setup_margin * 1e-12}]]
+    -endpoint_path_count 1 -slack_max $setup_margin]
   if {$path_ends eq {}} {
     break
   }
