@@ -97,6 +97,45 @@ proc balance_outside_blocks {x y} {
   return [list $x $y]
 }
 
+# The hard blocks' outlines, in DBU, read once
+set ::balance_block_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::balance_block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Whether a horizontal wire at y from x1 to x2 crosses a hard block. Over a
+# tile the top routes only on M7, which runs north to south, so a clock wire
+# can cross a tile upright but must go round it sideways: in r24's routed top
+# the tap of g_row[2]'s gate lay 95 um west of it across tile 4, and the wire
+# went round through a row gap on M4, 130.6 ps from the tap to the first
+# repeater at SS, which left the gate 69 ps late with no pad to take off.
+proc balance_leg_blocked {x1 x2 y} {
+  set low [expr {min($x1, $x2)}]
+  set high [expr {max($x1, $x2)}]
+  foreach box $::balance_block_boxes {
+    lassign $box left bottom right top
+    if {$y > $bottom && $y < $top && $high > $left && $low < $right} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The corner of a route with one bend from a point to another whose sideways
+# leg crosses no hard block, the sideways leg first if it can, or nothing
+proc balance_route_corner {from_x from_y to_x to_y} {
+  if {![balance_leg_blocked $from_x $to_x $from_y]} {
+    return [list $to_x $from_y]
+  }
+  if {![balance_leg_blocked $from_x $to_x $to_y]} {
+    return [list $from_x $to_y]
+  }
+  return {}
+}
+
 # Hang a pin on a tap through repeaters spread along the way from the tap's
 # driver, so that no moved sink waits on one long wire. In r21's routed top a
 # gate moved to an early tap 104 by 177 um away, on a BUFx4 with three other
@@ -110,14 +149,32 @@ proc balance_hop_connect {iterm tap} {
   set to_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set to_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set hops [balance_hops [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($units)}]]
+  # The repeaters follow the route with one bend whose sideways leg crosses
+  # no block, or the straight line where there is none
+  set corner [balance_route_corner $from_x $from_y $to_x $to_y]
+  if {$corner eq {}} {
+    set corner [list [expr {($from_x + $to_x) / 2}] [expr {($from_y + $to_y) / 2}]]
+  }
+  lassign $corner corner_x corner_y
+  set first [expr {abs($corner_x - $from_x) + abs($corner_y - $from_y)}]
+  set second [expr {abs($to_x - $corner_x) + abs($to_y - $corner_y)}]
+  set length [expr {max(1, $first + $second)}]
   set net $tap
   for {set hop 1} {$hop <= $hops} {incr hop} {
-    set fraction [expr {double($hop) / ($hops + 1)}]
+    set along [expr {double($hop) / ($hops + 1) * $length}]
+    if {$along <= $first} {
+      set fraction [expr {$first > 0 ? $along / $first : 0.0}]
+      set hop_x [expr {round($from_x + $fraction * ($corner_x - $from_x))}]
+      set hop_y [expr {round($from_y + $fraction * ($corner_y - $from_y))}]
+    } else {
+      set fraction [expr {$second > 0 ? ($along - $first) / $second : 0.0}]
+      set hop_x [expr {round($corner_x + $fraction * ($to_x - $corner_x))}]
+      set hop_y [expr {round($corner_y + $fraction * ($to_y - $corner_y))}]
+    }
     set name clkbuf_top_hop_$::hop_count
     incr ::hop_count
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $clock_leaf_buffer] $name]
-    $inst setLocation {*}[balance_outside_blocks [expr {round($from_x + $fraction * ($to_x - $from_x))}] \
-      [expr {round($from_y + $fraction * ($to_y - $from_y))}]]
+    $inst setLocation {*}[balance_outside_blocks $hop_x $hop_y]
     $inst setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${name}_clock]
     $output setSigType CLOCK
@@ -157,6 +214,10 @@ proc balance_early_tap {iterm wanted taps reach added excluded} {
     if {$arrival > $wanted - $gate_tolerance || $arrival < $wanted - $gate_pad_span || $arrival <= $best_arrival ||
         $distance > $reach || [dict exists $excluded $net] ||
         ([dict exists $added $net] && [dict get $added $net] >= $tap_capacity)} {
+      continue
+    }
+    # A tap that only a sideways wire across a block would reach is no tap
+    if {[balance_route_corner $x $y $pin_x $pin_y] eq {}} {
       continue
     }
     set best $net

@@ -220,6 +220,42 @@ set lates [dict create]
 dict for {sink registers} $groups {
   dict set lates $sink [balance_group_late $registers]
 }
+# The clusters of a gate are measured against its latest cluster, as far as
+# the gate can then come earlier: by the pads before it, and by its own lead
+# on the target. Measured against the gate's mean, as in r24's first routed
+# balance, the late half of the clusters had no pad to lose: 72 sinks stayed
+# late, most of them leaf buffers of the gather and centre gates, 40 to 71 ps
+# after their gate's mean at SS, blended.
+proc eco_clock_pads_before {iterm} {
+  set count 0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_top_pad_* [[$driver getInst] getName]] ||
+        [llength [$net getITerms]] != 2} {
+      break
+    }
+    incr count
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $count
+}
+set gate_reference [dict create]
+dict for {sink registers} $groups {
+  if {![dict exists $sink_gate $sink] || ![dict exists $lates [dict get $sink_gate $sink]]} {
+    continue
+  }
+  set gate [dict get $sink_gate $sink]
+  set relative [expr {[dict get $lates $sink] - [dict get $lates $gate]}]
+  if {![dict exists $gate_reference $gate] || $relative > [dict get $gate_reference $gate]} {
+    dict set gate_reference $gate $relative
+  }
+}
+dict for {gate latest} $gate_reference {
+  set budget [expr {[eco_clock_pads_before $gate] * $eco_clock_pad_step + max(0.0, -[dict get $lates $gate])}]
+  dict set gate_reference $gate [expr {max(0.0, min($latest, $budget))}]
+}
+
 # The gate then comes later by its clusters' planned pads, weighted by their
 # registers, so its own pads count them
 set gate_shift [dict create]
@@ -228,7 +264,7 @@ dict for {sink registers} $groups {
     continue
   }
   set gate [dict get $sink_gate $sink]
-  set late [expr {[dict get $lates $sink] - [dict get $lates $gate]}]
+  set late [expr {[dict get $lates $sink] - [dict get $lates $gate] - [dict get $gate_reference $gate]}]
   dict set lates $sink $late
   if {$late < -$gate_tolerance} {
     set shift [expr {max(1, int(round(-$late / $eco_clock_pad_step))) * $eco_clock_pad_step}]
@@ -242,8 +278,23 @@ dict for {gate shift} $gate_shift {
 set inside [llength [lmap sink [dict keys $groups] {if {![dict exists $sink_gate $sink]} continue; set sink}]]
 puts "eco clock: $inside of the sinks are clusters inside a gate's subtree, measured from their gate"
 if {[info exists ::env(ECO_CLOCK_DRY_RUN)]} {
-  foreach item [lrange [lsort -real -index 1 [lmap {sink late} $lates {list "[[$sink getInst] getName]/[[$sink getMTerm] getName]" $late}]] 0 9] {
-    puts [format "eco clock: dry run, %s %+.1f ps" {*}$item]
+  set planned 0
+  set early 0
+  set late 0
+  dict for {sink late_ps} $lates {
+    if {$late_ps < -$gate_tolerance} {
+      incr early
+      incr planned [expr {max(1, int(round(-$late_ps / $eco_clock_pad_step)))}]
+    } elseif {$late_ps > $gate_tolerance} {
+      incr late
+    }
+  }
+  puts "eco clock: dry run, $early early sinks to get $planned pads, $late late sinks"
+  set ranked [lsort -real -decreasing -index 1 [lmap {sink late_ps} $lates {
+    list "[[$sink getInst] getName]/[[$sink getMTerm] getName]" [expr {abs($late_ps)}] $late_ps
+  }]]
+  foreach item [lrange $ranked 0 9] {
+    puts [format "eco clock: dry run, %s %+.1f ps" [lindex $item 0] [lindex $item 2]]
   }
   exit
 }
