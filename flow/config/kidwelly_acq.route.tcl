@@ -94,4 +94,9 @@ set routing_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 # repair: worst slack -56.3 to -50.2 ps at SS, TNS -3,074 to -1,517 ps, no
 # scan feed among the 20 worst endpoints (scan_in[161] to tile 6: first
 # span 164 to 87 ps); the route took some 25 minutes in place of 4.
-set global_route_arguments -resistance_aware
+# The resistance-aware assignment serves the critical nets: with 1% of the
+# nets taken as critical, a global route of r24's tree put tile 6's
+# scan_in[20] feed spans on M7 over the tiles (122 and 120 um), where r24's
+# route after repair had them on M3 and M5 down the spine (5:43 minutes for
+# the route, from 3:51).
+set global_route_arguments {-resistance_aware -critical_nets_percentage 1}

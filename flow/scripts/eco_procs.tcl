@@ -55,7 +55,9 @@ proc eco_route {before step guide {extra_nets {}}} {
     }
   }
   puts "eco: $step, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [llength $changed] nets to route again"
-  global_route -end_incremental -allow_congestion -guide_file $guide
+  # with the level's arguments, as in global_route.tcl
+  set arguments [expr {[info exists ::global_route_arguments] ? $::global_route_arguments : {}}]
+  global_route -end_incremental -allow_congestion -guide_file $guide {*}$arguments
 
   # Route again after removing the wires of a net whose pin the router finds
   # no access to (DRT-1231), since that pin can sit on a net that the repair

@@ -22,6 +22,11 @@ global_route -guide_file $build/6_2_route.guide -congestion_iterations 100 \
   -congestion_report_file $reports/6_2_congestion.rpt -verbose {*}$global_route_arguments
 
 # Repair what the routes change, at both corners, with the port budgets
+# The incremental route takes the level's arguments too, since each call of
+# global_route sets resistance-aware layer assignment afresh from its own
+# flags. r24's route after repair, with the flag on its first call only, had
+# the tile 6 scan feeds down the spine on M3 and M5, 114 to 137 ps a span at
+# SS once extracted (-126 ps of setup).
 # taken from the routed tree, then reroute what moved
 # Repair runs before the incremental route starts. A buffer removed by
 # repair_timing while the route is incremental can take an edge's usage
@@ -36,7 +41,7 @@ if {$routed_repair} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -guide_file $build/6_2_route.guide \
-    -congestion_report_file $reports/6_2_congestion_repair.rpt
+    -congestion_report_file $reports/6_2_congestion_repair.rpt {*}$global_route_arguments
 }
 
 # Report timing on the routes
