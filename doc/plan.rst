@@ -680,14 +680,25 @@ the long-wire repair then left up to 23 on one buffer along the spine (r19's
 gather registers routed to 98.7 ps of clock slew at TT). Each clock net's registers
 are therefore cut by place into groups no larger than one of the builder's clusters
 (24 registers, 20 um), each driven by a ``BUFx4`` at its centre
-(``cts_leaf_split.tcl``; 43 nets into 128 groups on r20's placement). Then every sink, each
+(``cts_leaf_split.tcl``; 43 nets into 128 groups on r20's placement). A group that
+needs no cut can still lie far from its driver, since the long-wire repair buffers
+a net every 60 um from its driver and so leaves its last buffer up to 60 um from
+the registers: in r23's routed top 20 clusters of gather and centre registers hung
+47 to 68 um from a ``BUFx12f`` (106.3 ps of clock slew at TT). A group whose
+farthest register lies more than a cluster's span from the driver therefore gets
+its own buffer at its centre too (63 nets and 154 buffers on r24's tree, from 44
+and 135). Then every sink, each
 clock gate and each ungated cluster (the first buffer of the chain above a group
 of registers), is measured against the target in one pass over all of them
 (``cts_gate_taps.tcl``): a late sink moves to the latest tap within 150 um,
 the tiles' tree included, whose arrival at the sink comes 10 to 320 ps before it
 is wanted; an early sink gets ``BUFx2`` buffers before it, one per 15 ps; a
 sink that its buffers made late loses one. A moved sink hangs on its tap through
-a ``BUFx4`` every 60 um along the way, placed outside the tiles and SRAMs: on one
+a ``BUFx4`` every 60 um along a route with one bend whose sideways leg crosses no
+tile or SRAM, and a tap with no such route is no tap: over a tile the top routes
+only on M7, north to south, so in r24 a gate tapped 95 um across tile 4 was routed
+round it through a row gap on M4 (130.6 ps to its first repeater at SS) and came
+69 ps late with no pad to take off. The repeaters are placed outside the tiles and SRAMs: on one
 unbuffered wire, r21's g_row[3] gate (104 by 177 um from a ``BUFx4`` with three
 other such loads) reached 182.0 ps of clock slew at SS once routed. A tap's
 arrival at a sink is taken at its driver plus 44 ps for each repeater and the
@@ -737,7 +748,13 @@ endpoints to 2. The one register left far off lay inside the gather gate's subtr
 which the balance had measured by the mean of its 192 registers, so each cluster
 inside a gate's subtree is now a sink too, measured from its gate, and the gate
 counts its clusters' planned pads (not yet routed; a dry run on r21's routes found
-252 such clusters, the largest lead 63.6 ps).
+252 such clusters, the largest lead 63.6 ps). r24's routed balance, the first with
+the clusters, measured 441 sinks, 321 more than 10 ps off (worst -112.3 ps), and left
+123 off after its 187 pads: 72 late sinks had no pad to take off, most of them leaf
+buffers of the gather and centre gates 40 to 71 ps after their gate's mean. The
+clusters of a gate are now measured against its latest cluster instead, as far as
+the gate can then come earlier by its own pads and its lead on the target (a dry
+run on r24's routes: 34 late sinks, 372 pads planned).
 
 The hold buffers that the earlier stages put in on estimated wires stay after the
 routed balance has moved their registers: in r23 each ``tap_data`` input into a
