@@ -602,7 +602,13 @@ takes out the buffers that global placement left on the 384 feeds, gives each
 port a ``BUFx6f`` and puts one ``BUFx6f`` just north of each tile row that the feed
 crosses, so no span is longer than a row and its gap (about 120 um, some 40 ps on
 M7), and keeps those cells and nets from repair. The spans need M7 over the tiles
-(see the tile's routing layers above).
+(see the tile's routing layers above). The global router takes the shorter way down
+the spine on M3 and M5 unless it assigns layers by resistance, which it does for
+the nets that it counts critical: in r24's extracted routes tile 6's feeds ran down
+the spine at 114 to 137 ps a span at SS (-126 ps of setup), while a global route of
+r24's tree with 1% of the nets critical put the same spans on M7. The top's global
+routes, the incremental ones of the repair and the ECO included, therefore take 1%
+of the nets as critical with resistance-aware layers (``kidwelly_acq.route.tcl``).
 
 
 Clock tree
