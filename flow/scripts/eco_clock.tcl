@@ -197,20 +197,34 @@ foreach inst [$block getInsts] {
     dict lappend sink_nets [[$inst findITerm CLK] getNet] [$inst findITerm CLK]
   }
 }
+# The registers on such a cluster's first net are padded one by one instead:
+# in r24's sign-off u_gather.feed_data[158], alone with another cluster's
+# buffer on its net, came 99.1 ps before the port registers' mean at SS.
 set nested 0
+set single 0
 dict for {sink registers} $groups {
   if {[string match ICG* [[[$sink getInst] getMaster] getName]]} {
     continue
   }
-  foreach net [lrange [balance_tree [[[$sink getInst] findITerm Y] getNet]] 0 end] {
+  set output [[[$sink getInst] findITerm Y] getNet]
+  foreach net [balance_tree $output] {
     if {[dict exists $sink_nets $net]} {
       dict unset groups $sink
       incr nested
+      foreach pin $registers {
+        if {[$pin getNet] eq $output} {
+          dict set groups $pin [list $pin]
+          if {[dict exists $sink_gate $sink]} {
+            dict set sink_gate $pin [dict get $sink_gate $sink]
+          }
+          incr single
+        }
+      }
       break
     }
   }
 }
-puts "eco clock: $nested clusters with other sinks below them left as they are"
+puts "eco clock: $nested clusters with other sinks below them, $single of their registers taken one by one"
 
 # Measure every sink first, then change the pads, since a change takes the
 # extracted wires off the nets that it touches
