@@ -43,6 +43,9 @@ r22    622e0e2*  top     routed ECO       -50.0     -441    -38.3     0         
 r21    0380422*  top     sign-off         -26.7     -301    +1.0      0         0     43,586 cells; slew session left 1 pin over; first top sign-off since r19; DRC, LVS and levels clean; FAIL only on stale pending rows and the record; OPEN slack, clocks, electrical, mutants
 r23    d1bc785*  top     sign-off         -34.3     -48     -0.4      0         0     43,663 cells; d1bc785's routed ECO on r21's route: clock balance on the routes (326 pads), 942 hold buffers; port skew 97.3 ps; FAIL on stale rows and the record; levels open (no tile run in its folder)
 r24    8bc0d95*  tile    sign-off         +34.2     0       +9.9      0         0     35,184 cells; make signoff, clean checkout; chains start and end at the flops nearest their pins; SIGNOFF PASS; own checks not yet run (they follow the top)
+r24    9027c91*  top     sign-off         -16.0     -16     -31.4     0         0     43,834 cells; feeds down the spine on M3 and M5, g_row[2] tapped across tile 4; port skew 99.1 ps, clock-pin slew 93.0 ps at TT; electrical clean; OPEN slack, clocks, mutants
+r25    e3f11ea*  tile    sign-off         +37.2     0       +10.0     0         0     35,184 cells; make signoff, clean checkout; port skew 36.7 ps, clock-pin slew 47.1 ps at TT; SIGNOFF PASS
+r25    359394c*  top     detailed route   -34.2     n/a     -28.3     0         2     extracted, before the routed ECO; feeds on M7, far clusters buffered, taps round the tiles; 1 short on M6 inside tile 5's edge
 =====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit. r11
@@ -73,6 +76,13 @@ in; its TNS is the flow's final report's, the rest sign-off's (same record). r24
 pulled in during the tile's global placement, before its tree stage, the only
 tile stage that they feed; it was in the top's global route when the session
 ended, after a tree stage that settled all 157 sinks within 10 ps (same record).
+Its top went on in the next session from its global route at 9027c91, with
+``make views-top`` (``-o`` keeping the tile's routed ECO) and its sign-off by hand;
+its TNS is the flow's final report's. r25 is ``make signoff`` in a clean clone of
+9027c91, restarted at e3f11ea during the tile's detailed route, with 39b1e8a pulled
+in before the tile's routed ECO, a38619f before the top's tree stage, f014975 before
+the top's global route and 359394c before the top's routed ECO
+(``records/r24-routed-feeds-and-taps.rst``).
 r14's tile ran to its detailed route at 1b267b8 and from its routed ECO on at
 894c5d2, pulled into the checkout while it ran; r15 ran the top only, in a copy of
 r14's build folder with make's ``-o`` keeping the tile and the top's synthesis
@@ -103,3 +113,4 @@ Records
 - ``records/r19-tile-edges.rst``: r18 to r20, the M7 band at the tiles' edges, the top's settled balance and the tile signed off in make signoff.
 - ``records/r21-top-grid-and-leaves.rst``: r21 and r22, the top's grid kept off the tiles, the clock leaves split by place, and hold buffers on kept scan feeds.
 - ``records/r23-routed-clock-balance.rst``: r21's top signed off (DRC, LVS and levels clean), its flat timing and own checks, the routed tree against its estimates, and r23, the clock balance on the routes.
+- ``records/r24-routed-feeds-and-taps.rst``: r24's top signed off, the scan feeds' layers, taps across the tiles, far and nested clusters, setup recovery by threshold, and r25.
