@@ -91,11 +91,11 @@ r14's build folder with make's ``-o`` keeping the tile and the top's synthesis
 Pictures
 --------
 
-- ``acq_tile_route.png``: the routed tile of r20, signed off (its ``6_final.png``, scaled down with ImageMagick).
+- ``acq_tile_route.png``: the routed tile of r25, signed off (its ``6_final.png``, scaled down with ImageMagick).
 - ``acq_tile_place.png``: a placed tile from before r06 (b5f048d).
 - ``kidwelly_acq_place.png``: the placed top of r16, with the scan-feed repeaters
   straight south of their ports in the row gaps (its ``5_place.png``, scaled down).
-- ``kidwelly_acq_route.png``: the routed top of r23 (its ``6_final.png``, scaled down with ImageMagick).
+- ``kidwelly_acq_route.png``: the routed top of r24 (its ``6_final.png``, scaled down with ImageMagick).
 
 Records
 -------
