@@ -80,6 +80,16 @@ f014975   the top's global routes take 1% of the nets as critical for resistance
 r24's top at sign-off
 ---------------------
 
+::
+
+    SIGNOFF FAIL kidwelly_acq (not signed off): 23 passed; failed: electrical, levels, record;
+      open: mutants, slack, clocks
+
+electrical fails only on its pending row, which it found stale (no pin over a
+limit; the row is gone); levels because the tile's sign-off folder held no run; the
+record because it still holds r08's figures. DRC (266 of 1,326 windows), LVS,
+gate-level simulation, equivalence, IR and routing pass.
+
 ====================  =======================================  ==============================================
 check                 r23 (sign-off)                           r24 (sign-off)
 ====================  =======================================  ==============================================

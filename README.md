@@ -18,8 +18,10 @@ slew 47.1 ps at TT) (`runs/records/r24-routed-feeds-and-taps.rst`). The tile's o
 checks last ran on r21's tile, where all seven passed; in `make signoff` they run
 after the top. The top is not signed off. Its last sign-off, r24's (the top of a
 `make signoff` from a clean checkout of 8bc0d95, continued at 9027c91 in this
-session's checkout), ended OPEN on slack, clocks and mutants, with DRC, LVS,
-electrical, gate-level simulation and equivalence clean: setup -16.0 ps at SS on one
+session's checkout), ended SIGNOFF FAIL: electrical failed only on its pending row,
+which it found stale (the row is gone), levels for want of a tile run in its
+folder, and the record, which still holds r08's figures; slack, clocks and
+mutants are open. DRC, LVS, gate-level simulation and equivalence are clean: setup -16.0 ps at SS on one
 scan feed into tile 6, hold -31.4 ps at FF on one path from the centre stage into
 row 2, port skew 99.1 ps at SS (3 of 1,621 port registers over 50 ps) and clock-pin
 slew 93.0 ps at TT (80 of 5,730 pins over 60 ps). Each of those came from a cause
@@ -59,7 +61,7 @@ frozen (`doc/plan.rst`, section RTL freeze). Every known miss stands in
 | bit slices | every register within 1 um of its site | 2,016 registers, none moved, on the routed tile | r21 |
 | mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 13 of 20 in control logic (open, the seven survivors argued in `signoff/pending`) | r21; r21* |
 | coverage | 90% of lines and branches | tile 100% lines, 99.0% branches; top 99.8% and 99.8% | r21; c2f08c2 |
-| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS in `make signoff`; top OPEN at r24's sign-off on slack, clocks and mutants (DRC, LVS, electrical, gatesim, equivalence clean; levels had no tile run in its folder) | r25; r24* |
+| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS in `make signoff`; top SIGNOFF FAIL at r24's sign-off (electrical on a stale pending row, levels with no tile run in its folder, record on r08's figures; slack, clocks and mutants open; DRC, LVS, gatesim and equivalence clean) | r25; r24* |
 
 The tile's sign-off figures (r25) come from `signoff run` in r25's `make signoff`;
 the rows marked r21 come from r21's, whose own checks (four-state, scan shift,
