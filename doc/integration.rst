@@ -10,9 +10,11 @@ and how it is built in the Kidwelly-ACQ implementation plan.
 
 The outlines were fixed at RTL freeze and stay as they are in later runs. Figures
 that come from a layout run are collected in section Figures from the layout runs,
-and each names its run. The tile's come from run r16 (``make signoff`` in a clean
-checkout), the top's from run r08, since the top's stages of r12 to r16 had not
-reached sign-off when this was written.
+and each names its run. The tile's come from run r25 (``make signoff`` in a clean
+clone), the top's from run r24 (the top of a ``make signoff`` from a clean
+checkout, continued from its global route in a later session), since r25's top had
+not reached sign-off when this was written. The runs are listed in the project's
+run table, with the commits of each.
 The tile is signed off; the top is not (section What was checked).
 
 
@@ -366,10 +368,11 @@ corner. The port paths of the block do not pass through an SRAM.
 Figures from the layout runs
 ----------------------------
 
-**Clock insertion delay** of r08, read in OpenSTA from the top's final netlist and
-parasitics, with the clocks propagated and without the OCV derate. The mean arrival
-at the port registers is what the DSP's tree must match. The last two rows are the
-arcs of the Liberty view.
+**Clock insertion delay** of r24, read in OpenSTA from the top's final netlist and
+parasitics with ``flow/scripts/insertion_delay.tcl``, one corner a session, with the
+clocks propagated and without the OCV derate. The mean arrival at the port registers
+is what the DSP's tree must match. The last two rows are the arcs of the Liberty
+view.
 
 .. list-table::
    :header-rows: 1
@@ -380,26 +383,25 @@ arcs of the Liberty view.
      - TT
      - FF
    * - ``clk_core`` at the tap capture flops, mean (min to max)
-     - 762 (717 to 805)
-     - 560 (525 to 590)
-     - 441 (412 to 471)
+     - 577 (555 to 623)
+     - 420 (407 to 447)
+     - 331 (313 to 355)
    * - ``clk_core`` at the result flops, mean (min to max)
-     - 732 (725 to 742)
-     - 543 (537 to 550)
-     - 431 (426 to 438)
+     - 565 (561 to 579)
+     - 419 (416 to 428)
+     - 337 (334 to 342)
    * - ``clk_cfg`` at the register port flops, mean (min to max)
-     - 103 (94 to 107)
-     - 78 (69 to 82)
-     - 65 (55 to 69)
+     - 132 (128 to 135)
+     - 94 (90 to 96)
+     - 74 (69 to 75)
    * - ``clk_core`` Liberty ``min_clock_tree_path`` and ``max_clock_tree_path``
-       (the maximum at an SRAM clock pin, an estimate)
-     - 238, 948
-     - 196, 705
-     - 172, 582
+     - 360, 605
+     - 261, 464
+     - 204, 381
    * - ``clk_cfg`` Liberty ``min_clock_tree_path`` and ``max_clock_tree_path``
-     - 89, 107
-     - 66, 82
-     - 53, 68
+     - 84, 101
+     - 61, 76
+     - 49, 63
 
 **Power and current** at TT (0.7 V, 25 C) over the bench's sustained workload, from
 sign-off's power check. The SRAM share rests on their typical-only view, so it and
@@ -414,22 +416,22 @@ the whole block's figure are estimates.
      - Current
      - Run
    * - Top's own cells
-     - 13.6 mW
-     - 19 mA
-     - r08
-   * - Seven SRAMs, with sign-off's 2 mW per history SRAM and 1 mW for the
-       pattern SRAM (estimate)
+     - 22.7 mW
+     - 32 mA
+     - r24
+   * - Seven SRAMs, their Liberty view's 12.8 mW and sign-off's 2 mW per history
+       SRAM and 1 mW for the pattern SRAM (estimate)
      - 25.8 mW
      - 37 mA
-     - r08
+     - r24
    * - One tile, with the activity of tile 0
      - 7.24 mW
      - 10.3 mA
-     - r16
+     - r25
    * - Whole block, with eight tiles at that figure (estimate)
-     - 97.3 mW
-     - 139 mA
-     - r08, r16
+     - 106.4 mW
+     - 152 mA
+     - r24, r25
 
 Tile 0 also runs the fit's replay, so the eight tiles at its figure are an upper
 estimate.
@@ -445,15 +447,15 @@ estimate.
      - Limit
      - Run
    * - Top's grid (estimate)
-     - 1.06% (7.4 mV)
+     - 0.84% (5.9 mV)
      - 2%
-     - r08
+     - r24
    * - Tile
-     - 0.24% (1.7 mV)
+     - 0.26% (1.8 mV)
      - 1%
-     - r16
+     - r25
 
-The r08 figure was computed with the top's 39.4 mW and no current in the tiles, so
+The r24 figure was computed with the top's 48.6 mW and no current in the tiles, so
 the tiles' current through the top's grid is not in it.
 
 **Scan chains.**
@@ -467,38 +469,40 @@ the tiles' current through the top's grid is not in it.
      - Run
    * - 24 in each tile
      - 225, one of 226 (5,401 a tile)
-     - r16
+     - r25
    * - 23 ``clk_core`` chains of the top
      - 245, two of 246
-     - r08
+     - r24
    * - 1 ``clk_cfg`` chain of the top
      - 93
-     - r08
+     - r24
 
 
 What was checked
 ----------------
 
-The tile of r16 passes every check of sign-off (SIGNOFF PASS from ``signoff run
---record`` on r16's routed tile; the run inside ``make signoff`` failed only its
-``record`` check, on a wire length 2.7% from the figure recorded before). Its port
-registers lie within 41.2 ps of their mean arrival at SS, within the 50 ps limit,
-and its slack is +33.5 ps for setup at SS and +9.3 ps for hold at FF.
-The top of r08 failed sign-off on slack, clocks, electrical, routing, DRC, LVS,
-gate-level simulation and levels. The gate-level runs on its netlists have passed
-since a simulation-only assertion of the slot was mended. Its tree delivers the
-tiles' clock pins early, which gives -297.6 ps of setup at SS and -336.3 ps of hold
-at SS at the tile edges.
-The GDS of r08 holds one short to ``VSS`` and two DRC markers at y = 255.25 um, and
-the reset and scan ports have no buffer between the pin and the logic. The reserved
-result bits ``res_data[63:51]`` are driven from one tie cell across the die, with up
-to 1.84 ns of slew at the buffers on the way. Flat timing of both levels fails
-(-377.0 ps setup at SS, -228.6 ps hold at FF). The project's own checks pass on both
-levels for the four-state start, scan shift through every chain, the chains, SLVT
-share and the floorplan, and on the tile for the bit slices. The clock-slew check
-fails on both (tile r16: 17 pins over 80 ps at SS, under the lane-best gate; a trial tile built with ef8e47e had none). ``signoff/pending`` lists every open item with its figure.
+The tile of r25 passes every check of sign-off (SIGNOFF PASS from ``signoff run``
+inside ``make signoff``, record included). Its port registers lie within 36.7 ps of
+their mean arrival at SS, within the 50 ps limit, its clock pins see at most 47.1 ps
+of slew at TT, and its slack is +37.2 ps for setup at SS and +10.0 ps for hold at FF.
+The top of r24 failed sign-off. DRC (on the windows that sign-off draws), LVS,
+electrical limits, gate-level simulation, equivalence and IR drop pass; it fails
+on its record (which still holds an early run's figures) and on levels (no tile run
+in its folder), and is open on slack, clocks and mutants: setup misses by 16.0 ps at
+SS on one scan feed into tile 6, hold by 31.4 ps at FF on one path from the centre
+stage into row 2, one gather register comes 99.1 ps before the port registers' mean
+arrival at SS, and 80 of 5,730 clock pins exceed 60 ps of slew at TT (93.0 ps). The
+causes were found on its routes and fixed in the flow; r25's top runs with the fixes
+and had not reached sign-off when this was written. Flat timing of both levels last
+ran on r21 (-43.6 ps setup at SS, -7.8 ps hold at SS), whose top had the routed tree
+early by 27 to 58 ps. The project's own checks passed on r21 for the four-state start,
+scan shift through every chain, the chains, SLVT share and the floorplan at both
+levels, and on the tile for the bit slices and clock slew; the top's clock-slew check
+fails (r24's final top at TT: 51 of 9,881 clock pins over 80 ps, worst 228.3 ps on a
+tap wire routed round a tile). ``signoff/pending`` lists every open item with its
+figure.
 
 Not checked are the boundary with the DSP, the Liberty views against the layout,
 the SRAMs at SS and FF, extraction at more than one corner, and the tiles' current
-in the top's IR drop. ``make views`` on copies of the r07 and r08 databases loaded
-every view of both levels.
+in the top's IR drop. ``make views`` built and loaded every view of the tile in
+r25 and of the top in r24.
