@@ -99,7 +99,7 @@ at every fourth M4 track (0.192 um), so a group of 256 spans 49.0 um beside its
      - 1.0 to 25.9
 
 The pin script places each group from the position of its SRAM, which the fixed
-floorplan sets. The positions above are read from the abstract of r08.
+floorplan sets. The positions above are read from the abstract of r24 (the same in r08).
 
 
 Port budgets
