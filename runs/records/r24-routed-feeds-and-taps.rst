@@ -125,4 +125,16 @@ VSS on M6 at y 251.3 um, inside tile 5's outline just below its north edge; befo
 the routed ECO, on the extracted routes: setup -34.2 ps at SS, hold -28.3 ps at FF
 (r24: -91.3 and -44.3 ps). The routed balance measured 426 sinks, 303 more than 10
 ps off, took 7 registers of nested clusters one by one, and added 526 pads and took
-24 off, with 17 late sinks left.
+24 off, with 17 late sinks left. Measured again on its own route, it left 160 of 427
+sinks more than 10 ps off, but now 138 of them late (worst +52.3 ps, blended, the
+first buffer below ``u_feeder.g_plane[1]``'s gate), and the extracted timing got
+worse: setup -69.3 ps at SS, hold -42.3 ps at FF. A dry run of the balance on that
+route (``ECO_CLOCK_DRY_RUN``) found 21 sinks more than 10 ps late, the worst the
+feeder plane 1 gate at +50.1 ps with no pad before it, then ``u_gather``'s gate at
++29.9 ps with three, and the clusters of ``g_row[3]``'s gate 12 to 26 ps after their
+gate. Padding the clusters of a gate up to its latest one moved more sinks late
+than the gates' own pads could take back: the planned pad delay (17 ps a pad) and
+the measured one differ, and a late gate with no pad before it stays late. This is
+the third routed balance (after d1bc785's and c2ab517's); its rule for the clusters
+inside a gate needs measuring on a route before the next run, and the hold and
+setup repair of the same ECO follow it.
