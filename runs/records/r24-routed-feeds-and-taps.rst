@@ -132,9 +132,9 @@ worse: setup -69.3 ps at SS, hold -42.3 ps at FF. A dry run of the balance on th
 route (``ECO_CLOCK_DRY_RUN``) found 21 sinks more than 10 ps late, the worst the
 feeder plane 1 gate at +50.1 ps with no pad before it, then ``u_gather``'s gate at
 +29.9 ps with three, and the clusters of ``g_row[3]``'s gate 12 to 26 ps after their
-gate. Padding the clusters of a gate up to its latest one moved more sinks late
-than the gates' own pads could take back: the planned pad delay (17 ps a pad) and
-the measured one differ, and a late gate with no pad before it stays late. This is
-the third routed balance (after d1bc785's and c2ab517's); its rule for the clusters
-inside a gate needs measuring on a route before the next run, and the hold and
+gate (that gate has no pad before it, so its clusters were measured against its
+mean). The late sinks are thus gates with no pad to take off and clusters later
+than a gate that has none to give; how much of the shift towards late sinks comes
+from the pads' routed delay against the 17 ps planned for each has not been read
+yet. This is the third routed balance (after d1bc785's and c2ab517's); the hold and
 setup repair of the same ECO follow it.
