@@ -35,7 +35,9 @@ routed ECO now ends by swapping the cells of paths that miss setup to SLVT while
 hold holds (e3f11ea) and buffering the hold misses that its own route left
 (39b1e8a). r25's top had reached its routed ECO when this was written: at its
 detailed route (extracted) setup -34.2 ps and hold -28.3 ps, against r24's -91.3
-and -44.3 ps, and 2 routing violations (one short on M6 at a tile's edge). The
+and -44.3 ps, and 2 routing violations (one short on M6 at a tile's edge); its
+routed clock balance then overshot, leaving 160 of 427 sinks more than 10 ps off,
+138 of them late, and setup -69.3 ps, hold -42.3 ps ahead of the ECO's repair. The
 mutants bar in control logic (14 of 20) cannot be met at the top: the seven
 survivors change no output under any legal input (`signoff/pending`). The RTL is
 frozen (`doc/plan.rst`, section RTL freeze). Every known miss stands in
