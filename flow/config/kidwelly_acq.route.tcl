@@ -81,10 +81,12 @@ set routed_repair 1
 set eco_repair 1
 
 # Balance the clock sinks again on the extracted routes, before hold repair
-# there (eco_clock.tcl), a pad each 17 ps off the target: a BUFx2 pad is some
-# 18 ps at SS and 9 at FF, which the blend scales to 16 ps
+# there (eco_clock.tcl), a pad each 20 ps off the target: r25's 526 routed
+# BUFx2 pads took 20.7 ps at SS and 11.3 ps at FF on the mean (18.5 to 33.2
+# and 10.3 to 18.3), which the blend scales to 20 ps; planned at 17 ps, r25's
+# balance left 138 sinks more than 10 ps late
 set eco_clock_balance 1
-set eco_clock_pad_step 17
+set eco_clock_pad_step 20
 
 # Global route capacity by layer
 set routing_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
