@@ -134,7 +134,9 @@ feeder plane 1 gate at +50.1 ps with no pad before it, then ``u_gather``'s gate 
 +29.9 ps with three, and the clusters of ``g_row[3]``'s gate 12 to 26 ps after their
 gate (that gate has no pad before it, so its clusters were measured against its
 mean). The late sinks are thus gates with no pad to take off and clusters later
-than a gate that has none to give; how much of the shift towards late sinks comes
-from the pads' routed delay against the 17 ps planned for each has not been read
-yet. This is the third routed balance (after d1bc785's and c2ab517's); the hold and
-setup repair of the same ECO follow it.
+than a gate that has none to give. The pads themselves came slow: read with
+OpenSTA on the same extraction, r25's 526 pads took 20.7 ps at SS (18.5 to 33.2)
+and 11.3 ps at FF (10.3 to 18.3) from input to output on the mean, 20 ps blended,
+against the 17 ps planned for each, so a sink given six pads came some 20 ps late.
+d0c5d6a plans 20 ps a pad. This is the third routed balance (after d1bc785's and
+c2ab517's); the hold and setup repair of the same ECO follow it.
