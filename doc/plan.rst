@@ -743,7 +743,7 @@ FF, with 116 ps between the two registers' clocks. The routed ECO therefore
 balances the sinks again before its hold repair (``eco_clock.tcl``): each gate
 with registers and each ungated cluster is measured on the extracted wires
 against the tiles' port registers, blended between SS and FF as above, an early
-sink gets one ``BUFx2`` pad before it for each 17 ps, a late one loses its pads,
+sink gets one ``BUFx2`` pad before it for each 20 ps (17 ps up to r25), a late one loses its pads,
 and only the nets that changed are routed again. The tiles' and the SRAMs' clock
 pins are no sinks there, and a cluster with another sink, a tile or a gate below
 its first buffer is left alone. On r21's routes it measured 161 sinks, 156 of them
@@ -760,7 +760,12 @@ the clusters, measured 441 sinks, 321 more than 10 ps off (worst -112.3 ps), and
 buffers of the gather and centre gates 40 to 71 ps after their gate's mean. The
 clusters of a gate are now measured against its latest cluster instead, as far as
 the gate can then come earlier by its own pads and its lead on the target (a dry
-run on r24's routes: 34 late sinks, 372 pads planned).
+run on r24's routes: 34 late sinks, 372 pads planned). The registers alone on a
+cluster's first net beside another sink are padded one by one. r25, the first run
+with both, measured 426 sinks (303 more than 10 ps off, worst -132.3 ps), added 526
+pads and left 160 off, 138 of them late (worst +52.3 ps): its pads, planned at
+17 ps, took 20.7 ps at SS and 11.3 ps at FF on the mean once routed, some 20 ps
+blended, which the balance now plans.
 
 The hold buffers that the earlier stages put in on estimated wires stay after the
 routed balance has moved their registers: in r23 each ``tap_data`` input into a
