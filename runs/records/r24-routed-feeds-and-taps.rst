@@ -115,7 +115,11 @@ r25
 The tile (35,184 cells) gave **SIGNOFF PASS acq_tile** with all 27 checks: setup
 +37.2 ps at SS, hold +10.0 ps at FF, port skew 36.7 ps at SS (30.8 at TT, 27.8 at FF),
 clock-pin slew 47.1 ps at TT, 7.24 mW at TT, record passing. Its routed ECO found no
-setup miss, so the threshold session changed nothing.
+setup miss, so the threshold session changed nothing. The project's own checks, run
+by their make targets on the final tile while the top went on, all pass:
+four-state, scan shift (24 chains, 5,401 flops), chains, bit slices (2,016
+registers, none moved), SLVT (16.8%), clock slew at SS, TT and FF in both modes
+(worst margins 4.9, 19.7 and 21.4 ps) and floorplan.
 
 The top's tree stage settled all 161 sinks within 10 ps (worst -9.7 ps) with 143
 leaf buffers on 71 nets. At global route, after repair: setup -6.2 ps at SS (TNS

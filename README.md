@@ -14,9 +14,10 @@ r25, `make signoff` in a clean clone (started at 9027c91, restarted at e3f11ea
 during the tile's detailed route, with the later commits that `runs/runs.rst` lists
 pulled in before the stages that read them), gave **SIGNOFF PASS acq_tile** with
 all 27 checks (+37.2 ps setup at SS, +10.0 ps hold at FF, port skew 36.7 ps, clock-pin
-slew 47.1 ps at TT) (`runs/records/r24-routed-feeds-and-taps.rst`). The tile's own
-checks last ran on r21's tile, where all seven passed; in `make signoff` they run
-after the top. The top is not signed off. Its last sign-off, r24's (the top of a
+slew 47.1 ps at TT) (`runs/records/r24-routed-feeds-and-taps.rst`), and all seven
+of the project's own checks pass on it (four-state, scan shift, chains, bit slices,
+SLVT 16.8%, clock slew at every corner with 4.9 ps of margin at SS, floorplan), run
+by their make targets on r25's final tile while its top went on. The top is not signed off. Its last sign-off, r24's (the top of a
 `make signoff` from a clean checkout of 8bc0d95, continued at 9027c91 in this
 session's checkout), ended SIGNOFF FAIL: electrical failed only on its pending row,
 which it found stale (the row is gone), levels for want of a tile run in its
@@ -50,24 +51,24 @@ frozen (`doc/plan.rst`, section RTL freeze). Every known miss stands in
 | clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +37.2 ps; top -16.0 ps at sign-off (1 endpoint, scan_in[164] into tile 6; r23: -13.6 ps on 2 tap_data inputs, scan_out[214] -34.3 ps); flat -43.6 ps (r21) | r25; r24*; r21* |
 | hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +10.0 ps at FF; top -31.4 ps at FF at sign-off (1 endpoint, centre stage into row 2; r23: -0.4 ps); flat -7.8 ps at SS, -5.4 ps at FF (r21; tap_data inputs, see `signoff/pending`) | r25; r24*; r21* |
 | clock port skew | port registers within 50 ps of the mean | tile 36.7 ps (sign-off); top 99.1 ps at SS at sign-off (3 of 1,621 over 50 ps; u_gather.feed_data[158]), r23: 97.3 ps (17 over) | r25; r24*; r23* |
-| clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 47.1 ps at TT (sign-off), and on r21's tile no pin over 80 ps at any corner (`flow/checks/clock_slew.tcl`); top 93.0 ps at TT at sign-off (80 of 5,730 over 60 ps); at TT 51 of 9,881 clock pins over 80 ps on r24's final top, worst 228.3 ps (a tap wire round a tile) | r25; r21; r24* |
+| clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 47.1 ps at TT (sign-off), and no pin over 80 ps at any corner (`flow/checks/clock_slew.tcl`, 4.9 ps of margin at SS); top 93.0 ps at TT at sign-off (80 of 5,730 over 60 ps); at TT 51 of 9,881 clock pins over 80 ps on r24's final top, worst 228.3 ps (a tap wire round a tile) | r25; r24* |
 | throughput | at most 528 cycles a pass | 528 cycles a pass, 176 hypotheses a pass in the workload (192 in a full pass at 24 slots) | bench workload, r12 |
 | tile size | about 24,000 cells (ceiling 48,000) | 33,375 synthesized, 35,184 routed, at SLOTS = 24 | r25 |
 | top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized; 43,834 routed in r24 (43,586 in r21) | r04; r24*; r21* |
 | tile outline and utilization | near-square at 52% | 90.3 x 107.9 um (1.20, 9,745.9 um2), 52.8% in the floorplan (held there, at most 53%), 54.9% routed | r21 |
 | top outline and channels | 2:1, channels at most 12 um | 250.0 x 500.0 um, channels 11.5 and 12.0 um | r05, 37a0fde |
-| SLVT share | at most 28% of cells at each level | tile 16.8% routed, top 6.6% | r21; r21* |
-| scan chains | at most 300 flops, one clock each | tile 24 chains of 225 or 226; top 23 clk_core chains of 245 or 246 and one clk_cfg chain of 93 | r21; r08 |
+| SLVT share | at most 28% of cells at each level | tile 16.8% routed, top 6.5% | r25; r24* |
+| scan chains | at most 300 flops, one clock each | tile 24 chains of 225 or 226; top 23 clk_core chains of 245 or 246 and one clk_cfg chain of 93 | r25; r24* |
 | static IR drop | 1% in the tile, 2% at the top | tile 0.25%; top passes (fed at its 12 M9 pins, tiles' current not included) | r21; r21* |
 | tile power | reported | 7.24 mW at TT from the workload | r25 |
-| bit slices | every register within 1 um of its site | 2,016 registers, none moved, on the routed tile | r21 |
+| bit slices | every register within 1 um of its site | 2,016 registers, none moved, on the routed tile | r25 |
 | mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 13 of 20 in control logic (open, the seven survivors argued in `signoff/pending`) | r21; r21* |
 | coverage | 90% of lines and branches | tile 100% lines, 99.0% branches; top 99.8% and 99.8% | r21; c2f08c2 |
 | sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS in `make signoff`; top SIGNOFF FAIL at r24's sign-off (electrical on a stale pending row, levels with no tile run in its folder, record on r08's figures; slack, clocks and mutants open; DRC, LVS, gatesim and equivalence clean) | r25; r24* |
 
-The tile's sign-off figures (r25) come from `signoff run` in r25's `make signoff`;
-the rows marked r21 come from r21's, whose own checks (four-state, scan shift,
-chains, bit slices, SLVT, floorplan and clock slew) all passed in the same run. The
+The tile's sign-off figures (r25) come from `signoff run` in r25's `make signoff`
+and its own checks from their make targets on the same tile; the rows marked r21
+come from r21's `make signoff`. The
 top's figures marked r24* come from `signoff run` on r24's top and the flow's final
 report (`runs/records/r24-routed-feeds-and-taps.rst`); those marked r21* from
 `signoff run`, `make flat-timing` and `make checks-kidwelly_acq` on r21's top, and
