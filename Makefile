@@ -125,7 +125,7 @@ $$($(1)_DIR)/6_3_route.odb: $$($(1)_DIR)/6_3_route.stamp
 	@echo "detailed route: $(1)"
 	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_3_route.log,$(OPENROAD) flow/scripts/detail_route.tcl)
 
-$$($(1)_DIR)/6_4_eco.stamp: $$($(1)_DIR)/6_3_route.odb $$($(1)_DIR)/6_3_route.spef flow/scripts/eco_clock.tcl flow/scripts/clock_balance_procs.tcl flow/scripts/eco.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_procs.tcl $$($(1)_TIMING) $$($(1)_ROUTE_CONFIG) FORCE
+$$($(1)_DIR)/6_4_eco.stamp: $$($(1)_DIR)/6_3_route.odb $$($(1)_DIR)/6_3_route.spef $$($(1)_ECO_SCRIPTS) $$($(1)_TIMING) $$($(1)_ROUTE_CONFIG) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $$($(1)_DIR)/6_4_eco.odb: $$($(1)_DIR)/6_4_eco.stamp
@@ -157,6 +157,13 @@ endef
 # Cell layouts
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# Scripts of each level's routed ECO
+# The tile runs eco_clock.tcl too, which ends at once there (no clock balance on
+# the routes), so it and its procedures are inputs of the top's ECO only.
+ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_procs.tcl
+acq_tile_ECO_SCRIPTS := $(ECO_SCRIPTS)
+kidwelly_acq_ECO_SCRIPTS := flow/scripts/eco_clock.tcl flow/scripts/clock_balance_procs.tcl $(ECO_SCRIPTS)
 
 # Tile
 acq_tile_CTS_SCRIPTS := flow/scripts/cts_balance.tcl flow/scripts/clock_balance_procs.tcl
