@@ -9,36 +9,43 @@ the tile `acq_tile`, hardened once and placed eight times, and the top `kidwelly
 
 ![Routed correlator tile](runs/acq_tile_route.png)
 
-The design is **not signed off**, and Release 1.0 is not declared. The tile is:
-r25, `make signoff` in a clean clone (started at 9027c91, restarted at e3f11ea
-during the tile's detailed route, with the later commits that `runs/runs.rst` lists
-pulled in before the stages that read them), gave **SIGNOFF PASS acq_tile** with
-all 27 checks (+37.2 ps setup at SS, +10.0 ps hold at FF, port skew 36.7 ps, clock-pin
-slew 47.1 ps at TT) (`runs/records/r24-routed-feeds-and-taps.rst`), and all seven
-of the project's own checks pass on it (four-state, scan shift, chains, bit slices,
-SLVT 16.8%, clock slew at every corner with 4.9 ps of margin at SS, floorplan), run
-by their make targets on r25's final tile while its top went on. The top is not signed off. Its last sign-off, r24's (the top of a
-`make signoff` from a clean checkout of 8bc0d95, continued at 9027c91 in this
-session's checkout), ended SIGNOFF FAIL: electrical failed only on its pending row,
-which it found stale (the row is gone), levels for want of a tile run in its
-folder, and the record, which still holds r08's figures; slack, clocks and
-mutants are open. DRC, LVS, gate-level simulation and equivalence are clean: setup -16.0 ps at SS on one
-scan feed into tile 6, hold -31.4 ps at FF on one path from the centre stage into
-row 2, port skew 99.1 ps at SS (3 of 1,621 port registers over 50 ps) and clock-pin
-slew 93.0 ps at TT (80 of 5,730 pins over 60 ps). Each of those came from a cause
-read on r24's routes and fixed since, and r25's top runs with the fixes: the scan
-feeds ran down the spine on low metal, because the incremental global route
-dropped the resistance-aware layers (f014975); a row gate was tapped across a tile,
-where the top can only cross on M7 north to south (a38619f); the gather and centre
-clusters hung up to 73 um from their drivers (c6ee66b); a register sat alone beside
-another cluster's buffer, where the routed balance could not pad it (359394c). The
-routed ECO now ends by swapping the cells of paths that miss setup to SLVT while
-hold holds (e3f11ea) and buffering the hold misses that its own route left
-(39b1e8a). r25's top had reached its routed ECO when this was written: at its
-detailed route (extracted) setup -34.2 ps and hold -28.3 ps, against r24's -91.3
-and -44.3 ps, and 2 routing violations (one short on M6 at a tile's edge); its
-routed clock balance then overshot, leaving 160 of 427 sinks more than 10 ps off,
-138 of them late, and setup -69.3 ps, hold -42.3 ps ahead of the ECO's repair. The
+The design is **not signed off**, and Release 1.0 is not declared.
+
+The tile is: r25, `make signoff` in a clean clone (started at 9027c91, restarted at
+e3f11ea during the tile's detailed route, with the later commits that
+`runs/runs.rst` lists pulled in before the stages that read them), gave **SIGNOFF
+PASS acq_tile** with all 27 checks (+37.2 ps setup at SS, +10.0 ps hold at FF, port
+skew 36.7 ps, clock-pin slew 47.1 ps at TT), and all seven of the project's own
+checks pass on it (four-state, scan shift, chains, bit slices, SLVT 16.8%, clock
+slew at every corner with 4.9 ps of margin at SS, floorplan), run by their make
+targets on r25's final tile while its top went on
+(`runs/records/r24-routed-feeds-and-taps.rst`).
+
+The top is not signed off. Its last sign-off, r24's (the top of a `make signoff`
+from a clean checkout of 8bc0d95, continued at 9027c91), ended SIGNOFF FAIL, with
+DRC, LVS, electrical limits, gate-level simulation and equivalence clean. It failed
+electrical only on its pending row, which it found stale (the row is gone), levels
+for want of a tile run in its folder, and the record, which still holds r08's
+figures. Open: setup -16.0 ps at SS on one scan feed into tile 6, hold -31.4 ps at
+FF on one path from the centre stage into row 2, port skew 99.1 ps at SS (3 of
+1,621 port registers over 50 ps), clock-pin slew 93.0 ps at TT (80 of 5,730 pins
+over 60 ps), and the mutants. Each timing and clock miss came from a cause read on
+r24's routes and fixed since: the scan feeds ran down the spine on low metal,
+because the incremental global routes did not ask for resistance-aware layers
+(f014975); a row gate was tapped across a tile, where the top can only cross on M7
+north to south (a38619f); the gather and centre clusters hung up to 73 um from
+their drivers (c6ee66b); a register sat alone beside another cluster's buffer,
+where the routed balance could not pad it (359394c). The routed ECO now also ends
+by swapping the cells of paths that miss setup to SLVT while hold holds (e3f11ea)
+and buffering the hold misses that its own route left (39b1e8a).
+
+r25's top runs with those fixes and had reached its routed ECO when this was
+written: at its detailed route (extracted) setup -34.2 ps and hold -28.3 ps,
+against r24's -91.3 and -44.3 ps, with 2 routing violations (one short on M6 at a
+tile's edge). Its routed clock balance then overshot, leaving 160 of 427 sinks more
+than 10 ps off, 138 of them late, and setup -69.3 ps, hold -42.3 ps ahead of the
+ECO's repair: its pads took 20 ps each once routed against the 17 ps planned, and
+the balance now plans 20 (d0c5d6a). The
 mutants bar in control logic (14 of 20) cannot be met at the top: the seven
 survivors change no output under any legal input (`signoff/pending`). The RTL is
 frozen (`doc/plan.rst`, section RTL freeze). Every known miss stands in
