@@ -45,7 +45,7 @@ r23    d1bc785*  top     sign-off         -34.3     -48     -0.4      0         
 r24    8bc0d95*  tile    sign-off         +34.2     0       +9.9      0         0     35,184 cells; make signoff, clean checkout; chains start and end at the flops nearest their pins; SIGNOFF PASS; own checks not yet run (they follow the top)
 r24    9027c91*  top     sign-off         -16.0     -16     -31.4     0         0     43,834 cells; feeds down the spine on M3 and M5, g_row[2] tapped across tile 4; port skew 99.1 ps, clock-pin slew 93.0 ps at TT; DRC, LVS and electrical clean; FAIL on a stale row, levels and the record; OPEN slack, clocks, mutants
 r25    e3f11ea*  tile    sign-off         +37.2     0       +10.0     0         0     35,184 cells; make signoff, clean clone; port skew 36.7 ps, clock-pin slew 47.1 ps at TT; SIGNOFF PASS; own checks all pass
-r25    359394c*  top     detailed route   -34.2     n/a     -28.3     0         2     extracted, before the routed ECO; feeds on M7, far clusters buffered, taps round the tiles; 1 short on M6 inside tile 5's edge
+r25    359394c*  top     routed ECO       -34.2     n/a     -28.3     0         2     extracted detailed route; feeds on M7, far clusters buffered, taps round the tiles; 1 short on M6 inside tile 5's edge; routed balance overshot (-69.3, -42.3 after it); stopped in the hold session's second route
 =====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit. r11

@@ -143,4 +143,12 @@ OpenSTA on the same extraction, r25's 526 pads took 20.7 ps at SS (18.5 to 33.2)
 and 11.3 ps at FF (10.3 to 18.3) from input to output on the mean, 20 ps blended,
 against the 17 ps planned for each, so a sink given six pads came some 20 ps late.
 d0c5d6a plans 20 ps a pad. This is the third routed balance (after d1bc785's and
-c2ab517's); the hold and setup repair of the same ECO follow it.
+c2ab517's).
+
+The ECO's hold session then added 1,398 cells (3,263 nets to route again). Its first
+detailed route stopped on a pin with no access point
+(``u_fit.u_mac.bits_left[7]/SI``, DRT-1231); the session removed that net's wires and
+started the route again, as ``eco_route`` does, and r25 was stopped there, in that
+second route, so that the session could land with the machine quiet for CI. Its
+checkout stays at 359394c, and its stages up to the routed clock balance
+(``6_4_clock.odb``) are kept; the ECO's make target starts again from the balance.

@@ -45,7 +45,9 @@ against r24's -91.3 and -44.3 ps, with 2 routing violations (one short on M6 at 
 tile's edge). Its routed clock balance then overshot, leaving 160 of 427 sinks more
 than 10 ps off, 138 of them late, and setup -69.3 ps, hold -42.3 ps ahead of the
 ECO's repair: its pads took 20 ps each once routed against the 17 ps planned, and
-the balance now plans 20 (d0c5d6a). The
+the balance now plans 20 (d0c5d6a). r25 was stopped in the ECO's hold session, in
+a second detailed route after the first stopped on a pin with no access point, so
+that this work could land on a quiet machine. The
 mutants bar in control logic (14 of 20) cannot be met at the top: the seven
 survivors change no output under any legal input (`signoff/pending`). The RTL is
 frozen (`doc/plan.rst`, section RTL freeze). Every known miss stands in
