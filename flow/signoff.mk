@@ -4,6 +4,9 @@ SIGNOFF_OUT := $(BUILD)/signoff
 FLAT_DIR := $(BUILD)/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := SS TT FF
+# The sign-off command's cores, so that it can run beside a flow stage
+# (make -j2 signoff) without taking the whole machine
+SIGNOFF_CORES := $(THREADS)
 
 .PHONY: signoff signoff-tile signoff-top flat-timing
 
@@ -12,11 +15,11 @@ FLAT_CORNERS := SS TT FF
 # reports. The last step lists the verdicts.
 signoff-tile: views-tile
 	@echo "signoff: acq_tile"
-	-signoff run signoff/acq_tile.toml --out $(SIGNOFF_OUT)/acq_tile > $(BUILD)/signoff-acq_tile.log 2>&1
+	-signoff run signoff/acq_tile.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/acq_tile > $(BUILD)/signoff-acq_tile.log 2>&1
 	@tail -n 3 $(BUILD)/signoff-acq_tile.log
 signoff-top: views-top signoff-tile
 	@echo "signoff: kidwelly_acq"
-	-signoff run signoff/kidwelly_acq.toml --out $(SIGNOFF_OUT)/kidwelly_acq > $(BUILD)/signoff-kidwelly_acq.log 2>&1
+	-signoff run signoff/kidwelly_acq.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kidwelly_acq > $(BUILD)/signoff-kidwelly_acq.log 2>&1
 	@tail -n 3 $(BUILD)/signoff-kidwelly_acq.log
 
 # Time both levels flat, one corner and mode a session
@@ -35,5 +38,6 @@ checks-acq_tile: final-tile views-tile
 checks-kidwelly_acq: final-top views-top
 
 # Rebuild every level, sign it off, and run the project's own checks
+# With make -j2 the top's stages run beside the tile's sign-off.
 signoff: signoff-tile signoff-top flat-timing checks-acq_tile checks-kidwelly_acq $(TOP_LATENCY)
 	@for level in acq_tile kidwelly_acq; do echo "signoff: $$level $$(tail -n 1 $(BUILD)/signoff-$$level.log)"; done
