@@ -4,8 +4,13 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-# Tool runs use six threads, never more
+# Tool runs use six threads (THREADS), and the top's stages twelve: with make -j2 they
+# run beside the tile's sign-off on three cores (flow/signoff.mk), and the
+# top's detailed routes take most of the run. A level's results repeat exactly
+# only at its thread count.
 THREADS := 6
+acq_tile_THREADS := $(THREADS)
+kidwelly_acq_THREADS := 12
 
 BUILD ?= build
 LIB_DIR := $(BUILD)/lib
@@ -45,6 +50,7 @@ $(1)_DIR := $(BUILD)/$(1)
 $(1)_RTL = $$(if $$(wildcard $$(DESIGN_JSON_$(1))),$$(shell jq -r '.files[]' $$(DESIGN_JSON_$(1))))
 $(1)_CONFIG := flow/config/platform.tcl flow/config/$(1).tcl
 $(1)_ENV = LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) SDC_FILE=$$(SDC_$(1))
+$(1)_OPENROAD = openroad -no_init -no_splash -exit -threads $$($(1)_THREADS)
 
 # Synthesis reads the design's top and files, not its bench settings
 $$($(1)_DIR)/synth_design.json: FORCE
@@ -64,42 +70,42 @@ $$($(1)_DIR)/2_scan.stamp: $$($(1)_DIR)/1_synth.v flow/scripts/scan_swap.tcl $$(
 
 $$($(1)_DIR)/2_scan.odb: $$($(1)_DIR)/2_scan.stamp
 	@echo "scan: $(1)"
-	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/2_scan.log,$(OPENROAD) flow/scripts/scan_swap.tcl)
+	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/2_scan.log,$$($(1)_OPENROAD) flow/scripts/scan_swap.tcl)
 
 $$($(1)_DIR)/3_floorplan.stamp: $$($(1)_DIR)/2_scan.odb flow/scripts/floorplan_$(2).tcl $$($(1)_FLOORPLAN_SCRIPTS) $$($(1)_CONFIG) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $$($(1)_DIR)/3_floorplan.odb: $$($(1)_DIR)/3_floorplan.stamp
 	@echo "floorplan: $(1)"
-	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/3_floorplan.log,$(OPENROAD) flow/scripts/floorplan_$(2).tcl)
+	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/3_floorplan.log,$$($(1)_OPENROAD) flow/scripts/floorplan_$(2).tcl)
 
 $$($(1)_DIR)/4_pdn.stamp: $$($(1)_DIR)/3_floorplan.odb flow/scripts/pdn_$(2).tcl $$($(1)_CONFIG) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $$($(1)_DIR)/4_pdn.odb: $$($(1)_DIR)/4_pdn.stamp
 	@echo "power grid: $(1)"
-	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/4_pdn.log,$(OPENROAD) flow/scripts/pdn_$(2).tcl)
+	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/4_pdn.log,$$($(1)_OPENROAD) flow/scripts/pdn_$(2).tcl)
 
 $$($(1)_DIR)/5_1_global_place.stamp: $$($(1)_DIR)/4_pdn.odb flow/scripts/global_place.tcl $$($(1)_PIN_SCRIPT) flow/scripts/timing_setup.tcl $$(SDC_$(1)) $$($(1)_CONFIG) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $$($(1)_DIR)/5_1_global_place.odb: $$($(1)_DIR)/5_1_global_place.stamp
 	@echo "global placement: $(1)"
-	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/5_1_global_place.log,$(OPENROAD) flow/scripts/global_place.tcl)
+	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/5_1_global_place.log,$$($(1)_OPENROAD) flow/scripts/global_place.tcl)
 
 $$($(1)_DIR)/5_2_scan_stitch.stamp: $$($(1)_DIR)/5_1_global_place.odb flow/scripts/scan_stitch.tcl flow/config/$(1).targets.tcl $$($(1)_CONFIG) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $$($(1)_DIR)/5_2_scan_stitch.odb: $$($(1)_DIR)/5_2_scan_stitch.stamp
 	@echo "scan stitch: $(1)"
-	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/5_2_scan_stitch.log,$(OPENROAD) flow/scripts/scan_stitch.tcl)
+	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/5_2_scan_stitch.log,$$($(1)_OPENROAD) flow/scripts/scan_stitch.tcl)
 
 $$($(1)_DIR)/5_place.stamp: $$($(1)_DIR)/5_2_scan_stitch.odb flow/scripts/place.tcl flow/scripts/report_stage.tcl flow/scripts/timing_setup.tcl $$(SDC_$(1)) $$($(1)_CONFIG) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $$($(1)_DIR)/5_place.odb: $$($(1)_DIR)/5_place.stamp
 	@echo "placement: $(1)"
-	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/5_place.log,$(OPENROAD) flow/scripts/place.tcl)
+	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/5_place.log,$$($(1)_OPENROAD) flow/scripts/place.tcl)
 
 $(1)_ROUTE_CONFIG := $$($(1)_CONFIG) flow/config/$(1).route.tcl
 $(1)_TIMING := flow/scripts/timing_setup.tcl flow/scripts/report_stage.tcl $$(SDC_$(1))
@@ -109,41 +115,41 @@ $$($(1)_DIR)/6_1_cts.stamp: $$($(1)_DIR)/5_place.odb flow/scripts/cts.tcl $$($(1
 
 $$($(1)_DIR)/6_1_cts.odb: $$($(1)_DIR)/6_1_cts.stamp
 	@echo "clock tree: $(1)"
-	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_1_cts.log,$(OPENROAD) flow/scripts/cts.tcl)
+	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_1_cts.log,$$($(1)_OPENROAD) flow/scripts/cts.tcl)
 
 $$($(1)_DIR)/6_2_global_route.stamp: $$($(1)_DIR)/6_1_cts.odb flow/scripts/global_route.tcl $$($(1)_TIMING) $$($(1)_ROUTE_CONFIG) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $$($(1)_DIR)/6_2_global_route.odb: $$($(1)_DIR)/6_2_global_route.stamp
 	@echo "global route: $(1)"
-	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_2_global_route.log,$(OPENROAD) flow/scripts/global_route.tcl)
+	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_2_global_route.log,$$($(1)_OPENROAD) flow/scripts/global_route.tcl)
 
 $$($(1)_DIR)/6_3_route.stamp: $$($(1)_DIR)/6_2_global_route.odb flow/scripts/detail_route.tcl $$($(1)_TIMING) $$($(1)_ROUTE_CONFIG) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $$($(1)_DIR)/6_3_route.odb: $$($(1)_DIR)/6_3_route.stamp
 	@echo "detailed route: $(1)"
-	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_3_route.log,$(OPENROAD) flow/scripts/detail_route.tcl)
+	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_3_route.log,$$($(1)_OPENROAD) flow/scripts/detail_route.tcl)
 
 $$($(1)_DIR)/6_4_eco.stamp: $$($(1)_DIR)/6_3_route.odb $$($(1)_DIR)/6_3_route.spef $$($(1)_ECO_SCRIPTS) $$($(1)_TIMING) $$($(1)_ROUTE_CONFIG) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $$($(1)_DIR)/6_4_eco.odb: $$($(1)_DIR)/6_4_eco.stamp
 	@echo "clock balance on the routes: $(1)"
-	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_4_clock.log,$(OPENROAD) flow/scripts/eco_clock.tcl)
+	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_4_clock.log,$$($(1)_OPENROAD) flow/scripts/eco_clock.tcl)
 	@echo "hold repair on the routes: $(1)"
-	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_4_eco.log,$(OPENROAD) flow/scripts/eco.tcl)
+	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_4_eco.log,$$($(1)_OPENROAD) flow/scripts/eco.tcl)
 	@echo "slew repair on the routes: $(1)"
-	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_4_eco_slew.log,$(OPENROAD) flow/scripts/eco_slew.tcl)
+	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_4_eco_slew.log,$$($(1)_OPENROAD) flow/scripts/eco_slew.tcl)
 	@echo "setup recovery by threshold: $(1)"
-	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_4_eco_vt.log,$(OPENROAD) flow/scripts/eco_vt.tcl)
+	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_4_eco_vt.log,$$($(1)_OPENROAD) flow/scripts/eco_vt.tcl)
 
 $$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/6_4_eco.odb flow/scripts/final.tcl flow/config/fill.tcl $$($(1)_TIMING) $$($(1)_ROUTE_CONFIG) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
 	@echo "final: $(1)"
-	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_final.log,$(OPENROAD) flow/scripts/final.tcl)
+	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_final.log,$$($(1)_OPENROAD) flow/scripts/final.tcl)
 
 $$($(1)_DIR)/6_final.spef $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.sdc: $$($(1)_DIR)/6_final.odb ;
 

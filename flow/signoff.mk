@@ -4,9 +4,11 @@ SIGNOFF_OUT := $(BUILD)/signoff
 FLAT_DIR := $(BUILD)/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := SS TT FF
-# The sign-off command's cores, so that it can run beside a flow stage
-# (make -j2 signoff) without taking the whole machine
-SIGNOFF_CORES := $(THREADS)
+# The sign-off command's cores, so that with make -j2 it runs beside the
+# top's stages (the tile's, on 3 cores beside the top's 12) or beside the flat
+# timing and the checks (the top's) without taking more than the machine's 15
+acq_tile_SIGNOFF_CORES := 3
+kidwelly_acq_SIGNOFF_CORES := 8
 
 .PHONY: signoff signoff-tile signoff-top flat-timing
 
@@ -15,11 +17,11 @@ SIGNOFF_CORES := $(THREADS)
 # reports. The last step lists the verdicts.
 signoff-tile: views-tile
 	@echo "signoff: acq_tile"
-	-signoff run signoff/acq_tile.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/acq_tile > $(BUILD)/signoff-acq_tile.log 2>&1
+	-signoff run signoff/acq_tile.toml -j $(acq_tile_SIGNOFF_CORES) --out $(SIGNOFF_OUT)/acq_tile > $(BUILD)/signoff-acq_tile.log 2>&1
 	@tail -n 3 $(BUILD)/signoff-acq_tile.log
 signoff-top: views-top signoff-tile
 	@echo "signoff: kidwelly_acq"
-	-signoff run signoff/kidwelly_acq.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kidwelly_acq > $(BUILD)/signoff-kidwelly_acq.log 2>&1
+	-signoff run signoff/kidwelly_acq.toml -j $(kidwelly_acq_SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kidwelly_acq > $(BUILD)/signoff-kidwelly_acq.log 2>&1
 	@tail -n 3 $(BUILD)/signoff-kidwelly_acq.log
 
 # Time both levels flat, one corner and mode a session
