@@ -13,6 +13,7 @@ if {[info exists eco_clock_balance] && $eco_clock_balance} {
   set start_guide 6_4_clock
 }
 read_db $build/$start.odb
+set eco_start $start
 set ::clock_tree_built 1
 source flow/scripts/timing_setup.tcl
 set block [ord::get_db_block]

@@ -26,6 +26,7 @@ if {![info exists eco_clock_balance] || !$eco_clock_balance} {
 set build $::env(BUILD_DIR)
 set reports $build/reports
 read_db $build/6_3_route.odb
+set eco_start 6_3_route
 set ::clock_tree_built 1
 source flow/scripts/timing_setup.tcl
 set block [ord::get_db_block]

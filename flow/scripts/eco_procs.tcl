@@ -12,6 +12,31 @@ proc eco_lock {} {
   return $before
 }
 
+# Signal nets named in a detailed route's violation report
+# The session's database was saved after the route that wrote the report:
+# 6_3_route_drc.rpt for a session that reads 6_3_route.odb, the ECO's
+# 6_4_eco_drc.rpt for one that reads a database of the ECO's.
+proc eco_drc_nets {report} {
+  set block [ord::get_db_block]
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: no net $name of $report in the database"
+    }
+    if {![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 # Legalize, remove the wires of every net whose pins changed, unlock the
 # cells, and route the changed nets, with any others given
 # The incremental global route counts the detailed wires against capacity
@@ -20,6 +45,16 @@ proc eco_lock {} {
 proc eco_route {before step guide {extra_nets {}}} {
   global build reports
   set block [ord::get_db_block]
+
+  # Route again the nets that the last detailed route left in a violation:
+  # r25's top ended its route on a short of a tile 7 scan feed jogging on M6
+  # inside tile 5's north edge, and the ECO's routes leave such a net alone
+  set report $reports/[expr {[string match 6_3_* $::eco_start] ? "6_3_route" : "6_4_eco"}]_drc.rpt
+  set marked [eco_drc_nets $report]
+  if {$marked ne {}} {
+    puts "eco: $step, [llength $marked] nets in violations of [file tail $report] to route again: [join [lmap net [lrange $marked 0 9] {$net getName}] { }]"
+  }
+  set extra_nets [concat $extra_nets $marked]
 
   # Free the resized cells too, since a locked cell that grew overlaps its
   # neighbour (r13's top: place6038, BUFx2 to BUFx4, stopped the fill, DPL-0033)

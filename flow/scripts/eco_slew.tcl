@@ -19,6 +19,7 @@ set slew_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx2
 set slew_split_loads 16
 set reports $build/reports
 read_db $build/6_4_eco.odb
+set eco_start 6_4_eco
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source flow/scripts/timing_setup.tcl
