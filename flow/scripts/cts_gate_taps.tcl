@@ -112,14 +112,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 # the tap of g_row[2]'s gate lay 95 um west of it across tile 4, and the wire
 # went round through a row gap on M4, 130.6 ps from the tap to the first
 # repeater at SS, which left the gate 69 ps late with no pad to take off.
-# The boxes are the hard blocks' unless others are given.
-proc balance_leg_blocked {x1 x2 y {boxes ""}} {
-  if {$boxes eq ""} {
-    set boxes $::balance_block_boxes
-  }
+proc balance_leg_blocked {x1 x2 y} {
   set low [expr {min($x1, $x2)}]
   set high [expr {max($x1, $x2)}]
-  foreach box $boxes {
+  foreach box $::balance_block_boxes {
     lassign $box left bottom right top
     if {$y > $bottom && $y < $top && $high > $left && $low < $right} {
       return 1

@@ -27,10 +27,3 @@ foreach inst [$block getInsts] {
   }
 }
 source flow/scripts/cts_macros_attach.tcl
-
-# Buffer the long wires now, as cts.tcl does after this script, and take the
-# clock loads that the repair leaves across a tile (cts_crossings.tcl); the
-# repair in cts.tcl then finds these nets buffered
-estimate_parasitics -placement
-repair_clock_nets
-source flow/scripts/cts_crossings.tcl
