@@ -494,6 +494,14 @@ edges (``pdn_top.tcl``), which leaves the router only M7 tracks whose vias land 
 the channel. With the band the global route of r18's tree had no overflow and the
 same slack (-13.9 ps at SS), with 0.9% less M7 resource.
 
+The detailed route of r25's top ended on two markers of one short: a scan feed from
+tile 7 ran north on an M7 track east of a grid strap over tile 5, and jogged west
+on M6 at y = 251.3 um, inside tile 5's north edge and on the tile's VSS pin, to
+the M7 track that reaches its buffer's pin beside the tile. The ECO's routes leave
+a net that they do not change alone, and r25's routed clock balance kept the two
+markers. Each routed ECO session therefore routes again the signal nets in the
+violation report of the detailed route before it (``eco_procs.tcl``).
+
 **Bit-slice array.** The slot registers are placed by script as bit slices. Each
 register bit has a placement row of its own, which holds that bit of all slots, and slot
 ``s`` lies in column ``s`` counted from the west. A slot has 84 register bits
@@ -706,7 +714,20 @@ only on M7, north to south, so in r24 a gate tapped 95 um across tile 4 was rout
 round it through a row gap on M4 (130.6 ps to its first repeater at SS) and came
 69 ps late with no pad to take off. The repeaters are placed outside the tiles and SRAMs: on one
 unbuffered wire, r21's g_row[3] gate (104 by 177 um from a ``BUFx4`` with three
-other such loads) reached 182.0 ps of clock slew at SS once routed. A tap's
+other such loads) reached 182.0 ps of clock slew at SS once routed. The
+long-wire repair at the end of the tree stage buffers each clock net along its
+Steiner tree, which does not see the tiles: in r25 it hung u_feeder.g_plane[1]'s
+gate on a buffer in the spine, 100 um east of the gate across tile 2 (120.3 ps of
+clock slew at TT once routed, the only clock pin of r25's routed top over 60 ps).
+A step that moved each clock load that its driver reaches by no such route up its
+chain of buffers to the first driver that does, through repeaters, with pads back
+to its arrival, mended that gate alone on r25's tree (595.0 ps before, 599.8 ps
+after at SS on estimates). Run after the balance in r26's tree stage, it moved 61
+loads, most of them inner buffers of the register tree and of the gather and
+centre subtrees, onto earlier nets (ten onto the root's ``BUFx4``), and left many
+of them 20 to 89 ps later than before on estimates, with no pad to take off. It
+was taken out again before r26's tree stage ended; such a load would have to be
+mended before the balance, which then counts its repeaters. A tap's
 arrival at a sink is taken at its driver plus 44 ps for each repeater and the
 delay of each span of wire, half of M5's resistance times its capacitance for
 the squared length. A trial of the tree stage on r21's placement measured 40 to

@@ -46,6 +46,9 @@ r24    8bc0d95*  tile    sign-off         +34.2     0       +9.9      0         
 r24    9027c91*  top     sign-off         -16.0     -16     -31.4     0         0     43,834 cells; feeds down the spine on M3 and M5, g_row[2] tapped across tile 4; port skew 99.1 ps, clock-pin slew 93.0 ps at TT; DRC, LVS and electrical clean; FAIL on a stale row, levels and the record; OPEN slack, clocks, mutants
 r25    e3f11ea*  tile    sign-off         +37.2     0       +10.0     0         0     35,184 cells; make signoff, clean clone; port skew 36.7 ps, clock-pin slew 47.1 ps at TT; SIGNOFF PASS; own checks all pass
 r25    359394c*  top     routed ECO       -34.2     n/a     -28.3     0         2     extracted detailed route; feeds on M7, far clusters buffered, taps round the tiles; 1 short on M6 inside tile 5's edge; routed balance overshot (-69.3, -42.3 after it); stopped in the hold session's second route
+r25a   0c53a66   top     routed balance   -51.6     n/a     -30.8     0         2     eco_clock.tcl at 20 ps a pad by hand on a copy of r25's detailed route: 463 pads, 125 of 427 sinks off (102 late), from 160 (138 late) at 17 ps
+r26    23ac39a*  tile    sign-off         +33.2     0       +9.7      0         0     35,167 cells; make -j2 signoff, clean clone; port skew 35.2 ps, clock-pin slew 49.1 ps at TT; SIGNOFF PASS; own checks all pass
+r26    5a4948d*  top     routed ECO       -17.2     n/a     -30.7     0         0     extracted detailed route on 12 threads, no violations; routed balance left 212 of 437 sinks late (-67.6, -32.2 after it)
 =====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit. r11
@@ -82,7 +85,11 @@ its TNS is the flow's final report's. r25 is ``make signoff`` in a clean clone o
 9027c91, restarted at e3f11ea during the tile's detailed route, with 39b1e8a pulled
 in before the tile's routed ECO, a38619f before the top's tree stage, f014975 before
 the top's global route and 359394c before the top's routed ECO
-(``records/r24-routed-feeds-and-taps.rst``).
+(``records/r24-routed-feeds-and-taps.rst``). r25a ran 0c53a66's routed balance
+by hand on a copy of r25's build folder. r26 is ``make -j2 signoff`` in a clean
+clone of 48828ba, restarted with ``git pull`` at 102e3ee in the tile's global
+placement, at 23ac39a in the tile's detailed route and at 5a4948d, as ``make -j2
+-k signoff``, in the top's tree stage (``records/r26-release-candidate.rst``).
 r14's tile ran to its detailed route at 1b267b8 and from its routed ECO on at
 894c5d2, pulled into the checkout while it ran; r15 ran the top only, in a copy of
 r14's build folder with make's ``-o`` keeping the tile and the top's synthesis
@@ -91,7 +98,7 @@ r14's build folder with make's ``-o`` keeping the tile and the top's synthesis
 Pictures
 --------
 
-- ``acq_tile_route.png``: the routed tile of r25, signed off (its ``6_final.png``, scaled down with ImageMagick).
+- ``acq_tile_route.png``: the routed tile of r26, signed off (its ``6_final.png``, scaled down with ImageMagick: ``convert -resize 600x -colors 128``).
 - ``acq_tile_place.png``: a placed tile from before r06 (b5f048d).
 - ``kidwelly_acq_place.png``: the placed top of r16, with the scan-feed repeaters
   straight south of their ports in the row gaps (its ``5_place.png``, scaled down).
@@ -114,3 +121,4 @@ Records
 - ``records/r21-top-grid-and-leaves.rst``: r21 and r22, the top's grid kept off the tiles, the clock leaves split by place, and hold buffers on kept scan feeds.
 - ``records/r23-routed-clock-balance.rst``: r21's top signed off (DRC, LVS and levels clean), its flat timing and own checks, the routed tree against its estimates, and r23, the clock balance on the routes.
 - ``records/r24-routed-feeds-and-taps.rst``: r24's top signed off, the scan feeds' layers, taps across the tiles, far and nested clusters, setup recovery by threshold, and r25.
+- ``records/r26-release-candidate.rst``: r25a and r26, the routed balance at 20 ps a pad, the short at tile 5, the tree's crossings, the tile signed off in the release run's candidate.

@@ -1,0 +1,155 @@
+r26: make signoff on two jobs, the routed balance at 20 ps a pad, and the tree's crossings
+=========================================================================================
+
+r26 is ``make -j2 signoff`` in a clean clone of main, with ``build/`` a link under
+``/var/cache``: the release run's candidate. It was started at 48828ba, and
+restarted three times, each time with ``git pull`` and make started again, so that
+every stage ran with the commit that it names:
+
+- at 102e3ee during the tile's global placement (the top's stages on 12 threads);
+- at 23ac39a during the tile's detailed route (f458c02 and 23ac39a pulled; every
+  stage before it had the same inputs, so make took them as built);
+- at 5a4948d during the top's tree stage, as ``make -j2 -k signoff`` (23ac39a's
+  crossing step taken out again, see below). The tile's sign-off and its own
+  checks are make targets without a file, so they ran again, with the same verdict.
+
+The tile's stages ran at 23ac39a, whose tile inputs are those of 5a4948d; the top's
+from its tree stage on ran at 5a4948d.
+
+Trials on r25's routes
+----------------------
+
+**The routed balance at 20 ps a pad (r25a).** ``eco_clock.tcl`` of 0c53a66 (d0c5d6a's 20 ps
+a pad) was run by hand on a copy of r25's detailed route (``6_3_route.odb`` and its
+extraction), on 6 threads::
+
+    eco clock: before, 426 sinks, 303 more than 10 ps from the target 620.5 ps (SS) and 354.3 ps (FF), 218 of them early, blended, worst -132.3 ps
+    eco clock: 463 pads added, 22 taken off, 15 late sinks with no pad to take off
+    eco clock: after, 427 sinks, 125 more than 10 ps from the target 621.4 ps (SS) and 355.1 ps (FF), 23 of them early, blended, worst +51.5 ps
+    eco clock: after, setup -51.6 ps (SS), hold -30.8 ps (FF)
+
+r25's own balance, at 17 ps a pad, had added 526 pads and left 160 sinks off (138
+late, worst +52.3 ps), setup -69.3 ps and hold -42.3 ps. The sinks were then
+measured again before and after, by the balance's own procedures, and matched by
+their first register (408 of 427 matched):
+
+- the ungated sinks and the gates came to the target: 3 late and 18 early of 142,
+  and a padded ungated sink moved 19.2 ps a pad on the mean;
+- 95 of the 266 clusters inside a gate's subtree stayed late, by +7.5 ps on the
+  mean. Their gates had no pad before them to give, or too few: ``g_row[2]``'s
+  clusters ran from +5.6 to +49.9 ps before and from +0.6 to +26.1 ps after,
+  ``u_gather``'s from -132.3 to +40.2 ps before and from +0.8 to +30.9 ps after. A
+  gate can come earlier on the routes only by its own pads, so the clusters later
+  than that stay late;
+- the worst, ``u_feeder.g_plane[1]``'s gate and its four clusters (+46.6 to +51.5
+  ps), hang on one wire across a tile (below).
+
+The worst setup misses after it were the capture planes' inputs (-27 ps on
+``u_capture.g_plane[0]`` and ``[1]``, 139 endpoints under 0 ps at SS), and the worst
+hold misses scan inputs between gather and centre registers (-30.8 ps at FF, 406
+endpoints), which the ECO's hold session then buffers.
+
+**The short at tile 5.** r25's detailed route ended on two markers of one short,
+``scan_feed_7_out_3_1_net8701`` with VSS and with the M6 obstruction, on M6 from
+x 217.65 to 219.12 um at y 251.28 um. The net's route (written as DEF from r25's
+``6_3_route.odb``) runs north on M7 at x 219.088 um, east of a grid strap at x 218.72
+um over tile 5, jogs west on M6 at y 251.280 um, inside tile 5's north edge (255.144
+um) and over its VSS pin (251.265 to 251.553 um), and goes on north on M7 at x
+217.680 um to its buffer's pin just outside the tile. Its global route had asked for
+M7 in a column from x 217.74 to 218.31 um, west of the strap. The ECO's routes leave
+a net that they do not change alone, and r25's routed balance kept both markers. So
+f458c02: each routed ECO session routes again the signal nets named in the
+violation report of the detailed route before it (on r25's report the procedure
+returns that one net; a report naming a net that the database lacks stops it).
+
+**Clock pins over 60 ps on r25's routes.** Read with OpenSTA at TT on r25's
+extracted detailed route, before the ECO: 1 of 5,756 clock pins over 60 ps, the
+clock pin of ``u_feeder.g_plane[1]``'s gate at 120.3 ps (r24's sign-off: 80 of
+5,730). Its driver was ``wire9991``, a buffer of the tree stage's last long-wire
+repair in the spine, 100 um east of the gate across tile 2: the repair had buffered
+one tap net, which fed the history and feeder gates in the west column and the
+report row's leaves on the spine, along its Steiner tree through a row gap and up
+the spine. A step that moves such a load up its buffer chain to a driver with a
+clear route (23ac39a's ``cts_crossings.tcl``), tried on r25's tree database, moved
+that gate alone, through one repeater and one pad, 595.0 ps before and 599.8 ps
+after at SS on estimates.
+
+Changes
+-------
+
+========  ==================================================================================
+commit    change
+========  ==================================================================================
+48828ba   the sign-off runs take the flow's thread count, so that ``make -j2 signoff`` can
+          run the top's stages beside the tile's sign-off
+102e3ee   the top's stages run on 12 threads, the tile's on 6; the tile's sign-off on 3
+          cores beside them, the top's on 8 beside the flat timing and the own checks
+f458c02   each routed ECO session routes again the nets of the last detailed route's
+          violation report
+23ac39a   the crossing step at the end of the top's tree stage (taken out by 5a4948d)
+5a4948d   23ac39a taken out again: in r26's tree stage, after the balance, it moved 61
+          loads, most of them inner buffers of the register tree and of the gather and
+          centre subtrees, ten of them onto the root's ``BUFx4``, and left many 20 to 89
+          ps later than before on estimates with no pad to take off (its log is read
+          above; r26's tree stage was stopped and run again without it)
+========  ==================================================================================
+
+The tile
+--------
+
+r26's tile (35,167 cells) gave **SIGNOFF PASS acq_tile** with all 27 checks, twice
+(the second time after the restart at 5a4948d)::
+
+    figures: ... synth_cells=33375 die_area_um2=9745.9 core_area_um2=9303.7 cell_area_um2=5072.1 wire_length_um=1.9593e+05 power_mw=7.2398 period_ns=1 setup_slack_ns=0.0332 hold_slack_ns=0.00973 timed_endpoints=27555 exceptions=1 excepted_endpoints=0
+    SIGNOFF PASS acq_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+Setup +33.2 ps at SS (``tile_id[1]`` to a pilot gate's enable), hold +9.7 ps at FF
+(``scan_in[5]`` into a pattern register), port skew 35.2, 29.3 and 26.3 ps at SS, TT
+and FF (549 port registers, none over 50 ps), clock-pin slew 49.1 ps at TT, 7.24 mW
+at TT, SLVT 16.8%, record passing. Its seven own checks passed (``checks: 7 passed,
+0 failed``), twice. r25's tile had +37.2 ps of setup on 6 threads from a checkout
+that had taken commits during its run; r26's tile is the same design from one
+commit.
+
+The top
+-------
+
+The tree stage (5a4948d) settled 162 sinks within 10 ps (worst -10.0 ps; ungated
+registers 575.7 to 602.2 ps at SS, mean 588.5 ps; target 585.8 ps). The tree stage's
+report: setup -85.2 ps at SS on estimates (r25: -78.3 ps), hold +2.5 ps at FF. Global
+route: no overflow, setup -5.4 ps at SS (TNS -30.3 ps), hold +4.1 ps at FF (r25: -6.2
+and +3.7 ps).
+
+The detailed route (12 threads, 37 min 46 s) ended with **no violations** after 11
+iterations. On its extraction, before the ECO: setup -17.2 ps at SS, hold -30.7 ps
+at FF (r25: -34.2 and -28.3 ps). The routed balance::
+
+    eco clock: before, 436 sinks, 263 more than 10 ps from the target 603.8 ps (SS) and 349.5 ps (FF), 67 of them early, blended, worst -109.8 ps
+    eco clock: 253 pads added, 86 taken off, 40 late sinks with no pad to take off
+    eco clock: after, 437 sinks, 218 more than 10 ps from the target 603.2 ps (SS) and 349.3 ps (FF), 6 of them early, blended, worst +88.5 ps
+    eco clock: after, setup -67.6 ps (SS), hold -32.2 ps (FF)
+
+Measured as in r25a (418 of 437 sinks matched): unlike r25's, r26's routed tree
+came late against the tree stage's estimates. Before the balance the ungated sinks
+and gates were +16.2 ps late on the mean (68 late, 8 early of 143) and the clusters
+inside gates +10.5 ps (120 late, 58 early of 275); after it +11.4 ps (43 late) and
++17.4 ps (160 late). The latest sink before the balance, a cluster of 24
+``u_fit.u_cordic`` registers at +83.1 ps, reads at SS (capture path)::
+
+     1   39.3   34.7   19.8 1447.2 ^ wire10003/Y (BUFx12f_ASAP7_75t_SL)
+     2   17.8   43.7   77.4 1524.6 ^ wire10002/Y (BUFx6f_ASAP7_75t_SL)
+     1    9.6   40.6   55.4 1580.0 ^ clkbuf_top_hop_13/Y (BUFx4_ASAP7_75t_L)
+    24   12.3   28.3   43.4 1623.4 ^ clkbuf_pad_1_12810213/Y (BUFx8_ASAP7_75t_L)
+
+so 625.0 ps at the register against the target 603.8 ps: the long-wire repair's
+``wire10003`` drives 39.3 fF of routed wire. The late sinks hang below such wires
+and the taps' hops, which routed come later than their estimates, and the routed
+balance can only take off pads that a sink has. Across the last four routed balances
+setup went from -90.8 to -91.3 ps at SS (r24), -34.2 to -69.3 ps (r25), -34.2 to
+-51.6 ps (r25a) and -17.2 to -67.6 ps (r26), read in each balance's log. What this calls for, and was not
+done here: a balance that sees the routed tree's delays before the detailed route
+(the tree stage's balance timed on global-route parasitics), or sinks left with
+pads to lose.
+
+r26's routed ECO then went on with its hold session (1,194 cells added, 2,574 nets
+to route again).
