@@ -151,5 +151,20 @@ done here: a balance that sees the routed tree's delays before the detailed rout
 (the tree stage's balance timed on global-route parasitics), or sinks left with
 pads to lose.
 
-r26's routed ECO then went on with its hold session (1,194 cells added, 2,574 nets
-to route again).
+The ECO's hold session then added 1,194 cells (2,574 nets routed again, no
+violations after the route) and reported setup -23.8 ps at SS (TNS -234.7 ps) and
+hold -10.8 ps at FF on 2 endpoints. The slew session found no pin over a limit and
+buffered those 2 hold misses (2 cells, 4 nets routed again, no violations). The
+threshold session closed setup::
+
+    eco vt: before, setup -23.8 ps (SS), hold 0.2 ps (both corners)
+    eco vt: round 1, 48 endpoints under 0.0 ps, 220 cells to SLVT, setup 0.0 ps
+    eco vt: after, setup 0.0 ps (SS), hold 0.2 ps (both corners), 220 cells to SLVT, 2 kept for hold
+
+The ECO's report (``6_4_eco_summary.txt``): setup WNS 0.0 ps and TNS 0.0 ps at SS,
+hold +0.2 ps at FF and +4.8 ps at SS, 42,605 cells, SLVT 6.9%. These are the flow's figures, on its own extraction and derates; the top
+has not been through sign-off in r26. r26 was stopped in its final stage, at the
+end of the session, so that the work could land on a quiet machine; its clone and
+build folder keep every stage up to the routed ECO, and ``make -j2 -k signoff`` in
+the clone goes on from the final stage (the tile's sign-off and own checks run
+again, since they are make targets without a file).

@@ -32,15 +32,17 @@ next runs: scan feeds on low metal (f014975), a gate tapped across a tile
 (a38619f), far clusters (c6ee66b), a register alone beside another cluster's
 buffer (359394c).
 
-r26's top, with those fixes, on 12 threads, was in its routed ECO when this was
-written: global route with no overflow, setup -5.4 ps and hold +4.1 ps; detailed
-route with **no violations**; on the extracted routes setup -17.2 ps at SS and hold
--30.7 ps at FF (r25: -34.2 and -28.3 ps). The routed clock balance then made setup
-worse (-67.6 ps) and left 212 of 437 sinks more than 10 ps late: the routed tree
-came late against the tree stage's estimates where the long-wire repair's wires
-run long, and a late sink with no pad cannot come earlier. r25 and a trial on its
-routes showed the same turn (`runs/records/r26-release-candidate.rst`). r26 is to
-go on from its routed ECO in its clone. The
+r26's top, with those fixes, on 12 threads, has been through its routed ECO and
+not yet through sign-off: global route with no overflow (setup -5.4 ps, hold +4.1
+ps); detailed route with **no violations**; on the extracted routes setup -17.2 ps
+at SS and hold -30.7 ps at FF (r25: -34.2 and -28.3 ps). The routed clock balance
+made setup worse (-67.6 ps) and left 212 of 437 sinks more than 10 ps late: the
+routed tree came late against the tree stage's estimates below the long-wire
+repair's long wires, and a late sink with no pad cannot come earlier. The ECO's
+hold and slew sessions (1,196 cells) and the threshold session (220 cells to SLVT)
+then brought the flow's own report to **setup 0.0 ps at SS, hold +0.2 ps at FF,
+no routing violations**. r26 was stopped in its final stage at the end of the
+session; its sign-off is the next step (`runs/records/r26-release-candidate.rst`). The
 mutants bar in control logic (14 of 20) cannot be met at the top: the seven
 survivors change no output under any legal input (`signoff/pending`). The RTL is
 frozen (`doc/plan.rst`, section RTL freeze). Every known miss stands in
