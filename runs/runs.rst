@@ -103,7 +103,7 @@ Pictures
 - ``acq_tile_place.png``: a placed tile from before r06 (b5f048d).
 - ``kidwelly_acq_place.png``: the placed top of r16, with the scan-feed repeaters
   straight south of their ports in the row gaps (its ``5_place.png``, scaled down).
-- ``kidwelly_acq_route.png``: the routed top of r24 (its ``6_final.png``, scaled down with ImageMagick).
+- ``kidwelly_acq_route.png``: the routed top of r26 after its routed ECO, not signed off (its ``6_final.png``, scaled down with ImageMagick: ``convert -resize 400x -colors 128``).
 
 Records
 -------

@@ -9,8 +9,9 @@ suppress_message STA 1212
 suppress_message STA 1111
 
 # Load one corner, the final netlist and its parasitics
+# with the macros' and the blocks' abstracts, which the top's netlist places
 read_lef $tech_lef
-foreach lef $cell_lefs {
+foreach lef [concat $cell_lefs $macro_lefs $block_lefs] {
   read_lef $lef
 }
 foreach lib [concat [set libs_$corner] $macro_libs] {
