@@ -162,9 +162,54 @@ threshold session closed setup::
     eco vt: after, setup 0.0 ps (SS), hold 0.2 ps (both corners), 220 cells to SLVT, 2 kept for hold
 
 The ECO's report (``6_4_eco_summary.txt``): setup WNS 0.0 ps and TNS 0.0 ps at SS,
-hold +0.2 ps at FF and +4.8 ps at SS, 42,605 cells, SLVT 6.9%. These are the flow's figures, on its own extraction and derates; the top
-has not been through sign-off in r26. r26 was stopped in its final stage, at the
-end of the session, so that the work could land on a quiet machine; its clone and
-build folder keep every stage up to the routed ECO, and ``make -j2 -k signoff`` in
-the clone goes on from the final stage (the tile's sign-off and own checks run
-again, since they are make targets without a file).
+hold +0.2 ps at FF and +4.8 ps at SS, 42,605 cells, SLVT 6.9%.
+
+The final stage and the views followed; each view loaded (``views: load``): the
+netlist with its SPEF and SDC at SS, worst setup -0.3 ps in ``func`` by the views'
+own OpenSTA load; the GDS in KLayout, 250.02 by 500.04 um, the tile placed 8 times;
+the LEF in OpenROAD with 2,124 pins and supplies on M9; the Liberty at SS, TT and FF
+with 2,122 ports. The top's latency target (``clock_latency.tcl``) failed to link
+the top (ORD-2013 on ``g_tile[0].u_tile``: it read no macro or block abstract;
+123da68 mends it). The top's sign-off then ran with 8 cores beside the flat
+timing; its log, when r26 was stopped::
+
+    PASS  placement    4 of 4 items passed, 51 s
+    PASS  size         2 of 2 items passed, 56 s
+    PASS  structure    7 of 7 items passed, 80 s
+    PASS  design       14 of 14 items passed, 94 s
+    PASS  grid         7 of 7 items passed, 94 s
+    PASS  equiv        6 of 6 items passed, 136 s
+    PASS  parasitics   3 of 3 items passed, 236 s
+    PASS  electrical   13 of 13 items passed, 238 s
+    FAIL  slack        36 of 37 items passed, 241 s
+            fail pending/*: nothing fails under the pending row kidwelly_acq:slack: remove the row
+    PASS  corners      11 of 11 items passed, 247 s
+    PASS  crossings    8 of 8 items passed, 260 s
+    PASS  bench        14 of 14 items passed, 583 s
+
+Every timing item passed; the worst, read from the check's own tables
+(``timing/MODE/CORNER/sta.tsv``): setup +0.2 ps at SS (``u_search_best.best_hyp[1]``),
++92.9 ps at TT, +134.5 ps at FF; hold +4.8 ps at SS, +5.6 ps at TT, +0.2 ps at FF
+(``u_centre.feed_data[185]/SI``); output setup +32.7 ps at SS (``scan_out[166]``),
+output hold +25.1 ps at FF; the same in ``shift`` with its own periods. The pending
+row is gone. Flat timing (``make flat-timing`` inside ``make signoff``), ``func``:
+
+========  ===========  ============
+corner    setup WNS    hold WNS
+========  ===========  ============
+SS        -22.6 ps     -46.0 ps (TNS -8,927.6 ps)
+TT        +108.1 ps    -26.8 ps
+FF        +161.9 ps    -18.0 ps
+========  ===========  ============
+
+The worst flat hold at SS is ``tap_data[1440]`` into ``u_capture.g_plane[0].plane_q[240]``,
+its capture clock at 686.6 ps against 519.4 ps at the input's reference; at FF
+``scan_in[209]`` into ``g_row[0].u_row.feed_data[19]``. Why the flat budgets and the
+top's own differ so, was not read in this session.
+
+r26 was stopped there, in the top's sign-off (clocks, DRC, LVS, gate-level runs and
+mutants not ended) and the flat ``shift`` runs, at the end of the session, so that
+the work could land on a quiet machine. Its clone (now at 123da68) and build folder
+keep every stage; ``make -j2 -k signoff`` in the clone runs the sign-off, the flat
+timing and the checks again (the tile's too, since they are make targets without a
+file) and the top's latency target.

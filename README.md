@@ -40,9 +40,14 @@ made setup worse (-67.6 ps) and left 212 of 437 sinks more than 10 ps late: the
 routed tree came late against the tree stage's estimates below the long-wire
 repair's long wires, and a late sink with no pad cannot come earlier. The ECO's
 hold and slew sessions (1,196 cells) and the threshold session (220 cells to SLVT)
-then brought the flow's own report to **setup 0.0 ps at SS, hold +0.2 ps at FF,
-no routing violations**. r26 was stopped in its final stage at the end of the
-session; its sign-off is the next step (`runs/records/r26-release-candidate.rst`). The
+then brought the flow's own report to setup 0.0 ps at SS, hold +0.2 ps at FF, no
+routing violations. Its views were built and loaded, and its sign-off had run its
+timing when r26 was stopped at the end of the session: **the top's slack check
+passed** in both modes at SS, TT and FF (setup +0.2 ps at SS, hold +0.2 ps at FF),
+failing only on its pending row, which is now gone; electrical, equivalence,
+design, grid and bench passed too. Flat timing missed hold (-46.0 ps at SS). The
+clocks, DRC, LVS, gate-level and mutant checks had not ended; the top's sign-off is
+the next step (`runs/records/r26-release-candidate.rst`). The
 mutants bar in control logic (14 of 20) cannot be met at the top: the seven
 survivors change no output under any legal input (`signoff/pending`). The RTL is
 frozen (`doc/plan.rst`, section RTL freeze). Every known miss stands in
@@ -52,8 +57,8 @@ frozen (`doc/plan.rst`, section RTL freeze). Every known miss stands in
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +33.2 ps; top -16.0 ps at sign-off (1 endpoint, scan_in[164] into tile 6; r23: -13.6 ps on 2 tap_data inputs, scan_out[214] -34.3 ps); flat -43.6 ps (r21) | r26*; r24*; r21* |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +9.7 ps at FF; top -31.4 ps at FF at sign-off (1 endpoint, centre stage into row 2; r23: -0.4 ps); flat -7.8 ps at SS, -5.4 ps at FF (r21; tap_data inputs, see `signoff/pending`) | r26*; r24*; r21* |
+| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +33.2 ps; top +0.2 ps at sign-off (r26, u_search_best.best_hyp[1]; r24: -16.0 ps); flat -22.6 ps (r26) | r26*; r26*; r26* |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +9.7 ps at FF; top +0.2 ps at FF, +4.8 ps at SS, +5.6 ps at TT at sign-off (r26; r24: -31.4 ps); flat -46.0 ps at SS, -18.0 ps at FF (r26; tap_data and scan inputs, see `signoff/pending`) | r26*; r26*; r26* |
 | clock port skew | port registers within 50 ps of the mean | tile 35.2 ps at SS (sign-off); top 99.1 ps at SS at sign-off (3 of 1,621 over 50 ps; u_gather.feed_data[158]), r23: 97.3 ps (17 over) | r26*; r24*; r23* |
 | clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 49.1 ps at TT (sign-off), and no pin over 80 ps at any corner (`flow/checks/clock_slew.tcl`, 1.7 ps of margin at SS); top 93.0 ps at TT at sign-off (80 of 5,730 over 60 ps); at TT 51 of 9,881 clock pins over 80 ps on r24's final top, worst 228.3 ps (a tap wire round a tile) | r26*; r24* |
 | throughput | at most 528 cycles a pass | 528 cycles a pass, 176 hypotheses a pass in the workload (192 in a full pass at 24 slots) | bench workload, r12 |
@@ -68,7 +73,7 @@ frozen (`doc/plan.rst`, section RTL freeze). Every known miss stands in
 | bit slices | every register within 1 um of its site | 2,016 registers, none moved, on the routed tile | r26* |
 | mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 13 of 20 in control logic (open, the seven survivors argued in `signoff/pending`) | r21; r21* |
 | coverage | 90% of lines and branches | tile 100% lines, 99.0% branches; top 99.8% and 99.8% | r21; c2f08c2 |
-| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS in `make -j2 signoff`; top SIGNOFF FAIL at r24's sign-off (electrical on a stale pending row, levels with no tile run in its folder, record on r08's figures; slack, clocks and mutants open; DRC, LVS, gatesim and equivalence clean) | r26*; r24* |
+| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS in `make -j2 signoff`; top: r26's sign-off stopped after its slack check passed (clocks, DRC, LVS, gatesim and mutants not ended); SIGNOFF FAIL at r24's sign-off (electrical on a stale pending row, levels with no tile run in its folder, record on r08's figures; slack, clocks and mutants open; DRC, LVS, gatesim and equivalence clean) | r26*; r24* |
 
 The tile's figures marked r26* come from `signoff run` and the project's own checks
 in r26's `make -j2 signoff` (restarted three times with later commits pulled in, the
