@@ -186,6 +186,13 @@ timing; its log, when r26 was stopped::
     PASS  corners      11 of 11 items passed, 247 s
     PASS  crossings    8 of 8 items passed, 260 s
     PASS  bench        14 of 14 items passed, 583 s
+    PASS  coverage     3 of 3 items passed, 674 s
+    PASS  routing      6 of 6 items passed, 692 s
+    PASS  macros       15 of 15 items passed, 714 s
+    PASS  power        4 of 4 items passed, 775 s
+    PASS  gatesim      20 of 20 items passed, 782 s
+    PASS  lvs          7 of 7 items passed, 999 s
+    PASS  ir           2 of 2 items passed, 1075 s
 
 Every timing item passed; the worst, read from the check's own tables
 (``timing/MODE/CORNER/sta.tsv``): setup +0.2 ps at SS (``u_search_best.best_hyp[1]``),
@@ -207,8 +214,8 @@ its capture clock at 686.6 ps against 519.4 ps at the input's reference; at FF
 ``scan_in[209]`` into ``g_row[0].u_row.feed_data[19]``. Why the flat budgets and the
 top's own differ so, was not read in this session.
 
-r26 was stopped there, in the top's sign-off (clocks, DRC, LVS, gate-level runs and
-mutants not ended) and the flat ``shift`` runs, at the end of the session, so that
+r26 was stopped there, in the top's sign-off (clocks, DRC, mutants, goals, levels
+and record not ended) and the flat ``shift`` runs, at the end of the session, so that
 the work could land on a quiet machine. Its clone (now at 123da68) and build folder
 keep every stage; ``make -j2 -k signoff`` in the clone runs the sign-off, the flat
 timing and the checks again (the tile's too, since they are make targets without a

@@ -45,8 +45,9 @@ routing violations. Its views were built and loaded, and its sign-off had run it
 timing when r26 was stopped at the end of the session: **the top's slack check
 passed** in both modes at SS, TT and FF (setup +0.2 ps at SS, hold +0.2 ps at FF),
 failing only on its pending row, which is now gone; electrical, equivalence,
-design, grid and bench passed too. Flat timing missed hold (-46.0 ps at SS). The
-clocks, DRC, LVS, gate-level and mutant checks had not ended; the top's sign-off is
+gate-level simulation (20 runs), LVS, IR, power, routing, macros, coverage, design,
+grid and bench passed too. Flat timing missed hold (-46.0 ps at SS). The clocks,
+DRC and mutant checks had not ended; the top's sign-off is
 the next step (`runs/records/r26-release-candidate.rst`). The
 mutants bar in control logic (14 of 20) cannot be met at the top: the seven
 survivors change no output under any legal input (`signoff/pending`). The RTL is
@@ -73,7 +74,7 @@ frozen (`doc/plan.rst`, section RTL freeze). Every known miss stands in
 | bit slices | every register within 1 um of its site | 2,016 registers, none moved, on the routed tile | r26* |
 | mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 13 of 20 in control logic (open, the seven survivors argued in `signoff/pending`) | r21; r21* |
 | coverage | 90% of lines and branches | tile 100% lines, 99.0% branches; top 99.8% and 99.8% | r21; c2f08c2 |
-| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS in `make -j2 signoff`; top: r26's sign-off stopped after its slack check passed (clocks, DRC, LVS, gatesim and mutants not ended); SIGNOFF FAIL at r24's sign-off (electrical on a stale pending row, levels with no tile run in its folder, record on r08's figures; slack, clocks and mutants open; DRC, LVS, gatesim and equivalence clean) | r26*; r24* |
+| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS in `make -j2 signoff`; top: r26's sign-off stopped with slack, LVS, gatesim, equivalence, electrical and IR passed (clocks, DRC and mutants not ended); SIGNOFF FAIL at r24's sign-off (electrical on a stale pending row, levels with no tile run in its folder, record on r08's figures; slack, clocks and mutants open; DRC, LVS, gatesim and equivalence clean) | r26*; r24* |
 
 The tile's figures marked r26* come from `signoff run` and the project's own checks
 in r26's `make -j2 signoff` (restarted three times with later commits pulled in, the
