@@ -24,14 +24,17 @@ signoff-top: views-top signoff-tile
 	-signoff run signoff/kidwelly_acq.toml -j $(kidwelly_acq_SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kidwelly_acq > $(BUILD)/signoff-kidwelly_acq.log 2>&1
 	@tail -n 3 $(BUILD)/signoff-kidwelly_acq.log
 
-# Time both levels flat, one corner and mode a session
-flat-timing: final-top final-tile
+# Time both levels flat, one corner and mode a session, against the port
+# budgets' reference pins of the top's own timing (flat_timing.tcl)
+flat-timing: final-top final-tile $(TILE_LIBS)
 	@mkdir -p $(FLAT_DIR)
 	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  echo "flat timing: $$mode $$corner"; \
-	  SIGNOFF_MODE=$$mode CORNER=$$corner FLAT_DIR=$(FLAT_DIR) sta -no_init -exit -threads $(THREADS) \
-	    flow/scripts/flat_timing.tcl > $(FLAT_DIR)/flat_$${mode}_$$corner.log 2>&1 || \
-	    { tail -n 20 $(FLAT_DIR)/flat_$${mode}_$$corner.log; exit 1; }; \
+	  for step in reference flat; do \
+	    FLAT_STEP=$$step SIGNOFF_MODE=$$mode CORNER=$$corner FLAT_DIR=$(FLAT_DIR) sta -no_init -exit -threads $(THREADS) \
+	      flow/scripts/flat_timing.tcl > $(FLAT_DIR)/flat_$${mode}_$${corner}_$$step.log 2>&1 || \
+	      { tail -n 20 $(FLAT_DIR)/flat_$${mode}_$${corner}_$$step.log; exit 1; }; \
+	  done; \
 	  cat $(FLAT_DIR)/flat_$${mode}_$$corner.summary.txt; \
 	done; done
 
