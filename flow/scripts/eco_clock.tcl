@@ -313,6 +313,55 @@ if {[info exists ::env(ECO_CLOCK_DRY_RUN)]} {
   }
   exit
 }
+# Take off the pad after a cluster's first buffer only while that pad serves
+# one load. The pad below the last one is the cluster's own buffer, and with
+# it gone the registers hang on a BUFx2 pad: r26's routed balance left 22
+# pads so, with 459 registers, and sign-off read 74.2 ps of clock-pin slew
+# at TT on them (384 of 5,730 pins over 60 ps).
+proc eco_clock_unpad_chain {iterm} {
+  set output [[$iterm getInst] findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] != 2} {
+    return 0
+  }
+  set below NULL
+  foreach pin [[$output getNet] getITerms] {
+    if {[$pin isInputSignal]} {
+      set below [[$pin getInst] findITerm Y]
+    }
+  }
+  if {$below eq "NULL" || [$below getNet] eq "NULL" || [llength [[$below getNet] getITerms]] != 2} {
+    return 0
+  }
+  return [balance_unpad_chain $iterm]
+}
+
+# Take off a cluster's first buffer itself, if it is a pad with one load,
+# and hang that load on the pad's input net
+proc eco_clock_unpad_first {iterm} {
+  set pad [$iterm getInst]
+  set output [$pad findITerm Y]
+  if {![regexp {^clkbuf_(pad|top_pad)_} [$pad getName]] || $output eq "NULL" ||
+      [$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] != 2} {
+    return 0
+  }
+  set net [$output getNet]
+  set load NULL
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      set load $pin
+    }
+  }
+  if {$load eq "NULL"} {
+    return 0
+  }
+  set input [$iterm getNet]
+  $load disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  $load connect $input
+  return 1
+}
+
 set before [eco_lock]
 read_guides $build/6_2_route.guide
 foreach {layer adjustment} $routing_adjustments {
@@ -342,8 +391,14 @@ dict for {sink late} $lates {
   while {$removed < $count && [balance_unpad_pin $sink]} {
     incr removed
   }
-  while {$removed < $count && [balance_unpad_chain $sink]} {
+  while {$removed < $count && [eco_clock_unpad_chain $sink]} {
     incr removed
+  }
+  set input [$sink getNet]
+  if {$removed < $count && [eco_clock_unpad_first $sink]} {
+    incr unpadded [incr removed]
+    lappend unpadded_nets $input
+    continue
   }
   if {$removed == 0} {
     incr stuck
