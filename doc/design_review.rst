@@ -163,7 +163,10 @@ case in parentheses.
        hold allow. The tile's port budgets get hold (min) input delays, and flat
        hold must pass at SS, TT and FF.
      - Flat timing at SS, TT and FF (``make flat-timing``) and sign-off at both
-       levels, in the release run of ``make signoff`` (not run yet)
+       levels. In r26 the top's sign-off passes hold (+0.2 ps at FF, +4.0 ps into
+       ``g_report``), and flat hold is +4.8 ps at SS and +5.9 ps at TT but -0.3 ps at
+       FF into ``g_report[1]``, because the tile's timing view takes its
+       clock-to-output from the late path alone (open, ``signoff/pending``)
    * - R7
      - Each history SRAM's ``ICGx1`` drives the macro clock pin with no buffer. The
        gates are hung on the tree after it is built, and the tree builder adds no
@@ -172,7 +175,10 @@ case in parentheses.
      - medium
      - A buffer between the gate and the macro clock pin, placed at the pin by the
        tree script. Its delay is counted in the lead tap.
-     - Clock-slew check at every corner (``flow/checks/clock_slew.tcl``)
+     - Clock-slew check at every corner (``flow/checks/clock_slew.tcl``). It fails
+       in r27: the buffers are in, but a ``BUFx4`` reaches ``u_history_0``'s clock
+       pin at 107.5 ps at SS and 82.7 ps at TT, and the other SRAMs' buffers put
+       out 84.6 to 86.3 ps at SS (open, ``signoff/pending``)
    * - R8
      - The pass timeline of the plan had every metric final at ``T + 14`` and the
        snapshot at ``T + 15``. The squarer lane has five stages, and with the visit

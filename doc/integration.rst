@@ -10,12 +10,10 @@ and how it is built in the Kidwelly-ACQ implementation plan.
 
 The outlines were fixed at RTL freeze and stay as they are in later runs. Figures
 that come from a layout run are collected in section Figures from the layout runs,
-and each names its run. The tile's come from run r25 (``make signoff`` in a clean
-clone), the top's from run r24 (the top of a ``make signoff`` from a clean
-checkout, continued from its global route in a later session), since r25's top had
-not reached sign-off when this was written. The runs are listed in the project's
+and each names its run. The figures of both levels come from run r26
+(``make -j2 -k signoff`` in a clean clone). The runs are listed in the project's
 run table, with the commits of each.
-The tile is signed off; the top is not (section What was checked).
+The tile is signed off, and the top is not (section What was checked).
 
 
 Outline and pins
@@ -99,7 +97,7 @@ at every fourth M4 track (0.192 um), so a group of 256 spans 49.0 um beside its
      - 1.0 to 25.9
 
 The pin script places each group from the position of its SRAM, which the fixed
-floorplan sets. The positions above are read from the abstract of r24 (the same in r08).
+floorplan sets. The positions above are read from the abstract of r26 (the same in r24).
 
 
 Port budgets
@@ -200,10 +198,11 @@ Deliver ``clk_core`` to its pin earlier than to the equalizer's last flop and to
 carrier recovery flop, by the block's insertion delay to its port registers (the
 mean arrival at the tap capture flops and the result flops in section Figures from
 the layout runs). The budgets above then hold as stated. Do not take the
-``max_clock_tree_path`` arc of the Liberty view as the insertion delay. That arc is
-set by the latest sink inside the block, which is not a port register, and a level
-tapped by its latest sink fails hold at its edges (finding R6 of the Kidwelly-ACQ
-design review). The insertion delay is about 1.7 times as long at SS as at FF, so a
+``max_clock_tree_path`` arc of the Liberty view as the insertion delay. With
+``min_clock_tree_path`` it bounds the view's own clock paths and does not give the
+port registers' arrival (r26 at SS: 386 and 626 ps, against a mean of 629 ps at the
+tap capture flops), and a level tapped by its latest sink fails hold at its edges
+(finding R6 of the Kidwelly-ACQ design review). The insertion delay is 1.7 to 1.8 times as long at SS as at FF, so a
 DSP tree whose delay scales differently leaves an offset at one corner. Time the
 boundary at both. Deliver ``clk_cfg`` in the same way, by its insertion delay to the
 register port's flops.
@@ -368,7 +367,7 @@ corner. The port paths of the block do not pass through an SRAM.
 Figures from the layout runs
 ----------------------------
 
-**Clock insertion delay** of r24, read in OpenSTA from the top's final netlist and
+**Clock insertion delay** of r26, read in OpenSTA from the top's final netlist and
 parasitics with ``flow/scripts/insertion_delay.tcl``, one corner a session, with the
 clocks propagated and without the OCV derate. The mean arrival at the port registers
 is what the DSP's tree must match. The last two rows are the arcs of the Liberty
@@ -383,25 +382,25 @@ view.
      - TT
      - FF
    * - ``clk_core`` at the tap capture flops, mean (min to max)
-     - 577 (555 to 623)
-     - 420 (407 to 447)
-     - 331 (313 to 355)
+     - 629 (602 to 664)
+     - 452 (435 to 481)
+     - 352 (340 to 377)
    * - ``clk_core`` at the result flops, mean (min to max)
-     - 565 (561 to 579)
-     - 419 (416 to 428)
-     - 337 (334 to 342)
+     - 608 (604 to 610)
+     - 450 (445 to 452)
+     - 360 (355 to 362)
    * - ``clk_cfg`` at the register port flops, mean (min to max)
-     - 132 (128 to 135)
-     - 94 (90 to 96)
-     - 74 (69 to 75)
+     - 147 (143 to 149)
+     - 103 (99 to 105)
+     - 79 (75 to 80)
    * - ``clk_core`` Liberty ``min_clock_tree_path`` and ``max_clock_tree_path``
-     - 360, 605
-     - 261, 464
-     - 204, 381
+     - 386, 626
+     - 283, 479
+     - 226, 398
    * - ``clk_cfg`` Liberty ``min_clock_tree_path`` and ``max_clock_tree_path``
-     - 84, 101
-     - 61, 76
-     - 49, 63
+     - 87, 103
+     - 65, 77
+     - 52, 63
 
 **Power and current** at TT (0.7 V, 25 C) over the bench's sustained workload, from
 sign-off's power check. The SRAM share rests on their typical-only view, so it and
@@ -416,22 +415,22 @@ the whole block's figure are estimates.
      - Current
      - Run
    * - Top's own cells
-     - 22.7 mW
-     - 32 mA
-     - r24
+     - 20.8 mW
+     - 30 mA
+     - r26
    * - Seven SRAMs, their Liberty view's 12.8 mW and sign-off's 2 mW per history
        SRAM and 1 mW for the pattern SRAM (estimate)
      - 25.8 mW
      - 37 mA
-     - r24
+     - r26
    * - One tile, with the activity of tile 0
      - 7.24 mW
      - 10.3 mA
-     - r25
+     - r26
    * - Whole block, with eight tiles at that figure (estimate)
-     - 106.4 mW
-     - 152 mA
-     - r24, r25
+     - 104.5 mW
+     - 149 mA
+     - r26
 
 Tile 0 also runs the fit's replay, so the eight tiles at its figure are an upper
 estimate.
@@ -447,16 +446,16 @@ estimate.
      - Limit
      - Run
    * - Top's grid (estimate)
-     - 0.84% (5.9 mV)
+     - 1.03% (7.2 mV)
      - 2%
-     - r24
+     - r26
    * - Tile
      - 0.26% (1.8 mV)
      - 1%
-     - r25
+     - r26
 
-The r24 figure was computed with the top's 48.6 mW and no current in the tiles, so
-the tiles' current through the top's grid is not in it.
+The top's figure carries the whole block's 104.5 mW, with each tile drawing its
+7.24 mW through the top's grid.
 
 **Scan chains.**
 
@@ -469,40 +468,95 @@ the tiles' current through the top's grid is not in it.
      - Run
    * - 24 in each tile
      - 225, one of 226 (5,401 a tile)
-     - r25
+     - r26
    * - 23 ``clk_core`` chains of the top
      - 245, two of 246
-     - r24
+     - r26
    * - 1 ``clk_cfg`` chain of the top
      - 93
-     - r24
+     - r26
 
 
 What was checked
 ----------------
 
-The tile of r25 passes every check of sign-off (SIGNOFF PASS from ``signoff run``
-inside ``make signoff``, record included). Its port registers lie within 36.7 ps of
-their mean arrival at SS, within the 50 ps limit, its clock pins see at most 47.1 ps
-of slew at TT, and its slack is +37.2 ps for setup at SS and +10.0 ps for hold at FF.
-The top of r24 failed sign-off. DRC (on the windows that sign-off draws), LVS,
-electrical limits, gate-level simulation, equivalence and IR drop pass; it fails
-on its record (which still holds an early run's figures) and on levels (no tile run
-in its folder), and is open on slack, clocks and mutants: setup misses by 16.0 ps at
-SS on one scan feed into tile 6, hold by 31.4 ps at FF on one path from the centre
-stage into row 2, one gather register comes 99.1 ps before the port registers' mean
-arrival at SS, and 80 of 5,730 clock pins exceed 60 ps of slew at TT (93.0 ps). The
-causes were found on its routes and fixed in the flow; r25's top runs with the fixes
-and had not reached sign-off when this was written. Flat timing of both levels last
-ran on r21 (-43.6 ps setup at SS, -7.8 ps hold at SS), whose top had the routed tree
-early by 27 to 58 ps. The project's own checks passed on r21 for the four-state start,
-scan shift through every chain, the chains, SLVT share and the floorplan at both
-levels, and on the tile for the bit slices and clock slew; the top's clock-slew check
-fails (r24's final top at TT: 51 of 9,881 clock pins over 80 ps, worst 228.3 ps on a
-tap wire routed round a tile). ``signoff/pending`` lists every open item with its
-figure.
+The tile of r26 passes every check of sign-off (SIGNOFF PASS from ``signoff run``
+inside ``make signoff``, record included). Its port registers lie within 35.2 ps of
+their mean arrival at SS, within the 50 ps limit, its clock pins see at most 49.1 ps
+of slew at TT, and its slack is +33.2 ps for setup at SS and +9.7 ps for hold at FF.
+
+The top of r26 fails sign-off (SIGNOFF FAIL). It passes 26 checks: placement, size,
+structure, grid, design, parasitics, electrical, slack, corners, crossings, equiv,
+bench, power, routing, macros, gatesim, coverage, lvs, ir, exceptions, constrained,
+sdc, rtl, drc (on the windows that sign-off draws), levels and goals. Lock, frozen,
+antenna, rebuilt and faults do not apply. The other three are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Check
+     - Verdict
+     - Figure
+   * - record
+     - FAIL
+     - The recorded power, cell area, wire length and slack are an earlier run's.
+   * - clocks
+     - open
+     - 384 of 5,730 clock pins over 60 ps of slew at TT, the worst at 74.2 ps
+       (``g_report[0].u_report.rep_data[2]``).
+   * - mutants
+     - open
+     - 13 of 20 caught in control logic, where 14 are needed (26 of 30 over all).
+
+The top's slack passes in both modes at SS, TT and FF, and its port registers lie
+within 37.8 ps of their mean arrival at SS. Flat timing (``make flat-timing``)
+times the final netlists and parasitics of both levels together, with the port
+budgets counted from the top's own reference registers. The top's own timing reads
+each tile through its timing view. In ``func`` they give the worst slack below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Corner
+     - Setup, top
+     - Setup, flat
+     - Hold, top
+     - Hold, flat
+   * - SS
+     - +0.2 ps
+     - -21.2 ps
+     - +4.8 ps
+     - +4.8 ps
+   * - TT
+     - +92.9 ps
+     - +91.4 ps
+     - +5.6 ps
+     - +5.9 ps
+   * - FF
+     - +134.5 ps
+     - +135.6 ps
+     - +0.2 ps
+     - -0.3 ps
+
+The flat setup miss is one scan feed, ``scan_in[156]`` into tile 6's
+``scan_in[12]``, which the top reads at +14.7 ps. The tile's timing view gives its
+input checks as scalars, written at zero input slew and without the tile's OCV
+derates, so it reads that feed 36 ps optimistic. The block's own Liberty view
+times its scan inputs into the tiles through the same view, so its setup figures on
+``scan_in`` in ``func`` can be as optimistic. The flat hold miss runs
+from tile 3's ``rep_data_q[59]`` into ``g_report[1]``, and the top reads the same
+path at +4.0 ps. In ``shift`` flat setup is at least +148.1 ps, and hold is as in
+``func``.
+
+The project's own checks pass on the tile of r26: the four-state start, scan shift
+through every chain, the chains, the bit slices, SLVT share, clock slew and the
+floorplan. The top passes the same checks, bit slices aside, except clock slew,
+which fails at every corner. At SS 467 of 9,169 clock pins exceed 80 ps, the worst
+at 154.3 ps on the input of ``wire10002``, a buffer of the long-wire repair.
+``signoff/pending`` lists every open item with its figure.
 
 Not checked are the boundary with the DSP, the Liberty views against the layout,
-the SRAMs at SS and FF, extraction at more than one corner, and the tiles' current
-in the top's IR drop. ``make views`` built and loaded every view of the tile in
-r25 and of the top in r24.
+the SRAMs at SS and FF, and extraction at more than one corner. ``make views``
+built and loaded every view of both levels in r26.

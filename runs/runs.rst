@@ -50,6 +50,8 @@ r25a   0c53a66   top     routed balance   -51.6     n/a     -30.8     0         
 r26    23ac39a*  tile    sign-off         +33.2     0       +9.7      0         0     35,167 cells; make -j2 signoff, clean clone; port skew 35.2 ps, clock-pin slew 49.1 ps at TT; SIGNOFF PASS; own checks all pass
 r26    5a4948d*  top     detailed route   -17.2     n/a     -30.7     0         0     extracted, 12 threads; routed balance left 212 of 437 sinks late (-67.6, -32.2 after it)
 r26    5a4948d*  top     routed ECO       0.0       0       +0.2      0         0     42,605 cells; flow's report after the ECO (1,196 hold and slew cells, 220 to SLVT); sign-off's slack passed (+0.2 setup, +0.2 hold), stopped in its later checks
+r26    957ef23*  top     sign-off         +0.2      0       +0.2      0         0     42,605 cells; make -j2 -k signoff again in r26's clone; slack, DRC, LVS, electrical and levels pass; port skew 37.8 ps; FAIL record; OPEN clocks (slew 74.2 ps at TT), mutants
+r26    e8bca35   both    flat timing      -21.2     -46     -0.3      n/a       n/a   both levels flat against the top's own reference registers; within 1.5 ps of the top's sign-off but on two paths through the tile's timing view
 =====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit. r11
@@ -90,7 +92,10 @@ the top's global route and 359394c before the top's routed ECO
 by hand on a copy of r25's build folder. r26 is ``make -j2 signoff`` in a clean
 clone of 48828ba, restarted with ``git pull`` at 102e3ee in the tile's global
 placement, at 23ac39a in the tile's detailed route and at 5a4948d, as ``make -j2
--k signoff``, in the top's tree stage (``records/r26-release-candidate.rst``).
+-k signoff``, in the top's tree stage (``records/r26-release-candidate.rst``); in
+the next session at 957ef23, where make found every stage built and ran the
+sign-off, flat timing and own checks of both levels, and the flat timing alone
+again at e8bca35.
 r14's tile ran to its detailed route at 1b267b8 and from its routed ECO on at
 894c5d2, pulled into the checkout while it ran; r15 ran the top only, in a copy of
 r14's build folder with make's ``-o`` keeping the tile and the top's synthesis

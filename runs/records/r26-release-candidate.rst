@@ -214,9 +214,131 @@ its capture clock at 686.6 ps against 519.4 ps at the input's reference; at FF
 ``scan_in[209]`` into ``g_row[0].u_row.feed_data[19]``. Why the flat budgets and the
 top's own differ so, was not read in this session.
 
-r26 was stopped there, in the top's sign-off (clocks, DRC, mutants, goals, levels
-and record not ended) and the flat ``shift`` runs, at the end of the session, so that
-the work could land on a quiet machine. Its clone (now at 123da68) and build folder
-keep every stage; ``make -j2 -k signoff`` in the clone runs the sign-off, the flat
-timing and the checks again (the tile's too, since they are make targets without a
-file) and the top's latency target.
+r26 was stopped there, in the top's sign-off, at the end of a session. In the
+next, ``make -j2 -k signoff`` ran again in the clone at 957ef23, which changed
+only documents, the pending rows and ``clock_latency.tcl`` (an input of no stage):
+make found every stage built, ran the top's latency target, the tile's sign-off
+and own checks again (the same verdict, SIGNOFF PASS acq_tile), the flat timing,
+the top's own checks and the top's sign-off, this time to its end.
+
+The top's sign-off
+------------------
+
+::
+
+    PASS  slack        36 of 36 items passed, 180 s
+    OPEN  clocks       14 of 16 items passed, 1998 s
+            fail slew/func/TT: 74.173 ps (at most 60), g_report[0].u_report.rep_data[2]$_DFF_P_/CLK; 384 of 5730 pins over
+    OPEN  mutants      1 of 2 items passed, 3349 s
+            fail control: 65 % (at least 70), 13 of 20 caught (1 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 4292 s
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  record       15 of 20 items passed, 0 s
+    SIGNOFF FAIL kidwelly_acq (not signed off): 26 passed; failed: record; open: mutants, clocks; not applicable: lock, frozen, antenna, rebuilt, faults
+
+It is the first top to pass slack, electrical, DRC, LVS, gate-level simulation,
+equivalence and levels in one run. The port registers lie within 50 ps of their
+mean arrival at every corner, so the clocks check fails only on clock-pin slew at
+TT. The record check compares with ``runs/signoff.csv``, which held r08's figures
+(setup -297.6 ps, 39.4 mW), and the mutants stay open as their pending row argues.
+
+The slow clock pins hang on pads of the routed balance. On r26's databases, the
+``clkbuf_pad_*`` and ``clkbuf_top_pad_*`` buffers that drive more than one load:
+
+=============  =========================  ==========================
+database       BUFx2 driving several      BUFx8 and BUFx4 driving
+               loads                      several loads
+=============  =========================  ==========================
+6_3_route      0                          111 and 35
+6_4_clock      22 (459 loads)             92 and 32
+6_final        22 (459 loads)             92 and 32
+=============  =========================  ==========================
+
+``balance_unpad_chain`` takes off the pad after a late cluster's first buffer. Once
+the chain above a cluster is down to one ``BUFx2`` pad, the pad after it is the
+cluster's own ``BUFx8`` or ``BUFx4``, and the registers then hang on the ``BUFx2``
+(``clkbuf_top_pad_225`` drives 24 registers at 103.8 ps of slew at SS). So 108df50
+keeps each cluster's own buffer: a pad after the first buffer is taken off only
+while the pad below it serves one load, and then the first buffer itself if that is
+a pad. The tree stage calls the same procedure from ``cts_gate_taps.tcl``, where
+r26's tree showed no such pad; it is unchanged there, since a change to
+``clock_balance_procs.tcl`` is an input of both levels' tree stages.
+
+The project's own clock-slew check failed on the final top at every corner (467
+of 9,169 clock pins over 80 ps at SS, 9 at TT, 6 at FF). Beside the pads, it
+finds the wires between the long-wire repair's buffers, which are slow before
+any ECO. At TT on the extracted detailed route::
+
+    net9992 driver wire10003 BUFx12f_ASAP7_75t_SL fanout 1: worst 147.4 at wire10002/A
+    net9971 driver wire9982 BUFx6f_ASAP7_75t_L fanout 4: worst 113.7 at u_gather.u_gate.u_icg/CLK
+    net10047 driver wire10058 BUFx4f_ASAP7_75t_SL fanout 1: worst 91.7 at wire10057/A
+    u_history_0.ram_clock_drive10789 driver u_history_0.u_gate.u_icg_drive10800 BUFx4_ASAP7_75t_L: worst 82.7 at u_history_0.u_sram/clk
+
+``wire10003`` and ``wire10002`` stand 123 um apart, and the route between them
+detours to 204 um on M6 and M7 (39.5 fF extracted, 22.4 fF on the tree stage's
+estimate). Such spans are what the tree stage's balance cannot see: measured
+again on r26's three databases with the balance's own procedures, the routed
+arrival of a sink came +17.6 ps (SS) after the tree stage's estimate and +26.2 ps
+after the global route's for ungated sinks and gates, and the error grew with the
+number of repeaters above a sink (+21.6 ps below two, +49.6 ps below seven). The
+global route predicts the routes no better sink by sink (11.9 ps of spread against
+11.4 ps), so a balance on its parasitics would still have left some 205 of 436
+sinks more than 10 ps off. The extracted capacitance of the M7 spans was 1.46
+times their estimate. The saved tree database also holds the tree off its balance:
+85 of 162 sinks are more than 10 ps off on the tree stage's own estimates, against
+none in the balance's log, so the steps after the balance (the SRAM gates' attach,
+legalization of up to 47.9 um, repair and 10,482 hold buffers) move the tree. These
+are the tree stage's next fixes; none is done.
+
+Flat timing
+-----------
+
+The flat run above read the top's SDC on both levels' netlists, so its port
+budgets counted from the register nearest the mean arrival of every register, the
+tiles' 56,000 included: ``g_tile[4].u_tile/g_slot[21].u_slot.hold_i_q[2]/CLK`` at
+519.4 ps at SS, where the top's own timing takes ``u_capture.g_plane[4].plane_q[47]``
+at 573.5 ps. Every port path moved by the difference, and the -46.0 ps came from that
+and not from the tiles. e8bca35 writes the constraints out as the top alone resolves
+them (with each tile by its timing view) and times both levels flat against those:
+
+========  ==========================  ==========================
+corner    setup WNS flat (top alone)  hold WNS flat (top alone)
+========  ==========================  ==========================
+SS        -21.2 ps (+0.2 ps)          +4.8 ps (+4.8 ps)
+TT        +91.4 ps (+92.9 ps)         +5.9 ps (+5.6 ps)
+FF        +135.6 ps (+134.5 ps)       -0.3 ps (+0.2 ps)
+========  ==========================  ==========================
+
+``shift`` gives setup +148.1, +411.6 and +561.3 ps and the same hold. Two figures
+differ, and both through the tile's timing view. At SS, ``scan_in[156]`` into
+``g_tile[6].u_tile/scan_in[12]`` and the first flop of its chain reads -21.2 ps flat
+and +14.7 ps in the top's sign-off, through the view. At FF, ``g_tile[3]``'s
+``rep_data_q[59]`` into ``g_report[1]`` reads -0.3 ps flat and +4.0 ps in the
+sign-off (whose worst hold, +0.2 ps, is ``u_centre.feed_data[185]/SI``).
+
+The view is optimistic for three reasons, found by writing it again with one
+setting changed at a time. The tile's own timing with the derates taken off
+matches it within 0.01 ps on all 224 inputs:
+
+- ``write_timing_model`` leaves out the SDC's 0.95 and 1.05 derates, which are worth
+  14 to 22 ps on an input's check at SS and 8 to 16 ps at FF. The top's derates do
+  not reach a check arc.
+- It takes every input at zero slew. In the top the tile's data pins see up to
+  164 ps at SS (76 ps on the mean) and the clock pin 21.5 to 32.8 ps.
+- Its clock-to-output tables come from the late path alone. The top's 0.95 on
+  them leaves the early path 4 to 28.5 ps optimistic for hold at SS.
+
+========================  ===========  ==========  =============  =============
+``scan_in[12]`` at SS     view setup   view hold   own setup      own hold
+========================  ===========  ==========  =============  =============
+as written (slews 0)      -97.2 ps     141.9 ps    -77.9 ps       161.9 ps
+data 80/0, clock 35/20    -77.1 ps     151.7 ps    -56.1 ps       172.2 ps
+top's slews (64.5, 24.4)  n/a          n/a         -62.2 ps       149.0 ps
+========================  ===========  ==========  =============  =============
+
+A view written at bounded slews by pin group, with each input's checks measured
+again with the derates and each budget written as the pin's ``max_transition`` so
+that the top is held to it, was conservative at every input in a trial (SS setup
+1 to 26 ps pessimistic, hold 0.6 to 23 ps): the top then read -31.9 ps on that scan
+path, 11 ps below the flat figure. It changes the views, so every stage of the top;
+it is not done.
