@@ -52,6 +52,7 @@ r26    5a4948d*  top     detailed route   -17.2     n/a     -30.7     0         
 r26    5a4948d*  top     routed ECO       0.0       0       +0.2      0         0     42,605 cells; flow's report after the ECO (1,196 hold and slew cells, 220 to SLVT); sign-off's slack passed (+0.2 setup, +0.2 hold), stopped in its later checks
 r26    957ef23*  top     sign-off         +0.2      0       +0.2      0         0     42,605 cells; make -j2 -k signoff again in r26's clone; slack, DRC, LVS, electrical and levels pass; port skew 37.8 ps; FAIL record; OPEN clocks (slew 74.2 ps at TT), mutants
 r26    e8bca35   both    flat timing      -21.2     -46     -0.3      n/a       n/a   both levels flat against the top's own reference registers; within 1.5 ps of the top's sign-off but on two paths through the tile's timing view
+r27    108df50*  top     sign-off         +4.5      0       +1.5      0         0     42,430 cells; r26's routes, routed ECO of 108df50 (no cluster loses its buffer); slack, clocks, DRC, LVS, levels pass; SIGNOFF OPEN (mutants only), figures recorded
 =====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit. r11
@@ -95,7 +96,10 @@ placement, at 23ac39a in the tile's detailed route and at 5a4948d, as ``make -j2
 -k signoff``, in the top's tree stage (``records/r26-release-candidate.rst``); in
 the next session at 957ef23, where make found every stage built and ran the
 sign-off, flat timing and own checks of both levels, and the flat timing alone
-again at e8bca35.
+again at e8bca35. r27 is a fresh clone of 108df50 with a copy of r26's build
+folder, where make ran the top's routed ECO, final stage and views; both levels'
+sign-offs and the top's flat timing and own checks then ran by hand with make's
+commands, the top's with ``--record`` (``records/r27-routed-balance.rst``).
 r14's tile ran to its detailed route at 1b267b8 and from its routed ECO on at
 894c5d2, pulled into the checkout while it ran; r15 ran the top only, in a copy of
 r14's build folder with make's ``-o`` keeping the tile and the top's synthesis
@@ -108,7 +112,7 @@ Pictures
 - ``acq_tile_place.png``: a placed tile from before r06 (b5f048d).
 - ``kidwelly_acq_place.png``: the placed top of r16, with the scan-feed repeaters
   straight south of their ports in the row gaps (its ``5_place.png``, scaled down).
-- ``kidwelly_acq_route.png``: the routed top of r26 after its routed ECO, not signed off (its ``6_final.png``, scaled down with ImageMagick: ``convert -resize 400x -colors 128``).
+- ``kidwelly_acq_route.png``: the routed top of r27, not signed off (its ``6_final.png``, scaled down with ImageMagick: ``convert -resize 400x -colors 128``).
 
 Records
 -------
@@ -127,4 +131,5 @@ Records
 - ``records/r21-top-grid-and-leaves.rst``: r21 and r22, the top's grid kept off the tiles, the clock leaves split by place, and hold buffers on kept scan feeds.
 - ``records/r23-routed-clock-balance.rst``: r21's top signed off (DRC, LVS and levels clean), its flat timing and own checks, the routed tree against its estimates, and r23, the clock balance on the routes.
 - ``records/r24-routed-feeds-and-taps.rst``: r24's top signed off, the scan feeds' layers, taps across the tiles, far and nested clusters, setup recovery by threshold, and r25.
-- ``records/r26-release-candidate.rst``: r25a and r26, the routed balance at 20 ps a pad, the short at tile 5, the tree's crossings, the tile signed off in the release run's candidate.
+- ``records/r26-release-candidate.rst``: r25a and r26, the routed balance at 20 ps a pad, the short at tile 5, the tree's crossings, the tile signed off in the release run's candidate, the top's first sign-off with slack, DRC, LVS and levels clean, flat timing against the top's reference and the tile view's optimism.
+- ``records/r27-routed-balance.rst``: r27, the routed balance that keeps each cluster's buffer, and the top's clocks check passed.

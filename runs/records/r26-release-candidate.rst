@@ -286,9 +286,33 @@ global route predicts the routes no better sink by sink (11.9 ps of spread again
 sinks more than 10 ps off. The extracted capacitance of the M7 spans was 1.46
 times their estimate. The saved tree database also holds the tree off its balance:
 85 of 162 sinks are more than 10 ps off on the tree stage's own estimates, against
-none in the balance's log, so the steps after the balance (the SRAM gates' attach,
-legalization of up to 47.9 um, repair and 10,482 hold buffers) move the tree. These
-are the tree stage's next fixes; none is done.
+none in the balance's log. The stage was run again from r26's placement with the
+sinks measured after each step (3 threads; it matched r26's balance and attach logs
+line for line, and 84 sinks off at its end):
+
+=============================  ======================  ======================
+step                           sinks over 10 ps, own   clock cells moved over
+                               target                  5 um, largest
+=============================  ======================  ======================
+end of the balance             0                       n/a
+SRAM gates' attach             5                       0
+first ``detailed_placement``   64 (worst +59.6 ps)     73, 47.9 um
+repair, 10,482 hold buffers    64                      0
+second ``detailed_placement``  64                      0, 1.3 um
+``optimize_mirroring``         65                      0
+=============================  ======================  ======================
+
+The balance times every clock cell where the scripts put it, and nothing is
+legalized before the first ``detailed_placement``. The long-wire repair's repeaters,
+placed on straight lines across the tiles, are moved most (``wire9998`` at (101.4,
+84.0) inside ``g_tile[6]`` went 47.9 um to the tile's west edge), and 51 of the 52
+sinks that moved more than 10 ps hang below one of them. The balance's SS target
+also goes stale in ``cts_gate_taps.tcl``, which hangs five top sinks on the tiles'
+trunk and refreshes only the FF target. In trials of the stage that legalized
+before the balance and after each of its passes, refreshed the SS target each
+pass, balanced again after the SRAM attach and then locked the clock cells, 2 sinks
+ended more than 10 ps off (worst +10.4 ps), at about 10 ps of setup on estimates.
+These are the tree stage's next fixes; none is in the flow.
 
 Flat timing
 -----------

@@ -9,84 +9,72 @@ the tile `acq_tile`, hardened once and placed eight times, and the top `kidwelly
 
 ![Routed correlator tile](runs/acq_tile_route.png)
 
-The design is **not signed off**, and Release 1.0 is not declared.
+The tile is signed off. The top passes every check of sign-off but the mutants,
+which stay open, so it is not signed off. Release 1.0 is not declared, because
+its run, `make -j2 -k signoff` on the release commit from an empty build folder,
+has not been made.
 
-The tile is signed off. r26, `make -j2 signoff` in a clean clone of main (the
-release run's candidate; its tile stages ran at 23ac39a, whose tile inputs are
-those of main), gave **SIGNOFF PASS acq_tile** with all 27 checks (+33.2 ps setup at
-SS, +9.7 ps hold at FF, port skew 35.2 ps at SS, clock-pin slew 49.1 ps at TT, 7.24
-mW at TT), and all seven of the project's own checks pass on it (four-state, scan
-shift, chains, bit slices, SLVT 16.8%, clock slew at every corner, floorplan)
-(`runs/records/r26-release-candidate.rst`).
+**Tile.** r26, `make -j2 signoff` in a clean clone, gave **SIGNOFF PASS acq_tile**
+with all 27 checks (+33.2 ps setup at SS, +9.7 ps hold at FF, port skew 35.2 ps at
+SS, clock-pin slew 49.1 ps at TT, 7.24 mW at TT), and all seven of the project's own
+checks pass on it (`runs/records/r26-release-candidate.rst`).
 
-The top is not signed off. Its last sign-off, r24's (the top of a `make signoff`
-from a clean checkout of 8bc0d95, continued at 9027c91), ended SIGNOFF FAIL, with
-DRC, LVS, electrical limits, gate-level simulation and equivalence clean. It failed
-electrical only on its pending row, which it found stale (the row is gone), levels
-for want of a tile run in its folder, and the record, which still holds r08's
-figures. Open: setup -16.0 ps at SS on one scan feed into tile 6, hold -31.4 ps at
-FF on one path from the centre stage into row 2, port skew 99.1 ps at SS (3 of
-1,621 port registers over 50 ps), clock-pin slew 93.0 ps at TT (80 of 5,730 pins
-over 60 ps), and the mutants. The causes read on r24's routes were fixed in the
-next runs: scan feeds on low metal (f014975), a gate tapped across a tile
-(a38619f), far clusters (c6ee66b), a register alone beside another cluster's
-buffer (359394c).
+**Top.** r27 is r26's routed top through the routed ECO of 108df50, whose clock
+balance keeps each cluster's own buffer. It ran in a fresh clone of main with a
+copy of r26's build folder, where make found every stage up to the detailed route
+built from the same inputs (`runs/records/r27-routed-balance.rst`). Its sign-off
+(`signoff run --record`, after the tile's) ended **SIGNOFF OPEN kidwelly_acq** with
+27 checks passed: slack (setup +4.5 ps at SS, hold +1.5 ps at FF), clocks (the port
+registers within 50 ps of their mean at every corner, clock-pin slew 41.0 ps at TT;
+r26 failed on 74.2 ps), electrical, DRC, LVS, gate-level simulation, equivalence,
+IR drop (1.03%), power (104.5 mW at TT, an estimate on the SRAMs' typical view),
+levels and the rest. The mutants are open: 13 of 20 are caught in control logic
+against a bar of 14, and the seven survivors change no output under any legal input.
 
-r26's top, with those fixes, on 12 threads, has been through its routed ECO and
-not yet through sign-off: global route with no overflow (setup -5.4 ps, hold +4.1
-ps); detailed route with **no violations**; on the extracted routes setup -17.2 ps
-at SS and hold -30.7 ps at FF (r25: -34.2 and -28.3 ps). The routed clock balance
-made setup worse (-67.6 ps) and left 212 of 437 sinks more than 10 ps late: the
-routed tree came late against the tree stage's estimates below the long-wire
-repair's long wires, and a late sink with no pad cannot come earlier. The ECO's
-hold and slew sessions (1,196 cells) and the threshold session (220 cells to SLVT)
-then brought the flow's own report to setup 0.0 ps at SS, hold +0.2 ps at FF, no
-routing violations. Its views were built and loaded, and its sign-off had run its
-timing when r26 was stopped at the end of the session: **the top's slack check
-passed** in both modes at SS, TT and FF (setup +0.2 ps at SS, hold +0.2 ps at FF),
-failing only on its pending row, which is now gone; electrical, equivalence,
-gate-level simulation (20 runs), LVS, IR, power, routing, macros, coverage, design,
-grid and bench passed too. Flat timing missed hold (-46.0 ps at SS). The clocks,
-DRC and mutant checks had not ended; the top's sign-off is
-the next step (`runs/records/r26-release-candidate.rst`). The
-mutants bar in control logic (14 of 20) cannot be met at the top: the seven
-survivors change no output under any legal input (`signoff/pending`). The RTL is
-frozen (`doc/plan.rst`, section RTL freeze). Every known miss stands in
-`signoff/pending` with its figure and cause.
+Open, each with its figure and cause in `signoff/pending`:
+
+- mutants at the top, as above;
+- flat timing of both levels: setup -19.7 ps at SS on one scan feed into tile 6 and
+  hold -0.5 ps at FF from tile 0 into `g_report[0]`, which the top reads at +31.0
+  and +4.8 ps through the tile's timing view (written at zero input slew, without
+  the tile's derates, and with its clock-to-output from the late path alone);
+- the project's clock-slew check at the top: 20 of 9,169 clock pins over 80 ps at
+  SS, none of them a register, on spans of the tree stage's long-wire repair and at
+  the history SRAMs' clock buffers.
+
+The RTL is frozen (`doc/plan.rst`, section RTL freeze).
 
 ## Targets and measured results
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +33.2 ps; top +0.2 ps at sign-off (r26, u_search_best.best_hyp[1]; r24: -16.0 ps); flat -22.6 ps (r26) | r26*; r26*; r26* |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +9.7 ps at FF; top +0.2 ps at FF, +4.8 ps at SS, +5.6 ps at TT at sign-off (r26; r24: -31.4 ps); flat -46.0 ps at SS, -18.0 ps at FF (r26; tap_data and scan inputs, see `signoff/pending`) | r26*; r26*; r26* |
-| clock port skew | port registers within 50 ps of the mean | tile 35.2 ps at SS (sign-off); top 99.1 ps at SS at sign-off (3 of 1,621 over 50 ps; u_gather.feed_data[158]), r23: 97.3 ps (17 over) | r26*; r24*; r23* |
-| clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 49.1 ps at TT (sign-off), and no pin over 80 ps at any corner (`flow/checks/clock_slew.tcl`, 1.7 ps of margin at SS); top 93.0 ps at TT at sign-off (80 of 5,730 over 60 ps); at TT 51 of 9,881 clock pins over 80 ps on r24's final top, worst 228.3 ps (a tap wire round a tile) | r26*; r24* |
+| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +33.2 ps; top +4.5 ps at sign-off (r26: +0.2 ps); flat -19.7 ps (one scan feed through tile 6's timing view, see `signoff/pending`) | r26*; r27*; r27* |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +9.7 ps at FF; top +1.5 ps at FF, +4.8 ps at SS, +5.2 ps at TT at sign-off; flat -0.5 ps at FF (tile 0 into `g_report[0]`), +4.8 ps at SS | r26*; r27*; r27* |
+| clock port skew | port registers within 50 ps of the mean | tile 35.2 ps at SS (sign-off); top within 50 ps at every corner (sign-off; r26: 37.8 ps at SS), r24: 99.1 ps | r26*; r27*; r24* |
+| clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 49.1 ps at TT (sign-off), and no pin over 80 ps at any corner (`flow/checks/clock_slew.tcl`, 1.7 ps of margin at SS); top 41.0 ps at TT at sign-off (u_centre.feed_data[25]) (r26: 74.2 ps, 384 of 5,730 over 60 ps); 20 of 9,169 clock pins over 80 ps at SS, none a register's, worst 154.3 ps (`flow/checks/clock_slew.tcl`, r26: 467) | r26*; r27* |
 | throughput | at most 528 cycles a pass | 528 cycles a pass, 176 hypotheses a pass in the workload (192 in a full pass at 24 slots) | bench workload, r12 |
 | tile size | about 24,000 cells (ceiling 48,000) | 33,375 synthesized, 35,167 routed, at SLOTS = 24 | r26* |
-| top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized; 43,834 routed in r24 (43,586 in r21) | r04; r24*; r21* |
+| top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized; 42,430 routed | r04; r27* |
 | tile outline and utilization | near-square at 52% | 90.3 x 107.9 um (1.20, 9,745.9 um2), 52.8% in the floorplan (held there, at most 53%), 54.9% routed | r21 |
 | top outline and channels | 2:1, channels at most 12 um | 250.0 x 500.0 um, channels 11.5 and 12.0 um | r05, 37a0fde |
-| SLVT share | at most 28% of cells at each level | tile 16.8% routed, top 6.5% | r26*; r24* |
-| scan chains | at most 300 flops, one clock each | tile 24 chains of 225 or 226; top 23 clk_core chains of 245 or 246 and one clk_cfg chain of 93 | r26*; r24* |
-| static IR drop | 1% in the tile, 2% at the top | tile 0.25%; top passes (fed at its 12 M9 pins, tiles' current not included) | r21; r21* |
+| SLVT share | at most 28% of cells at each level | tile 16.8% routed, top 6.6% | r26*; r27* |
+| scan chains | at most 300 flops, one clock each | tile 24 chains of 225 or 226; top 23 clk_core chains of 245 or 246 and one clk_cfg chain of 93 | r26*; r27* |
+| static IR drop | 1% in the tile, 2% at the top | tile 0.26%; top 1.03% on VDD, 7.2 mV (fed at its 12 M9 pins, with the whole block's power) | r26*; r27* |
 | tile power | reported | 7.24 mW at TT from the workload | r26* |
 | bit slices | every register within 1 um of its site | 2,016 registers, none moved, on the routed tile | r26* |
-| mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 13 of 20 in control logic (open, the seven survivors argued in `signoff/pending`) | r21; r21* |
+| mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 13 of 20 in control logic, 26 of 30 over all (open, the seven survivors argued in `signoff/pending`) | r21; r27* |
 | coverage | 90% of lines and branches | tile 100% lines, 99.0% branches; top 99.8% and 99.8% | r21; c2f08c2 |
-| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS in `make -j2 signoff`; top: r26's sign-off stopped with slack, LVS, gatesim, equivalence, electrical and IR passed (clocks, DRC and mutants not ended); SIGNOFF FAIL at r24's sign-off (electrical on a stale pending row, levels with no tile run in its folder, record on r08's figures; slack, clocks and mutants open; DRC, LVS, gatesim and equivalence clean) | r26*; r24* |
+| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS in `make -j2 signoff`; top SIGNOFF OPEN, 27 checks passed and the mutants open (r26: SIGNOFF FAIL on the record, clocks open) | r26*; r27* |
 
 The tile's figures marked r26* come from `signoff run` and the project's own checks
 in r26's `make -j2 signoff` (restarted three times with later commits pulled in, the
 tile's stages from its detailed route on at 23ac39a); the rows marked r21 come from
-r21's `make signoff`. The
-top's figures marked r24* come from `signoff run` on r24's top and the flow's final
-report (`runs/records/r24-routed-feeds-and-taps.rst`); those marked r21* from
-`signoff run`, `make flat-timing` and `make checks-kidwelly_acq` on r21's top, and
-r23* from d1bc785's routed ECO on a copy of r21's detailed route
-(`runs/records/r23-routed-clock-balance.rst`). A star marks a run that took commits
-pulled in while it ran, or ran its last stages by hand; `runs/runs.rst` says which,
-and lists every run.
+r21's `make signoff`. The top's figures marked r27* come from `signoff run
+--record`, `make flat-timing` and `make checks-kidwelly_acq` on r27's top, r26's
+routed top through the routed ECO of 108df50 (`runs/records/r27-routed-balance.rst`).
+A star marks a run that took commits pulled in while it ran, reused another run's
+stages, or ran its last stages by hand; `runs/runs.rst` says which, and lists every
+run.
 
 ## Using the repository
 
