@@ -40,6 +40,15 @@ set_timing_derate -late 1.05
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_*]
 
+# Derate the tiles' clock to output beyond the rest. Their timing views give
+# it from the tiles' latest path alone: against the tiles' own timing with
+# its derates, the earliest path of an output came down to 0.870 of the
+# view's value at SS and 0.878 at FF, and the latest up to 1.0525 (r26's
+# tile, views at their slew budgets). In flat timing no cell of that name is
+# read, and the tiles' cells take the derates above.
+set_timing_derate -early 0.87 -cell_delay [get_lib_cells */acq_tile]
+set_timing_derate -late 1.06 -cell_delay [get_lib_cells */acq_tile]
+
 # Drivers and loads
 # Leave the drivers out while the flow writes timing views, because
 # write_timing_model adds the clock port's driver to every arc.

@@ -17,7 +17,7 @@ $$($(1)_LEF): $(BUILD)/$(1)/abstract_lef.stamp
 	@echo "abstract: $(1)"
 	@$$($(1)_VIEW_ENV) $$(call run,$(BUILD)/$(1)/logs/abstract_lef.log,$(OPENROAD) flow/scripts/abstract_lef.tcl)
 
-$(BUILD)/$(1)/abstract_liberty.stamp: $(BUILD)/$(1)/$(ABSTRACT_SOURCE).odb $(BUILD)/$(1)/6_final.spef flow/scripts/abstract_liberty.tcl $$(SDC_$(1)) $$($(1)_CONFIG) $(LIB_DIR)/.unpacked FORCE
+$(BUILD)/$(1)/abstract_liberty.stamp: $(BUILD)/$(1)/$(ABSTRACT_SOURCE).odb $(BUILD)/$(1)/6_final.spef flow/scripts/abstract_liberty.tcl flow/config/$(1).views.tcl $$(SDC_$(1)) $$($(1)_CONFIG) $(LIB_DIR)/.unpacked FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 # One session a corner

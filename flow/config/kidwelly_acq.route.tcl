@@ -23,7 +23,10 @@ set cts_arguments -no_insertion_delay
 set cts_before_script flow/scripts/cts_top_before.tcl
 set cts_after_script flow/scripts/cts_top_after.tcl
 set balance_clock clk_core
-set sram_gate_buffer BUFx4_ASAP7_75t_L
+# The buffer before each SRAM's clock pin (25 fF): a BUFx4 gave 85 ps at SS
+set sram_gate_buffer BUFx12_ASAP7_75t_L
+# The buffer at the clock port, ahead of both trees
+set clock_port_buffer BUFx16f_ASAP7_75t_L
 set gate_tap_port 0
 set gate_tap_distance 100
 set tile_tree_root {INVx6_ASAP7_75t_L INVx13_ASAP7_75t_L}

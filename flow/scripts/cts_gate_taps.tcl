@@ -188,7 +188,9 @@ proc balance_hop_connect {iterm tap} {
   $iterm connect $net
   return $hops
 }
-set ::hop_count 0
+if {![info exists ::hop_count]} {
+  set ::hop_count 0
+}
 
 # Find the latest tap within reach of a pin that arrives a tolerance before
 # it is wanted, since padding can only delay, and no more than the padding
@@ -248,21 +250,35 @@ proc balance_remove_unloaded {} {
   }
 }
 
-# Gather the sinks: each gate with its registers, each cluster with its own
-set sink_groups [dict create]
-foreach sink $sinks {
-  dict set sink_groups $sink $sink_pins($sink)
+# Gather the sinks: each gate with its registers, each cluster with its own.
+# Sourced again after the SRAM attach (cts_top_after.tcl), the script keeps
+# the sinks, pads and pad steps of its first run.
+if {![info exists sink_groups]} {
+  set sink_groups [dict create]
+  foreach sink $sinks {
+    dict set sink_groups $sink $sink_pins($sink)
+  }
+  dict for {sink registers} [balance_clusters] {
+    dict set sink_groups $sink $registers
+  }
+  set pad_count 0
+  set pad_steps [dict create]
+  set pad_changes [dict create]
 }
-dict for {sink registers} [balance_clusters] {
-  dict set sink_groups $sink $registers
+
+# The slow corner's target follows the tiles' latest port registers, as the
+# fast one does: in r26's tree stage it stayed where cts_balance.tcl had put
+# it, while five top sinks hung on the tiles' trunk moved the tiles' port
+# registers 11 ps later.
+proc balance_slow_target {} {
+  global balance_blocks
+  return [tcl::mathfunc::max {*}[lmap pin $balance_blocks {balance_sink_arrival $pin}]]
 }
-set pad_count 0
-set pad_steps [dict create]
-set pad_changes [dict create]
 for {set pass 1} {$pass <= $top_balance_passes + $top_balance_settle_passes} {incr pass} {
   # The last passes only add and take off pads, which move no other sink
   set allow_moves [expr {$pass <= $top_balance_passes}]
   set next_changes [dict create]
+  set target [balance_slow_target]
   set fast_target [balance_fast_target]
   set lates [dict create]
   dict for {sink registers} $sink_groups {
@@ -346,12 +362,19 @@ for {set pass 1} {$pass <= $top_balance_passes + $top_balance_settle_passes} {in
   }
   set pad_changes $next_changes
   set removed [balance_remove_unloaded]
+  # Legalize the new pads and repeaters before the next pass measures them.
+  # In r26's tree stage the first legalization after the balance moved 73
+  # clock cells by more than 5 um (long-wire repeaters set on the tiles, up
+  # to 47.9 um), and the sinks more than 10 ps off the target went from 5
+  # to 64.
+  detailed_placement
   estimate_parasitics -placement
   puts [format "clock top balance: pass %d, %d sinks, worst %+.1f ps before it; %d moved to earlier taps through %d repeaters, %d buffers added, %d removed, %d late with no tap; %d unloaded tree buffers removed" \
     $pass [dict size $lates] $worst $moved $hops_added $padded $unpadded $stuck $removed]
 }
 
 # Report the spread of the sinks left
+set target [balance_slow_target]
 set fast_target [balance_fast_target]
 set worst 0.0
 set off 0

@@ -9,7 +9,37 @@ repair_clock_nets -max_wire_length $clock_max_wire
 source flow/scripts/cts_leaf_split.tcl
 
 source flow/scripts/cts_tile_tree.tcl
+
+# Drive the clock port's net from a strong buffer at the port. The port's
+# driver is modelled as a BUFx2 (the constraints' set_driving_cell), and in
+# r27 it drove 45 um of wire to the trees' roots, 103.4 ps of slew at
+# tile_clock_root/A at SS. A buffer there delays both trees alike.
+set units [$block getDbUnitsPerMicron]
+set clock_term [$block findBTerm $balance_clock]
+set term_box [$clock_term getBBox]
+set core_box [$block getCoreArea]
+set drive_x [expr {max([$core_box xMin], min([$core_box xMax], ([$term_box xMin] + [$term_box xMax]) / 2)) / double($units)}]
+set drive_y [expr {max([$core_box yMin], min([$core_box yMax], ([$term_box yMin] + [$term_box yMax]) / 2)) / double($units)}]
+insert_buffer -net [sta::find_net [[$clock_term getNet] getName]] -buffer_cell $clock_port_buffer \
+  -location [list $drive_x $drive_y] -buffer_name clock_port_drive -net_name clock_port_drive
+# insert_buffer numbers the names it is given: find the buffer by the port's net
+set port_loads [[$clock_term getNet] getITerms]
+if {[llength $port_loads] != 1} {
+  error "clock tree: the clock port drives [llength $port_loads] pins after its buffer went in"
+}
+set port_drive [[lindex $port_loads 0] getInst]
+$port_drive rename clock_port_drive
+[[$port_drive findITerm Y] getNet] setSigType CLOCK
+puts [format "clock tree: %s drives the clock port's loads from (%.1f, %.1f) um" $clock_port_buffer $drive_x $drive_y]
+
+# Legalize the long-wire buffers, leaf buffers, tiles' tree and moved gates
+# before anything is measured. In r26's tree stage the balance measured them
+# where the tree builder and repair had set them, some on the tiles, and the
+# first legalization after it moved 73 clock cells more than 5 um.
+detailed_placement
 source flow/scripts/cts_balance.tcl
+detailed_placement
+estimate_parasitics -placement
 source flow/scripts/cts_gate_taps.tcl
 
 # Report the gates left off the target
@@ -20,10 +50,58 @@ foreach sink $sinks {
   }
 }
 
-# Drive each SRAM clock pin from a buffer beside its gate, and hang the gate on the tree
+# Move each SRAM's clock gate beside the SRAM's clock pin, drive the pin from
+# a buffer there, and hang the gate on the tree. Left where placement put it,
+# u_history_0's gate drove 60 um of wire to its SRAM in r27 (107.5 ps at the
+# pin at SS), and a BUFx4 gave 85 ps even beside the pin (25 fF of clock pin).
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq "NULL"} {
-    balance_buffer_gate $inst $sram_gate_buffer
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne "NULL"} {
+    continue
+  }
+  set sram_clock ""
+  foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$pin isInputSignal] && [[[$pin getInst] getMaster] isBlock]} {
+      set sram_clock $pin
+    }
+  }
+  if {$sram_clock eq ""} {
+    error "clock tree: [$inst getName] drives no SRAM clock pin"
+  }
+  set box [$sram_clock getBBox]
+  set macro_box [[$sram_clock getInst] getBBox]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$box xMax]} {
+    set gate_x [expr {[$macro_box xMin] - 4 * $units}]
+  } else {
+    set gate_x [expr {[$macro_box xMax] + 2 * $units}]
+  }
+  $inst setLocation $gate_x $pin_y
+  balance_buffer_gate $inst $sram_gate_buffer
+  puts [format "clock tree: %s beside %s/clk at (%.1f, %.1f) um" [$inst getName] \
+    [[$sram_clock getInst] getName] [expr {$gate_x / double($units)}] [expr {$pin_y / double($units)}]]
+}
+set balance_target $target
+source flow/scripts/cts_macros_attach.tcl
+# The attach script names its own target
+set target $balance_target
+
+# Settle the sinks again with pads alone, since the gates load the taps that
+# they hang on: in r26's tree stage the attach took 16 sinks more than 10 ps
+# off the target on estimates.
+set moving_passes $top_balance_passes
+set top_balance_passes 0
+source flow/scripts/cts_gate_taps.tcl
+set top_balance_passes $moving_passes
+
+# Fix every cell of the register and tile trees in place, so that the
+# legalizations after this stage do not move the balanced tree
+# (leaf_clock_nets comes from cts_leaf_split.tcl)
+set fixed 0
+foreach net [leaf_clock_nets [[$block findBTerm $balance_clock] getNet]] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    [$driver getInst] setPlacementStatus FIRM
+    incr fixed
   }
 }
-source flow/scripts/cts_macros_attach.tcl
+puts "clock tree: $fixed clock cells fixed in place"
