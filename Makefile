@@ -169,7 +169,7 @@ CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds
 # the routes), so it and its procedures are inputs of the top's ECO only.
 ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_procs.tcl
 acq_tile_ECO_SCRIPTS := $(ECO_SCRIPTS)
-kidwelly_acq_ECO_SCRIPTS := flow/scripts/eco_clock.tcl flow/scripts/clock_balance_procs.tcl $(ECO_SCRIPTS)
+kidwelly_acq_ECO_SCRIPTS := flow/scripts/eco_clock.tcl flow/scripts/clock_balance_procs.tcl flow/scripts/clock_top_procs.tcl $(ECO_SCRIPTS)
 
 # Tile
 acq_tile_CTS_SCRIPTS := flow/scripts/cts_balance.tcl flow/scripts/clock_balance_procs.tcl
@@ -192,7 +192,7 @@ TILE_LATENCY := $(foreach corner,SS TT FF,$(BUILD)/acq_tile/clock_latency_$(corn
 TOP_LATENCY := $(foreach corner,SS TT FF,$(BUILD)/kidwelly_acq/clock_latency_$(corner).tcl)
 kidwelly_acq_CTS_SCRIPTS := flow/scripts/cts_macros_detach.tcl flow/scripts/cts_macros_attach.tcl \
   flow/scripts/cts_balance.tcl flow/scripts/clock_balance_procs.tcl flow/scripts/cts_gate_taps.tcl flow/scripts/cts_tile_tree.tcl flow/scripts/cts_top_before.tcl flow/scripts/cts_top_after.tcl \
-  flow/scripts/cts_leaf_split.tcl \
+  flow/scripts/cts_leaf_split.tcl flow/scripts/clock_top_procs.tcl \
   $(TILE_LATENCY)
 kidwelly_acq_GDS := $(CELL_GDS) $(BUILD)/acq_tile/6_final.gds
 # The kit's SRAMs come with an abstract and no layout

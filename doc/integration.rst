@@ -209,7 +209,9 @@ register port's flops.
 
 The block's own constraints limit the slew on its clock paths to 80 ps. Drive each
 clock pin with a sharp edge, at least as strong as the ``BUFx2_ASAP7_75t_R`` that its
-timing assumes.
+timing assumes, and within the clock pins' ``max_transition`` in the timing views
+(section Hand-off views). A ``BUFx16f`` at the ``clk_core`` pin drives both the
+register tree and the tiles' tree.
 
 
 Resets
@@ -355,8 +357,23 @@ size and checksum, and marks the files that rest on the typical-only SRAM model.
      - ``func``, ``shift``
    * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - Timing views with the clock tree propagated, each written in a session
-       with its corner alone and from constraints without port drivers.
+       with its corner alone and from constraints without port drivers. Each
+       input carries its slew budget as ``max_transition``, and its setup and
+       hold values are measured at that budget with the level's derates.
      - SS, TT, FF
+
+Each timing view gives every input check at one slew, so the view holds only
+while the slew at the pin stays within the pin's ``max_transition``: 80 ps at SS and
+TT and 50 ps at FF on every data input of ``kidwelly_acq``, and 40 ps at SS and TT
+and 30 ps at FF on ``clk_core`` and ``clk_cfg``. Setup is measured with the data at
+that budget and the capturing clock at its least slew (20 ps at SS, 12 ps at TT and
+FF), hold with the data at zero slew and the clock at its budget, and both with the
+block's 0.95 and 1.05 derates, which ``write_timing_model`` leaves out. The views'
+clock-to-output values come from the latest path to each output. The earliest path
+is shorter: for the tile, as low as 0.870 of the view's value at SS and 0.878 at FF
+(r26), so the top's constraints derate the tile's view by 0.87 for early and 1.06
+for late paths. Give ``kidwelly_acq``'s view early and late derates of your own
+that cover the same spread, or time its outputs' hold on the netlist and SPEF.
 
 The SRAM macros have a typical-only Liberty view, which the block's timing derates
 by 10% at every corner. Any timing or power figure that rests on the SRAMs is

@@ -90,6 +90,14 @@ set eco_repair 1
 # balance left 138 sinks more than 10 ps late
 set eco_clock_balance 1
 set eco_clock_pad_step 20
+# Clock-pin slew repair after the balance (eco_clock.tcl): a pin over the
+# target at SS, 10 ps inside the SDC's 80, gets a repeater (BUFx12f) half way
+# to its far loads if they lie over 50 um from their driver, else a stronger
+# driver; two rounds, each routed and extracted
+set clock_slew_target 70
+set clock_slew_span 50
+set clock_slew_repeater BUFx12f_ASAP7_75t_L
+set clock_slew_rounds 2
 
 # Global route capacity by layer
 set routing_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}

@@ -20,16 +20,21 @@ set term_box [$clock_term getBBox]
 set core_box [$block getCoreArea]
 set drive_x [expr {max([$core_box xMin], min([$core_box xMax], ([$term_box xMin] + [$term_box xMax]) / 2)) / double($units)}]
 set drive_y [expr {max([$core_box yMin], min([$core_box yMax], ([$term_box yMin] + [$term_box yMax]) / 2)) / double($units)}]
-insert_buffer -net [sta::find_net [[$clock_term getNet] getName]] -buffer_cell $clock_port_buffer \
-  -location [list $drive_x $drive_y] -buffer_name clock_port_drive -net_name clock_port_drive
-# insert_buffer numbers the names it is given: find the buffer by the port's net
-set port_loads [[$clock_term getNet] getITerms]
-if {[llength $port_loads] != 1} {
-  error "clock tree: the clock port drives [llength $port_loads] pins after its buffer went in"
+# The buffer goes in by the database, since the tree builder's estimates
+# are out of date by now (insert_buffer stopped with EST-0104)
+set port_net [$clock_term getNet]
+set port_loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set port_drive [odb::dbInst_create $block [[ord::get_db] findMaster $clock_port_buffer] clock_port_drive]
+$port_drive setLocation [expr {round($drive_x * $units)}] [expr {round($drive_y * $units)}]
+$port_drive setPlacementStatus PLACED
+set drive_net [odb::dbNet_create $block clock_port_drive]
+$drive_net setSigType CLOCK
+foreach iterm $port_loads {
+  $iterm disconnect
+  $iterm connect $drive_net
 }
-set port_drive [[lindex $port_loads 0] getInst]
-$port_drive rename clock_port_drive
-[[$port_drive findITerm Y] getNet] setSigType CLOCK
+[$port_drive findITerm A] connect $port_net
+[$port_drive findITerm Y] connect $drive_net
 puts [format "clock tree: %s drives the clock port's loads from (%.1f, %.1f) um" $clock_port_buffer $drive_x $drive_y]
 
 # Legalize the long-wire buffers, leaf buffers, tiles' tree and moved gates
@@ -54,6 +59,7 @@ foreach sink $sinks {
 # a buffer there, and hang the gate on the tree. Left where placement put it,
 # u_history_0's gate drove 60 um of wire to its SRAM in r27 (107.5 ps at the
 # pin at SS), and a BUFx4 gave 85 ps even beside the pin (25 fF of clock pin).
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne "NULL"} {
     continue
@@ -76,9 +82,13 @@ foreach inst [$block getInsts] {
     set gate_x [expr {[$macro_box xMax] + 2 * $units}]
   }
   $inst setLocation $gate_x $pin_y
-  balance_buffer_gate $inst $sram_gate_buffer
+  lappend sram_gates $inst
   puts [format "clock tree: %s beside %s/clk at (%.1f, %.1f) um" [$inst getName] \
     [[$sram_clock getInst] getName] [expr {$gate_x / double($units)}] [expr {$pin_y / double($units)}]]
+}
+estimate_parasitics -placement
+foreach inst $sram_gates {
+  balance_buffer_gate $inst $sram_gate_buffer
 }
 set balance_target $target
 source flow/scripts/cts_macros_attach.tcl

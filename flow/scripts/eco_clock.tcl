@@ -419,3 +419,157 @@ eco_save 6_4_clock
 set groups [eco_clock_sinks]
 eco_clock_targets
 eco_clock_report $groups after
+
+# Clock-pin slew on the extracted wires
+# The tree stage repairs its long wires on estimates, and the balance moves
+# sinks after that: r27's routed top had 20 clock pins over the SDC's 80 ps
+# at SS, on long spans round the tiles (wire10003 to wire10002, 123 um,
+# 154.3 ps) and on a repeater that the balance gave two far gates
+# (wire9982 to u_gather's and u_centre's gates, 85 um, 150.5 ps). A net with
+# a pin over the target gets a repeater half way along its route with one
+# bend round the blocks, driving its far loads, if those lie farther than
+# the span; else its driver gets the next size up. Measured at the slow
+# corner, where the limits bind.
+source flow/scripts/clock_top_procs.tcl
+set clock_buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set clock_gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+
+# The clock pins over the target, by net: {net {pin slew ...}}
+proc eco_clock_slew_nets {} {
+  global clock_slew_target
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $clock_slew_target} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      dict lappend nets $net [get_full_name $pin] $slew
+    }
+  }
+  return $nets
+}
+
+# The next size of a cell in a list of sizes, or nothing at the end
+proc eco_clock_next_size {master sizes} {
+  if {![regexp {^([A-Za-z]+x[0-9]+f?)_(.*)$} $master -> size flavour]} {
+    return ""
+  }
+  set step [lsearch -exact $sizes $size]
+  if {$step < 0 || $step == [llength $sizes] - 1} {
+    return ""
+  }
+  return "[lindex $sizes [expr {$step + 1}]]_$flavour"
+}
+
+set units [$block getDbUnitsPerMicron]
+for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
+  set over [eco_clock_slew_nets]
+  set count [tcl::mathop::+ 0 {*}[lmap {net pins} $over {expr {[llength $pins] / 2}}]]
+  puts "eco clock slew: round $round, $count clock pins over $clock_slew_target ps on [dict size $over] nets"
+  if {[dict size $over] == 0} {
+    break
+  }
+  set before [eco_lock]
+  read_guides $build/6_4_clock.guide
+  global_route -start_incremental
+  set changes 0
+  set changed_nets {}
+  dict for {net pins} $over {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts "eco clock slew: [$net getName] is driven by a port and stays over"
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    lassign [$inst getLocation] from_x from_y
+    # The loads over the target, or every load if only the driver's own pin is
+    set names [dict keys $pins]
+    set far {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lappend loads $iterm
+      if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $names} {
+        lappend far $iterm
+      }
+    }
+    if {$far eq {}} {
+      set far $loads
+    }
+    set sum_x 0
+    set sum_y 0
+    set reach 0.0
+    foreach iterm $far {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr sum_x $x
+      incr sum_y $y
+      set reach [expr {max($reach, (abs($x - $from_x) + abs($y - $from_y)) / double($units))}]
+    }
+    set to_x [expr {$sum_x / [llength $far]}]
+    set to_y [expr {$sum_y / [llength $far]}]
+    set worst [tcl::mathfunc::max {*}[dict values $pins]]
+    if {$reach > $clock_slew_span && [regexp {^(BUF|INV|ICG)} $master]} {
+      # A repeater half way along the route round the blocks
+      set corner [balance_route_corner $from_x $from_y $to_x $to_y]
+      if {$corner eq {}} {
+        set corner [list $to_x $from_y]
+      }
+      lassign $corner corner_x corner_y
+      set first [expr {abs($corner_x - $from_x) + abs($corner_y - $from_y)}]
+      set second [expr {abs($to_x - $corner_x) + abs($to_y - $corner_y)}]
+      set half [expr {($first + $second) / 2.0}]
+      if {$half <= $first} {
+        set fraction [expr {$first > 0 ? $half / $first : 0.0}]
+        set x [expr {round($from_x + $fraction * ($corner_x - $from_x))}]
+        set y [expr {round($from_y + $fraction * ($corner_y - $from_y))}]
+      } else {
+        set fraction [expr {$second > 0 ? ($half - $first) / $second : 0.0}]
+        set x [expr {round($corner_x + $fraction * ($to_x - $corner_x))}]
+        set y [expr {round($corner_y + $fraction * ($to_y - $corner_y))}]
+      }
+      set name clkbuf_top_slew_$round\_$changes
+      set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $clock_slew_repeater] $name]
+      $repeater setLocation {*}[balance_outside_blocks $x $y]
+      $repeater setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_clock]
+      $output setSigType CLOCK
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $output
+      foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      lappend changed_nets $net
+      puts [format "eco clock slew: %s, %.1f ps, %d of %d loads up to %.0f um away, on %s" \
+        [$net getName] $worst [llength $far] [llength $loads] $reach $name]
+      incr changes
+      continue
+    }
+    set sizes [expr {[string match ICG* $master] ? $clock_gate_sizes : $clock_buffer_sizes}]
+    set stronger [eco_clock_next_size $master $sizes]
+    if {$stronger eq "" || [[ord::get_db] findMaster $stronger] eq "NULL"} {
+      puts [format "eco clock slew: %s, %.1f ps, driven by %s, has no stronger size and stays over" \
+        [$net getName] $worst $master]
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $stronger]
+    puts [format "eco clock slew: %s, %.1f ps, %s from %s to %s" [$net getName] $worst [$inst getName] $master $stronger]
+    incr changes
+  }
+  if {$changes == 0} {
+    global_route -end_incremental -allow_congestion -guide_file $build/6_4_clock.guide
+    break
+  }
+  eco_route $before "clock slew round $round" $build/6_4_clock.guide $changed_nets
+  eco_save 6_4_clock
+}
+set over [eco_clock_slew_nets]
+puts "eco clock slew: [tcl::mathop::+ 0 {*}[lmap {net pins} $over {expr {[llength $pins] / 2}}]] clock pins over $clock_slew_target ps after the repair"
+eco_clock_report [eco_clock_sinks] "after the slew repair"
