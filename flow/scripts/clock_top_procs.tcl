@@ -65,3 +65,31 @@ proc balance_route_corner {from_x from_y to_x to_y} {
   }
   return {}
 }
+
+# The point a distance along a route from a point through a corner to another
+proc balance_route_point {from_x from_y corner_x corner_y to_x to_y along} {
+  set first [expr {abs($corner_x - $from_x) + abs($corner_y - $from_y)}]
+  if {$along <= $first} {
+    set fraction [expr {$first > 0 ? $along / double($first) : 0.0}]
+    return [list [expr {round($from_x + $fraction * ($corner_x - $from_x))}] \
+      [expr {round($from_y + $fraction * ($corner_y - $from_y))}]]
+  }
+  set second [expr {abs($to_x - $corner_x) + abs($to_y - $corner_y)}]
+  set fraction [expr {$second > 0 ? ($along - $first) / double($second) : 0.0}]
+  return [list [expr {round($corner_x + $fraction * ($to_x - $corner_x))}] \
+    [expr {round($corner_y + $fraction * ($to_y - $corner_y))}]]
+}
+
+# Place a clock buffer out of the blocks, fed from a net, and return its
+# output net
+proc balance_clock_buffer {master name x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation {*}[balance_outside_blocks $x $y]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $output
+}

@@ -101,25 +101,9 @@ proc balance_hop_connect {iterm tap} {
   set net $tap
   for {set hop 1} {$hop <= $hops} {incr hop} {
     set along [expr {double($hop) / ($hops + 1) * $length}]
-    if {$along <= $first} {
-      set fraction [expr {$first > 0 ? $along / $first : 0.0}]
-      set hop_x [expr {round($from_x + $fraction * ($corner_x - $from_x))}]
-      set hop_y [expr {round($from_y + $fraction * ($corner_y - $from_y))}]
-    } else {
-      set fraction [expr {$second > 0 ? ($along - $first) / $second : 0.0}]
-      set hop_x [expr {round($corner_x + $fraction * ($to_x - $corner_x))}]
-      set hop_y [expr {round($corner_y + $fraction * ($to_y - $corner_y))}]
-    }
-    set name clkbuf_top_hop_$::hop_count
+    lassign [balance_route_point $from_x $from_y $corner_x $corner_y $to_x $to_y $along] hop_x hop_y
+    set net [balance_clock_buffer $clock_leaf_buffer clkbuf_top_hop_$::hop_count $hop_x $hop_y $net]
     incr ::hop_count
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $clock_leaf_buffer] $name]
-    $inst setLocation {*}[balance_outside_blocks $hop_x $hop_y]
-    $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_clock]
-    $output setSigType CLOCK
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $output
-    set net $output
   }
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect

@@ -522,26 +522,10 @@ for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
         set corner [list $to_x $from_y]
       }
       lassign $corner corner_x corner_y
-      set first [expr {abs($corner_x - $from_x) + abs($corner_y - $from_y)}]
-      set second [expr {abs($to_x - $corner_x) + abs($to_y - $corner_y)}]
-      set half [expr {($first + $second) / 2.0}]
-      if {$half <= $first} {
-        set fraction [expr {$first > 0 ? $half / $first : 0.0}]
-        set x [expr {round($from_x + $fraction * ($corner_x - $from_x))}]
-        set y [expr {round($from_y + $fraction * ($corner_y - $from_y))}]
-      } else {
-        set fraction [expr {$second > 0 ? ($half - $first) / $second : 0.0}]
-        set x [expr {round($corner_x + $fraction * ($to_x - $corner_x))}]
-        set y [expr {round($corner_y + $fraction * ($to_y - $corner_y))}]
-      }
+      set length [expr {abs($corner_x - $from_x) + abs($corner_y - $from_y) + abs($to_x - $corner_x) + abs($to_y - $corner_y)}]
+      lassign [balance_route_point $from_x $from_y $corner_x $corner_y $to_x $to_y [expr {$length / 2.0}]] x y
       set name clkbuf_top_slew_$round\_$changes
-      set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $clock_slew_repeater] $name]
-      $repeater setLocation {*}[balance_outside_blocks $x $y]
-      $repeater setPlacementStatus PLACED
-      set output [odb::dbNet_create $block ${name}_clock]
-      $output setSigType CLOCK
-      [$repeater findITerm A] connect $net
-      [$repeater findITerm Y] connect $output
+      set output [balance_clock_buffer $clock_slew_repeater $name $x $y $net]
       foreach iterm $far {
         $iterm disconnect
         $iterm connect $output
