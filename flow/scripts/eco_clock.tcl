@@ -451,16 +451,19 @@ proc eco_clock_slew_nets {} {
   return $nets
 }
 
-# The next size of a cell in a list of sizes, or nothing at the end
+# The weakest size in a list with half as much drive again as a cell's, or
+# nothing: one step of the list (BUFx4 to BUFx4f) barely moves the slew
 proc eco_clock_next_size {master sizes} {
-  if {![regexp {^([A-Za-z]+x[0-9]+f?)_(.*)$} $master -> size flavour]} {
+  if {![regexp {^([A-Za-z]+)x([0-9]+)[a-z0-9]*_(.*)$} $master -> family strength flavour]} {
     return ""
   }
-  set step [lsearch -exact $sizes $size]
-  if {$step < 0 || $step == [llength $sizes] - 1} {
-    return ""
+  foreach size $sizes {
+    regexp {x([0-9]+)} $size -> drive
+    if {$drive >= 1.5 * $strength} {
+      return "${size}_$flavour"
+    }
   }
-  return "[lindex $sizes [expr {$step + 1}]]_$flavour"
+  return ""
 }
 
 set units [$block getDbUnitsPerMicron]
