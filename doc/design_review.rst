@@ -174,11 +174,14 @@ case in parentheses.
        ``u_history_0.u_gate.u_icg/GCLK`` at TT, against 80 ps.
      - medium
      - A buffer between the gate and the macro clock pin, placed at the pin by the
-       tree script. Its delay is counted in the lead tap.
+       tree script. Its delay is counted in the lead tap. Since 46d24d9 the gate
+       moves beside its SRAM's clock pin and the buffer is a ``BUFx12``, for the
+       pin's 25 fF.
      - Clock-slew check at every corner (``flow/checks/clock_slew.tcl``). It fails
        in r27: the buffers are in, but a ``BUFx4`` reaches ``u_history_0``'s clock
-       pin at 107.5 ps at SS and 82.7 ps at TT, and the other SRAMs' buffers put
-       out 84.6 to 86.3 ps at SS (open, ``signoff/pending``)
+       pin at 107.5 ps at SS and 82.7 ps at TT (its gate 60 um from the pin), and
+       the other SRAMs' buffers put out 84.6 to 86.3 ps at SS. r28 runs with the
+       ``BUFx12`` beside each pin; not yet measured (open, ``signoff/pending``)
    * - R8
      - The pass timeline of the plan had every metric final at ``T + 14`` and the
        snapshot at ``T + 15``. The squarer lane has five stages, and with the visit

@@ -53,6 +53,10 @@ r26    5a4948d*  top     routed ECO       0.0       0       +0.2      0         
 r26    957ef23*  top     sign-off         +0.2      0       +0.2      0         0     42,605 cells; make -j2 -k signoff again in r26's clone; slack, DRC, LVS, electrical and levels pass; port skew 37.8 ps; FAIL record; OPEN clocks (slew 74.2 ps at TT), mutants
 r26    e8bca35   both    flat timing      -21.2     -46     -0.3      n/a       n/a   both levels flat against the top's own reference registers; within 1.5 ps of the top's sign-off but on two paths through the tile's timing view
 r27    108df50*  top     sign-off         +4.5      0       +1.5      0         0     42,430 cells; r26's routes, routed ECO of 108df50 (no cluster loses its buffer); slack, clocks, DRC, LVS, levels pass; SIGNOFF OPEN (mutants only), figures recorded
+r27b   135e2bb   top     routed balance   -57.9     n/a     -27.7     0         n/a   eco_clock.tcl with the clock-slew repair by hand on a copy of r27's detailed route, 3 threads: clock pins over 70 ps at SS 42 to 6, sinks off 210 to 174
+r28    7bbb40e*  tile    sign-off         +33.2     0       +9.7      0         0     r26's tile, views at slew budgets with checks measured again under the derates (46d24d9); SIGNOFF PASS; own checks all pass
+r28    7bbb40e*  top     global route     -34.8     -342    +4.2      0         n/a   42,223 cells; every stage on the new views; tree legalized while balanced, 0 of 162 sinks off at its balance; scan feeds into tile 6 worst
+r28    7bbb40e*  top     detailed route   n/a       n/a     n/a       n/a       23    did not converge: shorts of two tile 7 scan feeds on M6 over tile 5; routed ECO running when this was written
 =====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit. r11
@@ -100,6 +104,11 @@ again at e8bca35. r27 is a fresh clone of 108df50 with a copy of r26's build
 folder, where make ran the top's routed ECO, final stage and views; both levels'
 sign-offs and the top's flat timing and own checks then ran by hand with make's
 commands, the top's with ``--record`` (``records/r27-routed-balance.rst``).
+r27b ran 135e2bb's ``eco_clock.tcl`` by hand on a copy of r27's detailed route. r28
+is a fresh clone of 46d24d9 with a copy of r27's build folder, started as ``make -j2
+-k signoff``; its top stopped in the tree stage and ran again from there as ``make
+-j1 views-top`` at e5add78, pulled to 7bbb40e before the routed ECO, so that every
+stage ran on 7bbb40e's inputs (``records/r28-bounded-views.rst``).
 r14's tile ran to its detailed route at 1b267b8 and from its routed ECO on at
 894c5d2, pulled into the checkout while it ran; r15 ran the top only, in a copy of
 r14's build folder with make's ``-o`` keeping the tile and the top's synthesis
@@ -133,3 +142,4 @@ Records
 - ``records/r24-routed-feeds-and-taps.rst``: r24's top signed off, the scan feeds' layers, taps across the tiles, far and nested clusters, setup recovery by threshold, and r25.
 - ``records/r26-release-candidate.rst``: r25a and r26, the routed balance at 20 ps a pad, the short at tile 5, the tree's crossings, the tile signed off in the release run's candidate, the top's first sign-off with slack, DRC, LVS and levels clean, flat timing against the top's reference and the tile view's optimism.
 - ``records/r27-routed-balance.rst``: r27, the routed balance that keeps each cluster's buffer, and the top's clocks check passed.
+- ``records/r28-bounded-views.rst``: r27b and r28, the tile's views at slew budgets, the top's tree legalized while balanced, the SRAM and port clock buffers and the routed clock-slew repair.

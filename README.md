@@ -42,6 +42,15 @@ Open, each with its figure and cause in `signoff/pending`:
   SS, none of them a register, on spans of the tree stage's long-wire repair and at
   the history SRAMs' clock buffers.
 
+The flow has since been changed at both causes, and the figures above are r27's:
+the tile's views take each input at a slew budget with its checks measured again
+under the derates, the top's constraints derate the tile's view by 0.87 early and
+1.06 late, the top's tree is legalized while it is balanced, the SRAMs' clock gates
+stand beside their pins with a `BUFx12`, a `BUFx16f` drives the clock port, and the
+routed ECO repairs clock-pin slew after its balance. r28 runs the top with all of
+it on the same tile (whose sign-off on the new views passes again) and had not
+reached its final stage when this was written (`runs/records/r28-bounded-views.rst`).
+
 The RTL is frozen (`doc/plan.rst`, section RTL freeze).
 
 ## Targets and measured results
