@@ -143,3 +143,38 @@ second round put one half way again. A route through the row gap above the tile
 would place them better; that is not written. The step of one place along the
 sizes list barely moved the SRAM buffers (86.3 to 84.3 ps after two steps), which
 is why 7bbb40e grows a driver by half again.
+
+r28's routed ECO, as far as it went in this session
+---------------------------------------------------
+
+The routed balance (``eco_clock.tcl``), then the first round of the slew repair::
+
+    eco clock: before, 450 sinks, 276 more than 10 ps from the target 559.0 ps (SS) and 332.2 ps (FF), 106 of them early, blended, worst -83.0 ps
+    eco clock: 460 pads added, 23 taken off, 21 late sinks with no pad to take off
+    eco: clock balance, 2 nets in violations of 6_3_route_drc.rpt to route again: scan_feed_7_in_4_2_net9900 scan_feed_7_out_3_1_net9968
+    eco clock: after, 460 sinks, 197 more than 10 ps from the target 559.7 ps (SS) and 332.8 ps (FF), 11 of them early, blended, worst +46.5 ps
+    eco clock: after, setup -50.1 ps (SS), hold -30.5 ps (FF)
+    eco clock slew: round 1, 6 clock pins over 70 ps on 3 nets
+    eco clock slew: net11216, 88.0 ps, 2 of 3 loads up to 114 um away, on clkbuf_top_slew_1_0
+    eco clock slew: clkbuf_top_hop_7_clock, 87.4 ps, 2 of 2 loads up to 119 um away, on clkbuf_top_slew_1_1
+    eco clock slew: net11226, 81.8 ps, 1 of 1 loads up to 111 um away, on clkbuf_top_slew_1_2
+
+On r28's tree, then, six clock pins stood over 70 ps at SS after the routed balance,
+the worst 88.0 ps, against 42 (the worst 152.9 ps) on r27's; the port buffer, the
+SRAM buffers and the legalized tree took out the rest before any repair. The
+balance left 197 of 460 sinks more than 10 ps off, the worst +46.5 ps (r27: 210 of
+437, +87.2 ps).
+
+The balance's detailed route ended again on 23 violations, the same two tile 7 scan
+feeds: ``scan_feed_7_in_4_2_net9900`` short to the top's M6 obstruction over tile 5
+(13 markers) and to its VDD and VSS (8), at x = 217.6 to 219.1 um. Their global
+route is one M7 column over the tile (217.7 to 219.5 um, three feeds in adjacent
+columns, where r27 had one); the M7 straps over the tiles drop through V6 to the
+tiles' M6 supply pins, and a feed beside such a strap jogs to M6, as in r25. Each
+routed ECO session routes them again, and so far each ends on them: left so, the
+top fails DRC. Not mended: the feeds' repeaters need places whose M7 columns clear
+the straps and their vias.
+
+The run was still in the first round's route when this record was written, and
+it goes on in the clone; its tree, route and balance figures above are final,
+nothing after them is.

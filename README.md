@@ -50,6 +50,9 @@ stand beside their pins with a `BUFx12`, a `BUFx16f` drives the clock port, and 
 routed ECO repairs clock-pin slew after its balance. r28 runs the top with all of
 it on the same tile (whose sign-off on the new views passes again) and had not
 reached its final stage when this was written (`runs/records/r28-bounded-views.rst`).
+After its routed balance only six clock pins stood over 70 ps at SS (r27: 42), but
+its detailed route ended on 23 shorts of two scan feeds beside an M7 strap over
+tile 5, which its routed ECO has not cleared so far.
 
 The RTL is frozen (`doc/plan.rst`, section RTL freeze).
 
