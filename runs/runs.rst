@@ -57,7 +57,7 @@ r27b   135e2bb   top     routed balance   -57.9     n/a     -27.7     0         
 r28    7bbb40e*  tile    sign-off         +33.2     0       +9.7      0         0     r26's tile, views at slew budgets with checks measured again under the derates (46d24d9); SIGNOFF PASS; own checks all pass
 r28    7bbb40e*  top     global route     -34.8     -342    +4.2      0         n/a   42,223 cells; every stage on the new views; tree legalized while balanced, 0 of 162 sinks off at its balance; scan feeds into tile 6 worst
 r28    7bbb40e*  top     detailed route   n/a       n/a     n/a       n/a       23    did not converge: shorts of two tile 7 scan feeds on M6 over tile 5; routed ECO running when this was written
-r28    7bbb40e*  top     routed balance   -50.1     n/a     -30.5     0         23    460 pads; 197 of 460 sinks off (worst +46.5 ps); 6 clock pins over 70 ps at SS before the slew repair (r27: 42); the two feeds' shorts stay; ECO still running
+r28    7bbb40e*  top     routed balance   -50.1     n/a     -30.5     0         23    460 pads; 197 of 460 sinks off (worst +46.5 ps); 6 clock pins over 70 ps at SS before the slew repair (r27: 42); the two feeds' shorts stay; stopped in the first slew round's route
 =====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit. r11

@@ -175,6 +175,9 @@ routed ECO session routes them again, and so far each ends on them: left so, the
 top fails DRC. Not mended: the feeds' repeaters need places whose M7 columns clear
 the straps and their vias.
 
-The run was still in the first round's route when this record was written, and
-it goes on in the clone; its tree, route and balance figures above are final,
-nothing after them is.
+The run was stopped in the first round's route, at the end of the session's time
+for runs; its tree, route and balance figures above are final, and nothing after
+them was measured: not the slew repair's result, the timing ECO, the final stage,
+the views, the top's sign-off, its own checks or flat timing. The clone's build
+folder keeps every stage up to the detailed route, so the routed ECO can start
+again from there.

@@ -47,12 +47,12 @@ the tile's views take each input at a slew budget with its checks measured again
 under the derates, the top's constraints derate the tile's view by 0.87 early and
 1.06 late, the top's tree is legalized while it is balanced, the SRAMs' clock gates
 stand beside their pins with a `BUFx12`, a `BUFx16f` drives the clock port, and the
-routed ECO repairs clock-pin slew after its balance. r28 runs the top with all of
-it on the same tile (whose sign-off on the new views passes again) and had not
-reached its final stage when this was written (`runs/records/r28-bounded-views.rst`).
+routed ECO repairs clock-pin slew after its balance. r28 ran the top with all of
+it on the same tile (whose sign-off on the new views passes again) and was stopped
+in its routed ECO, before its final stage (`runs/records/r28-bounded-views.rst`).
 After its routed balance only six clock pins stood over 70 ps at SS (r27: 42), but
 its detailed route ended on 23 shorts of two scan feeds beside an M7 strap over
-tile 5, which its routed ECO has not cleared so far.
+tile 5, which its routed ECO had not cleared when it was stopped.
 
 The RTL is frozen (`doc/plan.rst`, section RTL freeze).
 
