@@ -210,8 +210,9 @@ register port's flops.
 The block's own constraints limit the slew on its clock paths to 80 ps. Drive each
 clock pin with a sharp edge, at least as strong as the ``BUFx2_ASAP7_75t_R`` that its
 timing assumes, and within the clock pins' ``max_transition`` in the timing views
-(section Hand-off views). A ``BUFx16f`` at the ``clk_core`` pin drives both the
-register tree and the tiles' tree.
+(section Hand-off views). From 46d24d9 on, a ``BUFx16f`` at the ``clk_core`` pin
+drives both the register tree and the tiles' tree; the insertion delays in section
+Figures from the layout runs are r26's, from before it.
 
 
 Resets
