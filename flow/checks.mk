@@ -140,6 +140,11 @@ checks-selftest:
 	@cp $(CHECK_SDC_acq_tile) $(SELFTEST_DIR)/tight_clock_slew.sdc
 	@echo "set_max_transition -clock_path 1 [all_clocks]" >> $(SELFTEST_DIR)/tight_clock_slew.sdc
 
+	@# Top constraints with a core clock period that no path meets
+	@sed "s/-period \$$core_period \[get_ports clk_core\]/-period 100 [get_ports clk_core]/" $(SDC_kidwelly_acq) \
+	  > $(SELFTEST_DIR)/short_period.sdc
+	@! cmp -s $(SDC_kidwelly_acq) $(SELFTEST_DIR)/short_period.sdc || { echo "selftest: no clk_core period found to shorten"; exit 1; }
+
 	@# Databases with one fault each
 	@$(call DOCTOR,acq_tile,chain_skip,$(CHECK_DB_acq_tile),$(SELFTEST_DIR)/chain_skip.odb)
 	@$(call DOCTOR,acq_tile,slice_move,$(CHECK_DB_acq_tile),$(SELFTEST_DIR)/slice_move.odb)
@@ -158,5 +163,6 @@ checks-selftest:
 	$(call expect_failure,check-clock_slew-acq_tile,clock pins over the limit,CHECK_SDC_acq_tile=$(SELFTEST_DIR)/tight_clock_slew.sdc CHECK_CORNERS=tt CHECK_MODES=func); \
 	$(call expect_failure,check-floorplan-acq_tile,check_floorplan: FAIL utilization,CHECK_FLOORPLAN_acq_tile=$(SELFTEST_DIR)/crowd.odb); \
 	$(call expect_failure,check-floorplan-kidwelly_acq,check_floorplan: FAIL channels,CHECK_DB_kidwelly_acq=$(SELFTEST_DIR)/channel_widen.odb); \
+	$(call expect_failure,check-flat_timing,flat timing: FAIL mode,FLAT_SDC=$(SELFTEST_DIR)/short_period.sdc FLAT_MODES=func FLAT_CORNERS=TT FLAT_DIR=$(SELFTEST_DIR)/flat); \
 	echo "selftest: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

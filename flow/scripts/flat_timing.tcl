@@ -30,7 +30,7 @@ if {$step eq "reference"} {
   read_verilog $build/kidwelly_acq/6_final.v
   link_design kidwelly_acq
   read_spef $build/kidwelly_acq/6_final.spef
-  read_sdc constraints/kidwelly_acq.sdc
+  read_sdc $::env(FLAT_SDC)
   write_sdc $reference
   puts "flat timing: wrote $reference"
 } elseif {$step eq "flat"} {
@@ -64,6 +64,22 @@ if {$step eq "reference"} {
   puts $file [format "hold TNS  %8.1f ps" [total_negative_slack -min]]
   close $file
   puts [exec cat $prefix.summary.txt]
+
+  # Fail on negative slack, and on a check with no path timed
+  set failures {}
+  foreach {check delay} {setup max hold min} {
+    set slack [worst_slack -$delay]
+    if {![string is double -strict $slack] || abs($slack) >= 1e6} {
+      lappend failures "$check has no path timed"
+    } elseif {$slack < 0} {
+      lappend failures [format "%s WNS %.1f ps" $check $slack]
+    }
+  }
+  if {$failures ne {}} {
+    puts "flat timing: FAIL mode $mode corner $corner, [join $failures {, }]"
+    exit 1
+  }
+  puts "flat timing: PASS mode $mode corner $corner"
 } else {
   error "flat timing: FLAT_STEP is reference or flat, not $step"
 }

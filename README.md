@@ -12,7 +12,9 @@ the tile `acq_tile`, hardened once and placed eight times, and the top `kidwelly
 The tile is signed off. The top passes every check of sign-off but the mutants,
 which stay open, so it is not signed off. Release 1.0 is not declared, because
 its run, `make -j2 -k signoff` on the release commit from an empty build folder,
-has not been made.
+has not been made. That target fails unless both levels end in SIGNOFF PASS, flat
+timing has no negative slack and every own check passes, so it fails until the
+items below are closed.
 
 **Tile.** r26, `make -j2 signoff` in a clean clone, gave **SIGNOFF PASS acq_tile**
 with all 27 checks (+33.2 ps setup at SS, +9.7 ps hold at FF, port skew 35.2 ps at
@@ -96,7 +98,8 @@ run.
 | `make place-tile`, `make final-tile` | the tile through placement, or to its routed database and GDS, in `build/acq_tile/` |
 | `make views-tile`, `make views-top` | a level's hand-off views in `build/views/LEVEL/`: GDS, LEF, netlist, SPEF, SDC per mode and Liberty at SS, TT and FF, each loaded once by its reader, with a manifest |
 | `make final-top` | the top to its routed database and GDS, in `build/kidwelly_acq/` |
-| `make -j2 -k signoff` | every level from the sources to GDS, `signoff run` on each, flat timing and the project's own checks; `-j2` runs the top's stages (12 threads) beside the tile's sign-off (3 cores), `-k` keeps a failing own check from stopping the other levels |
+| `make -j2 -k signoff` | every level from the sources to GDS, `signoff run` on each, flat timing and the project's own checks. It fails unless each level ends in SIGNOFF PASS, flat timing has no negative slack in any mode and corner, and every own check passes. `-j2` runs the top's stages (12 threads) beside the tile's sign-off (3 cores), and `-k` lets every level and check run after one fails. The top's sign-off runs even when the tile's fails, and each level's verdict is judged after its run (`signoff-tile`, `signoff-top`) |
+| `make flat-timing` | both levels' final netlists and parasitics timed together in `func` and `shift` at SS, TT and FF, in `build/flat/`. It fails when setup or hold slack is negative, or no path is timed, in any mode and corner, after every one has written its summary |
 | `make checks-acq_tile`, `make checks-kidwelly_acq` | the project's own checks on a level's final layout |
 | `make checks-selftest` | feeds each own check a bad input, and passes only if every one fails |
 | `python3 model/acq_model.py tests/cases/*` | recomputes every test case with the reference model |
