@@ -2,11 +2,11 @@ Kidwelly-ACQ integration notes
 ==============================
 
 Kidwelly-ACQ is delivered as one hard block, ``kidwelly_acq``, for the top level of
-the DSP. It holds eight copies of the correlator tile ``acq_tile``, six history SRAMs
-and the pattern SRAM, and it runs on two asynchronous clocks: ``clk_core`` at
-1.0 GHz for the engine and ``clk_cfg`` at 250 MHz for the register port. What the
-block does at its ports is specified in the Kidwelly-ACQ interface specification,
-and how it is built in the Kidwelly-ACQ implementation plan.
+the DSP. It holds eight copies of the correlator tile ``acq_tile``, six history
+SRAMs and the pattern SRAM, and it runs on two asynchronous clocks: ``clk_core`` at
+up to 1.0 GHz for the engine and ``clk_cfg`` at up to 250 MHz for the register port.
+What the block does at its ports is specified in the Kidwelly-ACQ interface
+specification, and how it is built in the Kidwelly-ACQ implementation plan.
 
 The outlines were fixed at RTL freeze and stay as they are in later runs. Figures
 that come from a layout run are collected in section Figures from the layout runs,
@@ -192,7 +192,9 @@ Clocks
 The two clocks are asynchronous, and the block synchronizes every signal that
 crosses between them, so you need no phase relation between them in either mode.
 Setup is timed at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF
-(0.77 V, 0 C).
+(0.77 V, 0 C). The periods above are the shortest that the block is timed for.
+Slower clocks, their ratio, single long cycles and stopping ``clk_cfg`` are covered
+in the interface specification, sections Ports and Resets.
 
 Deliver ``clk_core`` to its pin earlier than to the equalizer's last flop and to the
 carrier recovery flop, by the block's insertion delay to its port registers (the
@@ -221,9 +223,8 @@ Resets
 ``rst_core_n`` and ``rst_cfg_n`` are active low. You may assert and release each at
 any time and from any clock, because each passes a two-flop synchronizer in every
 domain that uses it. The block's constraints bound each input to 1 ns up to its
-first synchronizer stages, with no hold check. A synchronized reset acts on clock
-edges, so keep both clocks running during a core reset and ``clk_cfg`` running
-during a register port reset.
+first synchronizer stages, with no hold check. Which clocks must run during each
+reset is given in the interface specification, section Resets.
 
 .. list-table::
    :header-rows: 1

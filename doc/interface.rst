@@ -32,7 +32,7 @@ straight from a flop.
      - in
      - 1
      -
-     - Core clock.
+     - Core clock, at most 1.0 GHz.
    * - ``rst_core_n``
      - in
      - 1
@@ -42,7 +42,7 @@ straight from a flop.
      - in
      - 1
      -
-     - Register port clock, asynchronous to ``clk_core``.
+     - Register port clock, at most 250 MHz, in any ratio to ``clk_core``.
    * - ``rst_cfg_n``
      - in
      - 1
@@ -115,6 +115,9 @@ straight from a flop.
      - ``clk_core``, bit 215 ``clk_cfg``
      - Scan chain outputs. The chains and their lengths are listed in the
        Kidwelly-ACQ integration notes.
+
+The two clocks are asynchronous. A cycle of either clock may be longer than the
+rest, but none may be shorter than the period at its highest frequency.
 
 
 Tap format
@@ -408,11 +411,12 @@ Register port
 ``reg_ack`` is 1 for one cycle per transfer, and a read returns its data on
 ``reg_rdata`` in that cycle. You may keep ``reg_req`` high and present the next
 transfer from the following cycle. The request crosses to ``clk_core`` and back, so
-the number of cycles to ``reg_ack`` is not fixed, and you must wait for it. The port
-latches ``reg_write``, ``reg_addr`` and ``reg_wdata`` when it starts a transfer. If
-you withdraw a request before its ``reg_ack``, the outcome is free. A transfer that
-the port has already started is carried out and acknowledged, with ``reg_ack``
-coming while ``reg_req`` is low.
+the number of cycles to ``reg_ack`` is not fixed, and you must wait for it. With
+``clk_core`` at 1.0 GHz and outside resets, ``reg_ack`` comes at most 10 ``clk_cfg``
+cycles after you raise ``reg_req``. The port latches ``reg_write``, ``reg_addr`` and
+``reg_wdata`` when it starts a transfer. Do not withdraw a request before its
+``reg_ack``, because whether the port has already started it, and so carries it out
+and acknowledges it, is free.
 
 All registers live in the ``clk_core`` domain. Transfers are carried out one at a
 time, in the order in which you present them, and each takes effect in one
@@ -478,8 +482,9 @@ writes and are acknowledged. Unlisted bits read 0 and ignore writes.
      - kept, unknown at power-up
      - Half ``h`` (0 low, 1 high) of pattern store word ``w`` (0 to 127).
 
-ARM clears PASSES and SEARCH_CYCLES, and the search counts them as it runs. After an
-ABORT they keep the count reached.
+ARM clears PASSES and SEARCH_CYCLES. During a search PASSES counts the passes
+started, and SEARCH_CYCLES adds 528 at the start of each pass after the first. After
+an ABORT they keep the count reached.
 
 **Pattern store access.** A write to the low half of any word goes to one 32-bit
 staging register, and the word number of that write is not kept. A write to the
@@ -549,8 +554,9 @@ Resets
 Each reset input passes a two-flop synchronizer in every clock domain that uses it,
 and then acts on the clock edges of that domain. ``rst_core_n`` is synchronized in
 ``clk_core``, and also in ``clk_cfg`` for the register port, so both clocks must run
-during a core reset. ``rst_cfg_n`` needs only ``clk_cfg``. Both inputs may fall and
-rise at any time.
+during a core reset. ``rst_cfg_n`` needs only ``clk_cfg``. You may stop ``clk_cfg``
+between transfers while neither reset is low. The engine runs on ``clk_core`` alone.
+Both inputs may fall and rise at any time.
 
 Edges are counted from the first rising edge of the clock after the input changes.
 The flops of a domain take their reset values at the third edge after the input
@@ -694,3 +700,6 @@ the sum of ``16*P`` over the searched configurations::
    SEARCH_CYCLES = 528 * (PASSES - 1)
 
 Capture, the drain of the last pass and the fit add to the time of a search.
+``res_valid`` comes at most 528 * PASSES + 861 ``clk_core`` cycles after the 64th
+history beat. The fit takes longest for a winner of 64 segments. Neither
+``tap_valid`` nor register transfers after the capture delay the result.
