@@ -58,6 +58,8 @@ r28    7bbb40e*  tile    sign-off         +33.2     0       +9.7      0         
 r28    7bbb40e*  top     global route     -34.8     -342    +4.2      0         n/a   42,223 cells; every stage on the new views; tree legalized while balanced, 0 of 162 sinks off at its balance; scan feeds into tile 6 worst
 r28    7bbb40e*  top     detailed route   n/a       n/a     n/a       n/a       23    did not converge: shorts of two tile 7 scan feeds on M6 over tile 5; routed ECO running when this was written
 r28    7bbb40e*  top     routed balance   -50.1     n/a     -30.5     0         23    460 pads; 197 of 460 sinks off (worst +46.5 ps); 6 clock pins over 70 ps at SS before the slew repair (r27: 42); the two feeds' shorts stay; stopped in the first slew round's route
+r29    a1e96e9   tile    sign-off         +33.2     0       +9.7      0         0     make -j2 -k signoff from an empty build folder, no restart; SIGNOFF PASS (27), figures of r26 to the digit; own checks all pass
+r29    a1e96e9   top     global route     -35.6     -344    +4.2      0         n/a   42,217 cells; stages through the tree as r28's; detailed route stuck near 50 violations (scan-feed shorts over tile 5, as r28)
 =====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit. r11
@@ -144,3 +146,4 @@ Records
 - ``records/r26-release-candidate.rst``: r25a and r26, the routed balance at 20 ps a pad, the short at tile 5, the tree's crossings, the tile signed off in the release run's candidate, the top's first sign-off with slack, DRC, LVS and levels clean, flat timing against the top's reference and the tile view's optimism.
 - ``records/r27-routed-balance.rst``: r27, the routed balance that keeps each cluster's buffer, and the top's clocks check passed.
 - ``records/r28-bounded-views.rst``: r27b and r28, the tile's views at slew budgets, the top's tree legalized while balanced, the SRAM and port clock buffers and the routed clock-slew repair.
+- ``records/r29-failing-targets.rst``: r29, the tile signed off from an empty build folder, and the self-test of flat timing that now fails on negative slack, before and after the mend.

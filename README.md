@@ -19,7 +19,9 @@ items below are closed.
 **Tile.** r26, `make -j2 signoff` in a clean clone, gave **SIGNOFF PASS acq_tile**
 with all 27 checks (+33.2 ps setup at SS, +9.7 ps hold at FF, port skew 35.2 ps at
 SS, clock-pin slew 49.1 ps at TT, 7.24 mW at TT), and all seven of the project's own
-checks pass on it (`runs/records/r26-release-candidate.rst`).
+checks pass on it (`runs/records/r26-release-candidate.rst`). r29, `make -j2 -k
+signoff` from an empty build folder at a1e96e9 with no restart, gave the tile the
+same verdict and figures to the digit (`runs/records/r29-failing-targets.rst`).
 
 **Top.** r27 is r26's routed top through the routed ECO of 108df50, whose clock
 balance keeps each cluster's own buffer. It ran in a fresh clone of main with a
@@ -94,7 +96,7 @@ run.
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks that CI runs (the test command), side by side within 15 threads, about 18 minutes |
+| `make ci` | the checks that CI runs (the test command), side by side within 15 threads, about 20 minutes. It runs sign-off's function checks and its early checks, which pass with an item that `signoff/pending` lists as open (the top's mutants), so it is a regression test and not a sign-off |
 | `make place-tile`, `make final-tile` | the tile through placement, or to its routed database and GDS, in `build/acq_tile/` |
 | `make views-tile`, `make views-top` | a level's hand-off views in `build/views/LEVEL/`: GDS, LEF, netlist, SPEF, SDC per mode and Liberty at SS, TT and FF, each loaded once by its reader, with a manifest |
 | `make final-top` | the top to its routed database and GDS, in `build/kidwelly_acq/` |
