@@ -59,7 +59,8 @@ r28    7bbb40e*  top     global route     -34.8     -342    +4.2      0         
 r28    7bbb40e*  top     detailed route   n/a       n/a     n/a       n/a       23    did not converge: shorts of two tile 7 scan feeds on M6 over tile 5; routed ECO running when this was written
 r28    7bbb40e*  top     routed balance   -50.1     n/a     -30.5     0         23    460 pads; 197 of 460 sinks off (worst +46.5 ps); 6 clock pins over 70 ps at SS before the slew repair (r27: 42); the two feeds' shorts stay; stopped in the first slew round's route
 r29    a1e96e9   tile    sign-off         +33.2     0       +9.7      0         0     make -j2 -k signoff from an empty build folder, no restart; SIGNOFF PASS (27), figures of r26 to the digit; own checks all pass
-r29    a1e96e9   top     global route     -35.6     -344    +4.2      0         n/a   42,217 cells; stages through the tree as r28's; detailed route stuck near 50 violations (scan-feed shorts over tile 5, as r28)
+r29    a1e96e9   top     global route     -35.6     -344    +4.2      0         n/a   42,217 cells; stages through the tree as r28's
+r29    a1e96e9   top     detailed route   -52.0     n/a     -20.1     0         23    did not converge (scan-feed shorts over tile 5, as r28); flat on it: setup -46.7 SS, hold -20.1 FF, check-flat_timing FAIL; stopped in the routed ECO's balance route
 =====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit. r11

@@ -51,7 +51,7 @@ hold +3.6 ps at FF). The global route reads setup -35.6 ps at SS (TNS -344.4 ps)
 hold +4.2 ps at FF on 42,217 cells (r28: -34.8 ps, 42,223). The detailed route
 behaves as r28's did. It went from 1,229 violations to 52 in its first optimization
 iterations and then stayed near 50, so the scan-feed shorts over tile 5 are still
-there. The top had not reached its final stage when this was written.
+there. It ended on 23 violations after 64 iterations.
 
 Flat timing on a bad input
 --------------------------
@@ -85,11 +85,26 @@ floorplan. The script's fail path had been tried before on a two-flop ASAP7 netl
 in ``sta`` (a 10 ps period failed with status 1, and a netlist with no clock failed
 with no path timed).
 
+When r29's detailed route was done (23 violations after 64 iterations, as r28's),
+``check-flat_timing`` ran on it with the real constraints (``func`` at SS and FF,
+``THREADS=3``, 6 minutes): the top's netlist written from ``6_3_route.odb`` with
+that stage's extracted parasitics, beside r29's final tile. It failed at both
+corners after writing both summaries::
+
+    flat timing: FAIL mode func corner SS, setup WNS -46.7 ps, hold WNS -28.6 ps
+    flat timing: FAIL mode func corner FF, hold WNS -20.1 ps
+    flat timing: FAIL, 2 of 2 modes and corners
+
+The routed ECO's balance read setup -52.0 ps at SS and hold -20.1 ps at FF on the
+same routes through the tile's views. These figures are from before the routed ECO
+and are not the top's result. r29 was stopped in that ECO's balance route, to
+land.
+
 What was not checked
 --------------------
 
-- Flat timing with the real constraints on a finished top. r29's top had no final
-  stage when this was written, and the stand-in's figures say nothing about it.
+- Flat timing on a finished top. r29's top was stopped before its final stage, and
+  flat timing ran only on its detailed route, in ``func`` at SS and FF.
 - ``make signoff`` with 858608a's targets on a whole run. r29 runs the older
   targets. The verdict test was tried on logs ending in each verdict, and
   ``check-flat_timing``'s loop on a stub ``sta`` that failed one corner and crashed
