@@ -700,6 +700,8 @@ the sum of ``16*P`` over the searched configurations::
    SEARCH_CYCLES = 528 * (PASSES - 1)
 
 Capture, the drain of the last pass and the fit add to the time of a search.
-``res_valid`` comes at most 528 * PASSES + 861 ``clk_core`` cycles after the 64th
-history beat. The fit takes longest for a winner of 64 segments. Neither
-``tap_valid`` nor register transfers after the capture delay the result.
+``res_valid`` comes at most 528 * PASSES + 861 ``clk_core`` cycles (874 with 40
+slots) after the 64th history beat. With 40 slots and three or more configurations
+searched, the first pass can wait for the configuration prefetch after a capture at
+full rate. The fit takes longest for a winner of 64 segments. Neither ``tap_valid``
+nor register transfers after the capture delay the result.
