@@ -13,7 +13,7 @@ CI_CORES_FUNCTION_TOP := 5
 CI_CORES_FUNCTION_TILE := 3
 CI_CORES_EARLY := 2
 
-.PHONY: ci ci-checks ci-function-top ci-function-tile ci-early-tile ci-early-top ci-floorplan
+.PHONY: ci ci-checks ci-function-top ci-function-tile ci-early-tile ci-early-top ci-floorplan ci-timing-view
 
 # Run the bench, its mutants and its coverage at both levels
 ci-function-top:
@@ -40,7 +40,12 @@ ci-floorplan: ci-place
 	@echo "ci: floorplan targets, acq_tile"
 	$(call CHECK_FLOORPLAN,acq_tile,$(BUILD)/acq_tile/3_floorplan.odb)
 
-ci-checks: ci-function-top ci-function-tile ci-early-tile ci-early-top ci-floorplan
+# Write a timing view of a stand-in with the top's clocks and reset bounds
+ci-timing-view: $(LIB_DIR)/.unpacked
+	@echo "ci: timing view stand-in"
+	$(PYTHON_EXE) flow/tests/timing_view.py --work $(BUILD)/tests/timing_view
+
+ci-checks: ci-function-top ci-function-tile ci-early-tile ci-early-top ci-floorplan ci-timing-view
 
 # Run the checks side by side, each job's output printed whole when it ends
 # The top's function run takes most of the time, so the tile's flow and the

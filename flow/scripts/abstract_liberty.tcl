@@ -93,11 +93,30 @@ write_timing_model -library_name ${top}_$tag -cell_name $top $raw
 # at its least slew, hold with the data at zero slew and the clock at its
 # largest. The port's own arrival is taken off, as write_timing_model does,
 # and the clock's uncertainty is left to the level above.
-proc worst_check {port edge side} {
+# Each capture clock is measured on its own, since the model writes one arc a
+# clock: the top's rst_core_n is captured by clk_core and by clk_cfg. An end
+# bounded by set_max_delay (the top's resets) counts when it ends on a
+# register's check; its value is the register's, as in the model, and not the
+# bound's.
+set view_clocks [dict create]
+foreach clock [all_clocks] {
+  set sources [get_property $clock sources]
+  if {[llength $sources] != 1} {
+    error "timing view: clock [get_full_name $clock] has [llength $sources] sources, where one port was expected"
+  }
+  dict set view_clocks [get_full_name [lindex $sources 0]] $clock
+}
+proc is_register_check {path_end} {
+  if {[$path_end is_check]} {
+    return 1
+  }
+  return [expr {[$path_end is_path_delay] && [$path_end check_role] in {setup hold}}]
+}
+proc worst_check {port edge side clock} {
   set worst ""
-  foreach path_end [find_timing_paths -${edge}_from $port -path_delay $side \
+  foreach path_end [find_timing_paths -${edge}_from $port -to $clock -path_delay $side \
       -group_path_count 1 -endpoint_path_count 1] {
-    if {![$path_end is_check]} {
+    if {![is_register_check $path_end]} {
       continue
     }
     if {$worst eq "" || [$path_end slack] < [$worst slack]} {
@@ -109,19 +128,21 @@ proc worst_check {port edge side} {
 set constraints [dict create]
 foreach port $data_ports {
   set name [get_full_name $port]
-  foreach edge {rise fall} {
-    foreach side {max min} {
-      set path_end [worst_check $port $edge $side]
-      if {$path_end eq ""} {
-        continue
+  dict for {related clock} $view_clocks {
+    foreach edge {rise fall} {
+      foreach side {max min} {
+        set path_end [worst_check $port $edge $side $clock]
+        if {$path_end eq ""} {
+          continue
+        }
+        set start [[[$path_end path] start_path] arrival]
+        set data [expr {[$path_end data_arrival_time] - $start}]
+        set clock_delay [$path_end target_clk_delay]
+        set margin [$path_end margin]
+        set check [expr {$side eq "max" ? "setup" : "hold"}]
+        set value [expr {$side eq "max" ? $data - $clock_delay + $margin : $clock_delay - $data + $margin}]
+        dict set constraints $name $related $check $edge [expr {1e12 * $value}]
       }
-      set start [[[$path_end path] start_path] arrival]
-      set data [expr {[$path_end data_arrival_time] - $start}]
-      set clock [$path_end target_clk_delay]
-      set margin [$path_end margin]
-      set check [expr {$side eq "max" ? "setup" : "hold"}]
-      set value [expr {$side eq "max" ? $data - $clock + $margin : $clock - $data + $margin}]
-      dict set constraints $name $check $edge [expr {1e12 * $value}]
     }
   }
 }
@@ -136,6 +157,7 @@ if {![regexp {time_unit\s*:\s*"1ps"} [join [lrange $lines 0 40] \n]]} {
 }
 set target [open $view w]
 set pin ""
+set related ""
 set check ""
 set edge ""
 set replaced 0
@@ -143,7 +165,12 @@ set written 0
 set largest 0.0
 foreach line $lines {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set related ""
     set check ""
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    set related ""
+    set check ""
+  } elseif {[regexp {related_pin : "([^"]+)";} $line -> related]} {
   } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
     set check [expr {[regexp {^(setup|hold)_rising$} $type -> kind] ? $kind : ""}]
   } elseif {[regexp {(rise|fall)_constraint\((\w+)\)} $line -> edge template]} {
@@ -151,10 +178,13 @@ foreach line $lines {
       error "timing view: $pin has a $check table ($template), where a single value was expected"
     }
   } elseif {$check ne "" && [regexp {^(\s*values\(")([-0-9.e]+)("\);)$} $line -> before value after]} {
-    if {![dict exists $constraints $pin $check $edge]} {
-      error "timing view: no $check path measured from $pin ($edge)"
+    if {![dict exists $view_clocks $related]} {
+      error "timing view: $pin has a $check arc related to $related, which is no clock's port"
     }
-    set measured [dict get $constraints $pin $check $edge]
+    if {![dict exists $constraints $pin $related $check $edge]} {
+      error "timing view: no $check path measured from $pin ($edge) to $related"
+    }
+    set measured [dict get $constraints $pin $related $check $edge]
     set largest [expr {max($largest, abs($measured - $value))}]
     set line [format "%s%.5f%s" $before $measured $after]
     incr replaced
