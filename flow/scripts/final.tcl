@@ -7,6 +7,24 @@ source flow/config/fill.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
 read_db $build/6_4_eco.odb
+
+# Rename each net that has an instance's name
+# write_verilog would declare both under one name, and the SPEF reader takes
+# such a net's inner nodes for the instance's pins (r30's views stopped on
+# 120 of them, on the top's clock_port_drive).
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} {
+    continue
+  }
+  set new_name ${name}_net
+  while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+    append new_name _
+  }
+  $net rename $new_name
+  puts "final: net $name renamed $new_name, since an instance has its name"
+}
 set ::clock_tree_built 1
 source flow/scripts/timing_setup.tcl
 
