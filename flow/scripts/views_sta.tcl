@@ -31,14 +31,19 @@ proc read_clean {allowed args} {
 # that the fast RVT view lacks
 suppress_msg 1212 1111
 
-# Load the cells, the SRAMs and the blocks' own views at this corner
-set block_libs {}
-foreach block_dir $::env(BLOCK_VIEWS) {
-  set block [file tail $block_dir]
-  lappend block_libs $block_dir/${block}_[string tolower $corner].lib
-}
-foreach lib [concat [set libs_$corner] $macro_libs $block_libs] {
-  read_liberty $lib
+# Load the cells, the SRAMs and the blocks' own views at all three corners
+# The mode constraints name each corner's block view, in the top's derate of
+# the tiles, as an integrator's session with every corner reads them.
+define_corners ss tt ff
+foreach view_corner {SS TT FF} {
+  set block_libs {}
+  foreach block_dir $::env(BLOCK_VIEWS) {
+    set block [file tail $block_dir]
+    lappend block_libs $block_dir/${block}_[string tolower $view_corner].lib
+  }
+  foreach lib [concat [set libs_$view_corner] $macro_libs $block_libs] {
+    read_liberty -corner [string tolower $view_corner] $lib
+  }
 }
 
 # Link the netlist
@@ -54,7 +59,9 @@ if {$scan_flops == 0 || $scan_ports == 0} {
 }
 
 # Read the parasitics, and fail on a driver left without them unless it drives nothing
-read_clean {^$} read_spef $view_dir/$top.spef
+foreach view_corner {ss tt ff} {
+  read_clean {^$} read_spef -corner $view_corner $view_dir/$top.spef
+}
 set text [read_clean {^$} report_parasitic_annotation -report_unannotated]
 set unloaded {}
 foreach line [split $text "\n"] {
@@ -78,10 +85,11 @@ set clocks {}
 foreach clock [all_clocks] {
   lappend clocks "[get_name $clock] [format %.0f [get_property $clock period]] ps"
 }
-report_checks -path_delay max -digits 1
-report_checks -path_delay min -digits 1
-set setup [format %.1f [worst_slack -max]]
-set hold [format %.1f [worst_slack -min]]
+set check_corner [string tolower $corner]
+report_checks -corner $check_corner -path_delay max -digits 1
+report_checks -corner $check_corner -path_delay min -digits 1
+set setup [format %.1f [worst_slack -corner $check_corner -max]]
+set hold [format %.1f [worst_slack -corner $check_corner -min]]
 
 # Write the summary
 set summary "netlist $top.v, $top.spef and $top.$mode.sdc: OpenSTA at $corner, $instances instances,\
