@@ -61,6 +61,10 @@ r28    7bbb40e*  top     routed balance   -50.1     n/a     -30.5     0         
 r29    a1e96e9   tile    sign-off         +33.2     0       +9.7      0         0     make -j2 -k signoff from an empty build folder, no restart; SIGNOFF PASS (27), figures of r26 to the digit; own checks all pass
 r29    a1e96e9   top     global route     -35.6     -344    +4.2      0         n/a   42,217 cells; stages through the tree as r28's
 r29    a1e96e9   top     detailed route   -52.0     n/a     -20.1     0         23    did not converge (scan-feed shorts over tile 5, as r28); flat on it: setup -46.7 SS, hold -20.1 FF, check-flat_timing FAIL; stopped in the routed ECO's balance route
+r30    38e48f2*  tile    sign-off         +38.1     0       +9.5      0         0     make -j2 -k signoff, empty build folder, 17c89c9 with 38e48f2's view script; SIGNOFF PASS; own checks all pass
+r30    38e48f2*  top     global route     -32.3     n/a     +4.2      0         n/a   every stage from the sources in one run
+r30    23a8833*  top     final            +0.3      0       +1.6      0         6     43,065 cells; flow report; 3 M6 shorts of scan feeds at y 251.3 um; timing views written; views-top stopped on the tile libraries' corners
+r30    23a8833*  both    flat timing      -0.4      -0.4    -2.8      n/a       n/a   FAIL in all six modes and corners; hold at FF on g_row[0] into g_row[1]
 =====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit. r11
@@ -148,3 +152,4 @@ Records
 - ``records/r27-routed-balance.rst``: r27, the routed balance that keeps each cluster's buffer, and the top's clocks check passed.
 - ``records/r28-bounded-views.rst``: r27b and r28, the tile's views at slew budgets, the top's tree legalized while balanced, the SRAM and port clock buffers and the routed clock-slew repair.
 - ``records/r29-failing-targets.rst``: r29, the tile signed off from an empty build folder, and the self-test of flat timing that now fails on negative slack, before and after the mend.
+- ``records/r30-top-views.rst``: r30, the top's timing views, the net named as its instance and the hand-off load check's corners, the top's first final stage on the present flow.

@@ -9,54 +9,42 @@ the tile `acq_tile`, hardened once and placed eight times, and the top `kidwelly
 
 ![Routed correlator tile](runs/acq_tile_route.png)
 
-The tile is signed off. The top passes every check of sign-off but the mutants,
-which stay open, so it is not signed off. Release 1.0 is not declared, because
-its run, `make -j2 -k signoff` on the release commit from an empty build folder,
-has not been made. That target fails unless both levels end in SIGNOFF PASS, flat
-timing has no negative slack and every own check passes, so it fails until the
-items below are closed.
+The tile is signed off. The top is not: at this commit `make -j2 -k signoff` builds
+it to GDS and writes its hand-off views, but its detailed route leaves three shorts
+and flat timing fails. Release 1.0 is not declared, because its run, `make -j2 -k
+signoff` on the release commit from an empty build folder, has not passed. That
+target fails unless both levels end in SIGNOFF PASS, flat timing has no negative
+slack and every own check passes.
 
-**Tile.** r26, `make -j2 signoff` in a clean clone, gave **SIGNOFF PASS acq_tile**
-with all 27 checks (+33.2 ps setup at SS, +9.7 ps hold at FF, port skew 35.2 ps at
-SS, clock-pin slew 49.1 ps at TT, 7.24 mW at TT), and all seven of the project's own
-checks pass on it (`runs/records/r26-release-candidate.rst`). r29, `make -j2 -k
-signoff` from an empty build folder at a1e96e9 with no restart, gave the tile the
-same verdict and figures to the digit (`runs/records/r29-failing-targets.rst`).
+**Tile.** r30, `make -j2 -k signoff` from an empty build folder, gave **SIGNOFF PASS
+acq_tile** with all 27 checks (+38.1 ps setup at SS, +9.5 ps hold at FF, 7.23 mW at
+TT), and all seven of the project's own checks pass on it
+(`runs/records/r30-top-views.rst`). r26 and r29 gave the same verdict with +33.2 ps
+and +9.7 ps from the same inputs on another machine.
 
-**Top.** r27 is r26's routed top through the routed ECO of 108df50, whose clock
-balance keeps each cluster's own buffer. It ran in a fresh clone of main with a
-copy of r26's build folder, where make found every stage up to the detailed route
-built from the same inputs (`runs/records/r27-routed-balance.rst`). Its sign-off
-(`signoff run --record`, after the tile's) ended **SIGNOFF OPEN kidwelly_acq** with
-27 checks passed: slack (setup +4.5 ps at SS, hold +1.5 ps at FF), clocks (the port
-registers within 50 ps of their mean at every corner, clock-pin slew 41.0 ps at TT;
-r26 failed on 74.2 ps), electrical, DRC, LVS, gate-level simulation, equivalence,
-IR drop (1.03%), power (104.5 mW at TT, an estimate on the SRAMs' typical view),
-levels and the rest. The mutants are open: 13 of 20 are caught in control logic
-against a bar of 14, and the seven survivors change no output under any legal input.
+**Top.** r30 is the first run of the present flow to reach the top's final stage and
+views. It stopped three times in `views-top`, on faults now mended (the reset
+inputs in the timing views, a net named as its instance, and the corners of the
+hand-off load check). Its final database reads setup +0.3 ps at SS and hold +1.6 ps
+at FF in the flow's report, on 43,065 cells, with six DRC markers: three M6 shorts
+of scan feeds into tiles 6 and 7 against VSS and the obstruction over the tiles at
+y 251.3 um. Flat timing fails in every mode and corner (setup -0.4 ps at SS, hold
+-2.8 ps at FF). The top's whole sign-off has not run on r30. Its timing, layout and
+deck checks, run alone, fail on routing and LVS (the shorts), slack (setup -8.7 ps at
+SS, hold -3.8 ps at FF) and clocks (port skew 52.5 ps at SS against 50 ps).
+
+The last sign-off of the top was r27's, on a flow from before 46d24d9: SIGNOFF OPEN
+kidwelly_acq, 27 checks passed and the mutants open
+(`runs/records/r27-routed-balance.rst`). Its figures are the top's rows of
+`runs/signoff.csv`, which sign-off's record check compares with. The present flow
+has not reproduced them.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- mutants at the top, as above;
-- flat timing of both levels: setup -19.7 ps at SS on one scan feed into tile 6 and
-  hold -0.5 ps at FF from tile 0 into `g_report[0]`, which the top reads at +31.0
-  and +4.8 ps through the tile's timing view (written at zero input slew, without
-  the tile's derates, and with its clock-to-output from the late path alone);
-- the project's clock-slew check at the top: 20 of 9,169 clock pins over 80 ps at
-  SS, none of them a register, on spans of the tree stage's long-wire repair and at
-  the history SRAMs' clock buffers.
-
-The flow has since been changed at both causes, and the figures above are r27's:
-the tile's views take each input at a slew budget with its checks measured again
-under the derates, the top's constraints derate the tile's view by 0.87 early and
-1.06 late, the top's tree is legalized while it is balanced, the SRAMs' clock gates
-stand beside their pins with a `BUFx12`, a `BUFx16f` drives the clock port, and the
-routed ECO repairs clock-pin slew after its balance. r28 ran the top with all of
-it on the same tile (whose sign-off on the new views passes again) and was stopped
-in its routed ECO, before its final stage (`runs/records/r28-bounded-views.rst`).
-After its routed balance only six clock pins stood over 70 ps at SS (r27: 42), but
-its detailed route ended on 23 shorts of two scan feeds beside an M7 strap over
-tile 5, which its routed ECO had not cleared when it was stopped.
+- the shorts (routing, LVS), slack and port skew at the top, as above;
+- mutants at the top, 13 of 20 caught in control logic against a bar of 14;
+- flat timing of both levels, as above;
+- the project's clock-slew check at the top, last run on r27's top.
 
 The RTL is frozen (`doc/plan.rst`, section RTL freeze).
 
@@ -64,13 +52,13 @@ The RTL is frozen (`doc/plan.rst`, section RTL freeze).
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +33.2 ps; top +4.5 ps at sign-off (r26: +0.2 ps); flat -19.7 ps (one scan feed through tile 6's timing view, see `signoff/pending`) | r26*; r27*; r27* |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +9.7 ps at FF; top +1.5 ps at FF, +4.8 ps at SS, +5.2 ps at TT at sign-off; flat -0.5 ps at FF (tile 0 into `g_report[0]`), +4.8 ps at SS | r26*; r27*; r27* |
+| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +38.1 ps at sign-off; top +4.5 ps at r27's sign-off, +0.3 ps in r30's flow report; flat -0.4 ps (`tap_data[1191]` into `u_capture`) | r30*; r27*, r30*; r30* |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +9.5 ps at FF at sign-off; top +1.5 ps at FF at r27's sign-off, +1.6 ps at FF in r30's flow report; flat -2.8 ps at FF, -0.3 ps at SS (`g_row[0]` into `g_row[1]`) | r30*; r27*, r30*; r30* |
 | clock port skew | port registers within 50 ps of the mean | tile 35.2 ps at SS (sign-off); top within 50 ps at every corner (sign-off; r26: 37.8 ps at SS), r24: 99.1 ps | r26*; r27*; r24* |
 | clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 49.1 ps at TT (sign-off), and no pin over 80 ps at any corner (`flow/checks/clock_slew.tcl`, 1.7 ps of margin at SS); top 41.0 ps at TT at sign-off (u_centre.feed_data[25]) (r26: 74.2 ps, 384 of 5,730 over 60 ps); 20 of 9,169 clock pins over 80 ps at SS, none a register's, worst 154.3 ps (`flow/checks/clock_slew.tcl`, r26: 467) | r26*; r27* |
 | throughput | at most 528 cycles a pass | 528 cycles a pass, 176 hypotheses a pass in the workload (192 in a full pass at 24 slots) | bench workload, r12 |
 | tile size | about 24,000 cells (ceiling 48,000) | 33,375 synthesized, 35,167 routed, at SLOTS = 24 | r26* |
-| top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized; 42,430 routed | r04; r27* |
+| top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized; 43,065 routed | r04; r30* |
 | tile outline and utilization | near-square at 52% | 90.3 x 107.9 um (1.20, 9,745.9 um2), 52.8% in the floorplan (held there, at most 53%), 54.9% routed | r21 |
 | top outline and channels | 2:1, channels at most 12 um | 250.0 x 500.0 um, channels 11.5 and 12.0 um | r05, 37a0fde |
 | SLVT share | at most 28% of cells at each level | tile 16.8% routed, top 6.6% | r26*; r27* |
@@ -80,8 +68,10 @@ The RTL is frozen (`doc/plan.rst`, section RTL freeze).
 | bit slices | every register within 1 um of its site | 2,016 registers, none moved, on the routed tile | r26* |
 | mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 13 of 20 in control logic, 26 of 30 over all (open, the seven survivors argued in `signoff/pending`) | r21; r27* |
 | coverage | 90% of lines and branches | tile 100% lines, 99.0% branches; top 99.8% and 99.8% | r21; c2f08c2 |
-| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS in `make -j2 signoff`; top SIGNOFF OPEN, 27 checks passed and the mutants open (r26: SIGNOFF FAIL on the record, clocks open) | r26*; r27* |
+| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS in `make -j2 -k signoff`; top not signed off at this commit (r30: six DRC markers, flat timing fails, whole sign-off not run); r27's top SIGNOFF OPEN, 27 checks passed and the mutants open | r30*; r30*; r27* |
 
+The figures marked r30* come from r30's `make -j2 -k signoff` from an empty build
+folder, which took 23a8833 and c993aef in as it ran (`runs/records/r30-top-views.rst`).
 The tile's figures marked r26* come from `signoff run` and the project's own checks
 in r26's `make -j2 signoff` (restarted three times with later commits pulled in, the
 tile's stages from its detailed route on at 23ac39a); the rows marked r21 come from
