@@ -67,7 +67,10 @@ set place_scripts {flow/scripts/scan_feeds.tcl}
 set scan_feed_cell BUFx6f_ASAP7_75t_R
 set routing_layers M2-M7
 set clock_routing_layers M4-M7
-set setup_margin 0
+# Setup margin. Sign-off takes the port budgets' reference register at each
+# corner alone, and the flow at both corners together: on r30's final top
+# that moved the worst setup path from -8.5 ps in the flow to -8.7 ps.
+set setup_margin 2
 set max_utilization 90
 
 # Scan chains of the top's own flops, first and last port of each clock's chains

@@ -27,7 +27,9 @@ set port_loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ?
 set port_drive [odb::dbInst_create $block [[ord::get_db] findMaster $clock_port_buffer] clock_port_drive]
 $port_drive setLocation [expr {round($drive_x * $units)}] [expr {round($drive_y * $units)}]
 $port_drive setPlacementStatus PLACED
-set drive_net [odb::dbNet_create $block clock_port_drive]
+# The net takes a name of its own: one that equals an instance's makes the
+# SPEF reader take the net's inner nodes for the instance's pins
+set drive_net [odb::dbNet_create $block clock_port_drive_net]
 $drive_net setSigType CLOCK
 foreach iterm $port_loads {
   $iterm disconnect

@@ -21,8 +21,7 @@ set block [ord::get_db_block]
 # Time the routed wires as extracted after routing, since extraction in
 # this session would drop the wires' patches, and read the constraints
 # again so that the port budgets follow the extracted tree
-read_spef -corner slow $build/$start.spef
-read_spef -corner fast $build/$start.spef
+read_parasitics $build/$start.spef
 read_constraints
 puts [format "eco: before, setup %.1f ps (SS), hold %.1f ps (FF)" [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 

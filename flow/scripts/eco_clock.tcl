@@ -30,8 +30,7 @@ set eco_start 6_3_route
 set ::clock_tree_built 1
 source flow/scripts/timing_setup.tcl
 set block [ord::get_db_block]
-read_spef -corner slow $build/6_3_route.spef
-read_spef -corner fast $build/6_3_route.spef
+read_parasitics $build/6_3_route.spef
 read_constraints
 foreach corner {SS TT FF} {
   source $::env(BUILD)/acq_tile/clock_latency_$corner.tcl

@@ -184,7 +184,6 @@ proc eco_save {{stage 6_4_eco}} {
   write_db $build/$stage.odb
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build/$stage.spef
-  read_spef -corner slow $build/$stage.spef
-  read_spef -corner fast $build/$stage.spef
+  read_parasitics $build/$stage.spef
   read_constraints
 }

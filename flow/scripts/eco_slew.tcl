@@ -24,8 +24,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 source flow/scripts/timing_setup.tcl
 source flow/scripts/eco_procs.tcl
-read_spef -corner slow $build/6_4_eco.spef
-read_spef -corner fast $build/6_4_eco.spef
+read_parasitics $build/6_4_eco.spef
 read_constraints
 
 set violations [eco_slew_violations]

@@ -22,8 +22,7 @@ read_db $build/6_4_eco.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source flow/scripts/timing_setup.tcl
-read_spef -corner slow $build/6_4_eco.spef
-read_spef -corner fast $build/6_4_eco.spef
+read_parasitics $build/6_4_eco.spef
 read_constraints
 
 set vt_rounds 4

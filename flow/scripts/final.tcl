@@ -46,8 +46,7 @@ close $file
 # budgets taken from the extracted tree
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/6_final.spef
-read_spef -corner slow $build/6_final.spef
-read_spef -corner fast $build/6_final.spef
+read_parasitics $build/6_final.spef
 read_constraints
 source flow/scripts/report_stage.tcl
 report_stage 6_final

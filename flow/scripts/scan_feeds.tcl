@@ -48,6 +48,62 @@ if {[llength $feed_tiles] != 8} {
   error "scan feeds: found [llength $feed_tiles] tiles, expected 8"
 }
 
+# The columns of the M7 straps, each widened by the clearance that keeps a
+# repeater's pins and its M7 column off them. In r30's routed top the
+# repeaters of scan_in[2] and scan_in[21] into tile 6 and scan_out[3] from
+# tile 7 stood under a VSS and VDD strap pair, 1.2 um wide with its V6 vias
+# onto the tiles' M6 supply pins. Their feeds ran on M7 beside the pair and
+# crossed under it to reach the next repeater's pin. Over a tile only M7 is
+# free, so each crossing became an M6 jog over the tile at y 251.28 um, which
+# shorted to the VSS pin there. A spot whose cell would reach into such a
+# column moves sideways out of it, so that each span runs on one M7 column
+# from pin to pin.
+set feed_strap_clearance [expr {round(0.5 * $feed_dbu)}]
+set feed_keepouts {}
+foreach net [$feed_block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box getDY] > [$box getDX]} {
+        lappend feed_keepouts [list [expr {[$box xMin] - $feed_strap_clearance}] [expr {[$box xMax] + $feed_strap_clearance}]]
+      }
+    }
+  }
+}
+if {$feed_keepouts eq {}} {
+  error "scan feeds: no M7 straps found"
+}
+# Merge the columns that overlap, such as a VSS and VDD pair
+set feed_merged {}
+foreach column [lsort -integer -index 0 $feed_keepouts] {
+  lassign $column low high
+  if {$feed_merged ne {} && $low <= [lindex $feed_merged end 1]} {
+    lset feed_merged end 1 [expr {max([lindex $feed_merged end 1], $high)}]
+  } else {
+    lappend feed_merged [list $low $high]
+  }
+}
+set feed_keepouts $feed_merged
+
+# The lower-left x of a cell of the feed's master, in DBU, moved to the
+# nearer side of any strap column that the cell would reach into
+proc feed_clear_x {x} {
+  global feed_keepouts feed_master
+  set width [$feed_master getWidth]
+  foreach column $feed_keepouts {
+    lassign $column low high
+    if {$x + $width > $low && $x < $high} {
+      if {($x + $width / 2) - $low < $high - ($x + $width / 2)} {
+        return [expr {$low - $width}]
+      }
+      return $high
+    }
+  }
+  return $x
+}
+
 # The spots of a feed's buffers, from the tile's pin northwards: just north of
 # the tile, then just north of each tile of the same column that lies north
 # of it. Each lies straight south of the port, whose pins_top.tcl puts beside
@@ -93,9 +149,10 @@ proc feed_spots {tile pin_xy port_xy direction} {
     # spot in the same gap, at the turn, so that its first span is not the
     # run along the gap and a tile row together
     if {$direction eq "out" && $spots eq {} && abs($px - $qx) > $feed_turn} {
-      lappend spots [list [expr {($px - $half_width) / double($feed_dbu)}] [expr {$y / double($feed_dbu)}]]
+      set x [feed_clear_x [expr {$px - $half_width}]]
+      lappend spots [list [expr {$x / double($feed_dbu)}] [expr {$y / double($feed_dbu)}]]
     }
-    set x [expr {($direction eq "out" && $spots eq {} ? $px : $qx) - $half_width}]
+    set x [feed_clear_x [expr {($direction eq "out" && $spots eq {} ? $px : $qx) - $half_width}]]
     lappend spots [list [expr {$x / double($feed_dbu)}] [expr {$y / double($feed_dbu)}]]
   }
   return $spots

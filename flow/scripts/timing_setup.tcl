@@ -27,6 +27,24 @@ proc read_constraints {} {
 }
 read_constraints
 
+# Read a routed level's parasitics at both corners, and stop on a warning of
+# the SPEF reader. In r30's top the clock port's buffer and its net had one
+# name, and in every session after detailed routing the reader rejected 120
+# of that net's nodes a corner (STA-1652). Those sessions then timed the
+# design unlike the final stage and sign-off: the routed ECO's last report
+# read setup +0.3 ps and hold +1.6 ps where the final stage, on the same
+# routes with the net renamed, read -8.5 ps and -3.8 ps.
+proc read_parasitics {spef} {
+  utl::teeStringBegin
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  set messages [utl::teeStringEnd]
+  set warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-\d+\].*$} $messages]
+  if {$warnings ne {}} {
+    error "parasitics: [llength $warnings] warnings reading $spef, the first: [lindex $warnings 0]"
+  }
+}
+
 # Apply 5% OCV on cells and wires
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
