@@ -237,7 +237,8 @@ reset is given in the interface specification, section Resets.
      - 16 ``clk_core`` cycles, and at least 4 ``clk_cfg`` cycles
      - west, beside ``clk_core``
    * - ``rst_cfg_n``
-     - 4 ``clk_cfg`` cycles
+     - 4 ``clk_cfg`` cycles, and at least 3 ``clk_cfg`` cycles plus 6 ``clk_core``
+       cycles
      - south, beside ``clk_cfg``
 
 Every low pulse must last at least the minimum length, so a reset input must not

@@ -42,7 +42,8 @@ straight from a flop.
      - in
      - 1
      -
-     - Register port clock, at most 250 MHz, in any ratio to ``clk_core``.
+     - Register port clock, at most 250 MHz, in any ratio to ``clk_core``. The
+       minimum length of ``rst_cfg_n`` counts cycles of both clocks (section Resets).
    * - ``rst_cfg_n``
      - in
      - 1
@@ -578,7 +579,8 @@ derived in the Kidwelly-ACQ implementation plan, section Resets.
      - All registers and pipelines in the ``clk_core`` domain, the tiles included,
        and the register port's view of the core.
    * - ``rst_cfg_n``
-     - 4 ``clk_cfg`` cycles
+     - 4 ``clk_cfg`` cycles, and at least 3 ``clk_cfg`` cycles plus 6 ``clk_core``
+       cycles
      - The ``clk_cfg`` side of the register port.
 
 **Core reset alone.** The engine stops and enters IDLE without a result. Each

@@ -886,6 +886,41 @@ see the reset for at least three of them.
 reset at the third edge. The minimum length of four cycles adds one cycle for a
 synchronizer that resolves late.
 
+The register port reset must also outlast the core's answer to a transfer that it
+abandons. The core side is not reset, and it acknowledges a request that it has seen
+even when the request has fallen since. The port leaves reset in IDLE and starts the
+next transfer once its synchronized acknowledge is low, and from then on it takes any
+acknowledge as its own. Edges are counted as in the interface specification:
+
+- The port's reset synchronizer resolves late, so the reset takes effect at the
+  fourth ``clk_cfg`` edge after the input falls. The port may have raised
+  ``request_level`` at the edge before, and it drops the level just after the
+  fourth edge.
+- The register file's request synchronizer may still take the level at the first
+  ``clk_core`` edge after the drop, one ``clk_core`` cycle later at most. Its second
+  stage passes the request at the next edge, and serve, busy and finish take one edge
+  each, so ``acknowledge_level`` rises at most five ``clk_core`` cycles after the
+  fourth edge. It falls at the next edge, since the request now reads low. A request
+  that the core took earlier is acknowledged earlier, and its acknowledge falls at
+  most four ``clk_core`` cycles after the drop. Either way the acknowledge is low
+  again at most six ``clk_core`` cycles after the fourth edge.
+- The port's acknowledge synchronizer may take the pulse at any ``clk_cfg`` edge up
+  to its end, and its second stage shows it to the handshake one edge later. The
+  pulse is harmless if the port is still in reset then, or in IDLE, where it delays
+  the start. So the edge before the port's first running edge must come after the
+  pulse has ended.
+- The port runs again from the third edge after the input rises when its reset
+  synchronizer resolves early. The edge before that, the second after the rise,
+  comes more than one ``clk_cfg`` cycle after the rise.
+
+The fourth edge after the fall comes at most four ``clk_cfg`` cycles after it, and
+the acknowledge ends at most six ``clk_core`` cycles later. A low pulse of at least
+3 ``clk_cfg`` cycles plus 6 ``clk_core`` cycles therefore puts the second edge after
+the rise after the end of the acknowledge. This is the second part of the minimum
+length. It binds whenever six ``clk_core`` cycles are longer than one ``clk_cfg``
+cycle: at the rated 1.0 GHz and 250 MHz it is 18 ns, against 16 ns for four
+``clk_cfg`` cycles.
+
 
 Scan and clock gating
 ---------------------

@@ -10,7 +10,9 @@ module kidwelly_acq_tb;
   localparam real DRIVE_NS = 0.1;
   localparam real SETTLE_NS = 0.001;
 
-  // Reset lengths
+  // Reset lengths. The register port reset lasts 4 clk_cfg cycles, under the
+  // specification's minimum whenever 6 clk_core cycles exceed one clk_cfg cycle
+  // (16 ns against 18 ns at 1.0 GHz).
   localparam int CORE_RESET_CYCLES = 16;
   localparam int CFG_RESET_CYCLES = 4;
 
@@ -538,7 +540,7 @@ module kidwelly_acq_tb;
     join
   endtask
 
-  // Power-up reset, both inputs at their minimum length
+  // Power-up reset, both inputs at their lengths above
   task automatic power_up();
     fork
       begin
