@@ -65,6 +65,10 @@ r30    38e48f2*  tile    sign-off         +38.1     0       +9.5      0         
 r30    38e48f2*  top     global route     -32.3     n/a     +4.2      0         n/a   every stage from the sources in one run
 r30    23a8833*  top     final            +0.3      0       +1.6      0         6     43,065 cells; flow report; 3 M6 shorts of scan feeds at y 251.3 um; timing views written; views-top stopped on the tile libraries' corners
 r30    23a8833*  both    flat timing      -0.4      -0.4    -2.8      n/a       n/a   FAIL in all six modes and corners; hold at FF on g_row[0] into g_row[1]
+r31    00aadaa*  tile    sign-off         +35.0     0       +9.9      0         0     make -j2 -k signoff, empty build folder, 32f6ac2 pulled at global placement; 35,184 cells; SIGNOFF PASS; own checks all pass
+r31    00aadaa*  top     detailed route   n/a       n/a     n/a       0         0     repeaters clear of the M7 straps (3 of 673 within 0.2 um after legalization); 12.8 minutes
+r31    00aadaa*  top     sign-off         +0.5      0       +0.8      0         0     43,442 cells; routing, LVS, DRC, slack and clocks (port skew 33.4 ps) pass; FAIL in make only on r30's stale pending rows; mutants open
+r31    00aadaa*  both    flat timing      +0.4      0       +0.8      n/a       n/a   PASS in all six modes and corners
 =====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit. r11
@@ -117,6 +121,11 @@ is a fresh clone of 46d24d9 with a copy of r27's build folder, started as ``make
 -k signoff``; its top stopped in the tree stage and ran again from there as ``make
 -j1 views-top`` at e5add78, pulled to 7bbb40e before the routed ECO, so that every
 stage ran on 7bbb40e's inputs (``records/r28-bounded-views.rst``).
+r31 is a fresh clone of 00aadaa with an empty build folder, started as ``make -j2
+-k signoff`` and pulled to 32f6ac2 (documents and a bench comment) while the tile
+was in global placement; it ran to its end without a restart. The top's sign-off
+then ran again by hand on the same build with ``--record`` and the pending list of
+the commit that records it (``records/r31-feeds-and-parasitics.rst``).
 r14's tile ran to its detailed route at 1b267b8 and from its routed ECO on at
 894c5d2, pulled into the checkout while it ran; r15 ran the top only, in a copy of
 r14's build folder with make's ``-o`` keeping the tile and the top's synthesis
@@ -129,7 +138,7 @@ Pictures
 - ``acq_tile_place.png``: a placed tile from before r06 (b5f048d).
 - ``kidwelly_acq_place.png``: the placed top of r16, with the scan-feed repeaters
   straight south of their ports in the row gaps (its ``5_place.png``, scaled down).
-- ``kidwelly_acq_route.png``: the routed top of r27, not signed off (its ``6_final.png``, scaled down with ImageMagick: ``convert -resize 400x -colors 128``).
+- ``kidwelly_acq_route.png``: the routed top of r31, not signed off (mutants open; its ``6_final.png``, scaled down with ImageMagick: ``convert -resize 400x -colors 128``).
 
 Records
 -------
@@ -153,3 +162,4 @@ Records
 - ``records/r28-bounded-views.rst``: r27b and r28, the tile's views at slew budgets, the top's tree legalized while balanced, the SRAM and port clock buffers and the routed clock-slew repair.
 - ``records/r29-failing-targets.rst``: r29, the tile signed off from an empty build folder, and the self-test of flat timing that now fails on negative slack, before and after the mend.
 - ``records/r30-top-views.rst``: r30, the top's timing views, the net named as its instance and the hand-off load check's corners, the top's first final stage on the present flow.
+- ``records/r31-feeds-and-parasitics.rst``: r31, the scan feeds clear of the M7 straps, the clock port's net read by every routed session, and the top's sign-off with routing, LVS, slack, clocks and flat timing passed.

@@ -21,16 +21,16 @@ kidwelly_acq,bench_pass_cycles,528
 kidwelly_acq,bench_pass_hypotheses,176
 kidwelly_acq,bench_workload_end_ns,5732
 kidwelly_acq,bench_workload_start_ns,624
-kidwelly_acq,cell_area_um2,5543.86
+kidwelly_acq,cell_area_um2,5649.78
 kidwelly_acq,core_area_um2,123405
 kidwelly_acq,die_area_um2,125020
 kidwelly_acq,excepted_endpoints,608
 kidwelly_acq,exceptions,7
-kidwelly_acq,hold_slack_ns,0.001516
+kidwelly_acq,hold_slack_ns,0.000802
 kidwelly_acq,max_delays_ns,1
 kidwelly_acq,period_ns,1
-kidwelly_acq,power_mw,104.509
-kidwelly_acq,setup_slack_ns,0.004544
+kidwelly_acq,power_mw,106.459
+kidwelly_acq,setup_slack_ns,0.000511
 kidwelly_acq,synth_cells,24476
-kidwelly_acq,timed_endpoints,36162
-kidwelly_acq,wire_length_um,474568
+kidwelly_acq,timed_endpoints,36165
+kidwelly_acq,wire_length_um,474761
