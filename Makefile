@@ -139,8 +139,11 @@ $$($(1)_DIR)/6_4_eco.odb: $$($(1)_DIR)/6_4_eco.stamp
 	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_4_clock.log,$$($(1)_OPENROAD) flow/scripts/eco_clock.tcl)
 	@echo "hold repair on the routes: $(1)"
 	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_4_eco.log,$$($(1)_OPENROAD) flow/scripts/eco.tcl)
-	@echo "slew repair on the routes: $(1)"
-	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_4_eco_slew.log,$$($(1)_OPENROAD) flow/scripts/eco_slew.tcl)
+	@for round in $$$$(seq $(ECO_ROUNDS)); do \
+	  echo "slew and hold repair on the extracted routes, round $$$$round: $(1)"; \
+	  $$($(1)_ENV) ECO_ROUND=$$$$round $$(call run,$$($(1)_DIR)/logs/6_4_eco_slew_$$$$round.log,$$($(1)_OPENROAD) flow/scripts/eco_slew.tcl); \
+	  if grep -q '^eco slew: done' $$($(1)_DIR)/logs/6_4_eco_slew_$$$$round.log; then break; fi; \
+	done
 	@echo "setup recovery by threshold: $(1)"
 	@$$($(1)_ENV) $$(call run,$$($(1)_DIR)/logs/6_4_eco_vt.log,$$($(1)_OPENROAD) flow/scripts/eco_vt.tcl)
 
@@ -163,6 +166,10 @@ endef
 # Cell layouts
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# Rounds of slew and hold repair on the extracted routes (eco_slew.tcl), each
+# routed and extracted, at most
+ECO_ROUNDS := 3
 
 # Scripts of each level's routed ECO
 # The tile runs eco_clock.tcl too, which ends at once there (no clock balance on

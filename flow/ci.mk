@@ -14,6 +14,7 @@ CI_CORES_FUNCTION_TILE := 3
 CI_CORES_EARLY := 2
 
 .PHONY: ci ci-checks ci-function-top ci-function-tile ci-early-tile ci-early-top ci-floorplan ci-timing-view
+.PHONY: ci-eco-legalize
 
 # Run the bench, its mutants and its coverage at both levels
 ci-function-top:
@@ -45,7 +46,15 @@ ci-timing-view: $(LIB_DIR)/.unpacked
 	@echo "ci: timing view stand-in"
 	$(PYTHON_EXE) flow/tests/timing_view.py --work $(BUILD)/tests/timing_view
 
-ci-checks: ci-function-top ci-function-tile ci-early-tile ci-early-top ci-floorplan ci-timing-view
+# Legalize a fixed clock buffer that the routed ECO swapped to a larger size
+ci-eco-legalize:
+	@echo "ci: ECO legalization"
+	@mkdir -p $(BUILD)/tests
+	@$(call run,$(BUILD)/tests/eco_legalize.log,openroad -no_init -no_splash -exit -threads 1 flow/tests/eco_legalize.tcl)
+	@grep -q '^eco legalize test: PASS$$' $(BUILD)/tests/eco_legalize.log || { tail -n 20 $(BUILD)/tests/eco_legalize.log; exit 1; }
+	@grep '^eco legalize test' $(BUILD)/tests/eco_legalize.log
+
+ci-checks: ci-eco-legalize ci-function-top ci-function-tile ci-early-tile ci-early-top ci-floorplan ci-timing-view
 
 # Run the checks side by side, each job's output printed whole when it ends
 # The top's function run takes most of the time, so the tile's flow and the

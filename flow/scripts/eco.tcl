@@ -29,7 +29,7 @@ source flow/scripts/eco_procs.tcl
 
 if {$eco_repair} {
   # Slew, capacitance, setup, and hold with margin at the fast corner, keeping
-  # setup, on the wires as routed. eco_slew.tcl follows, in a session of its own.
+  # setup, on the wires as routed. eco_slew.tcl follows, in rounds of their own.
   # Setup repair comes first, since the earlier stages put hold buffers in on
   # estimated wires: in r16's top, capture-plane inputs carried seven, with
   # +48 ps of hold left at FF and -32.1 ps of setup at SS after the global

@@ -37,6 +37,43 @@ proc eco_drc_nets {report} {
   return [lsort -unique $nets]
 }
 
+# Legalize the new and resized cells, unlock the rest, and check the placement
+# A resized cell moves whatever its placement status, since one that grew in
+# place overlaps its neighbour: r13's top (place6038, a locked BUFx2 to BUFx4)
+# and a clean run of b8e4c59 (clkbuf_4_15__f_u_centre.data_clock, a fixed
+# clock buffer, BUFx4 to BUFx6f, over hold17722) stopped the fill with
+# DPL-0033. A fixed cell that moved is fixed again where it lands.
+proc eco_legalize {before} {
+  set block [ord::get_db_block]
+  set refixed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    set status [$inst getPlacementStatus]
+    if {$status eq "FIRM"} {
+      lappend refixed $inst
+    }
+    if {$status in {LOCKED FIRM}} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach inst $refixed {
+    $inst setPlacementStatus FIRM
+  }
+  if {$refixed ne {}} {
+    puts "eco: [llength $refixed] resized fixed cells legalized: [join [lmap inst [lrange $refixed 0 9] {$inst getName}] { }]"
+  }
+  check_placement -verbose
+}
+
 # Legalize, remove the wires of every net whose pins changed, unlock the
 # cells, and route the changed nets, with any others given
 # The incremental global route counts the detailed wires against capacity
@@ -56,22 +93,10 @@ proc eco_route {before step guide {extra_nets {}}} {
   }
   set extra_nets [concat $extra_nets $marked]
 
-  # Free the resized cells too, since a locked cell that grew overlaps its
-  # neighbour (r13's top: place6038, BUFx2 to BUFx4, stopped the fill, DPL-0033)
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name] &&
-        [dict get $before $name] ne [[$inst getMaster] getName]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  detailed_placement
+  eco_legalize $before
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
     if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
       continue
     }

@@ -1,10 +1,17 @@
-# Slew, capacitance and last hold repair on the extracted ECO routes
+# Slew, capacitance and hold repair on the extracted ECO routes, one round a session
 
 # The nets that the ECO routes again can detour round its new cells: in r13's
-# tile a flop output went from 2.9 to 22.2 fF of wire and 410 ps of slew. This
-# session reads the ECO's database and extraction, and repairs and routes
-# again only if a pin is over its limit. Extraction drops the wires' patches,
-# which is why this is a session of its own.
+# tile a flop output went from 2.9 to 22.2 fF of wire and 410 ps of slew. And
+# the ECO's hold repair times the nets that its repair_design changed without
+# their new wires: in a clean run of b8e4c59's top, a long-wire buffer took a
+# flop output's scan branch (27.4 to 3.4 fF) and its path into
+# u_centre.feed_data[144] fell from +26.0 to -20.3 ps of hold at FF once
+# routed. Each round reads the last database and its extraction, repairs
+# every pin over its slew or capacitance limit and every endpoint under the
+# hold margin at either corner, routes, and extracts. Extraction drops the
+# wires' patches, so each round is a session of its own, and make runs
+# rounds (ECO_ROUND counts them) until one finds nothing to repair or can
+# change nothing (it prints "eco slew: done"), at most ECO_ROUNDS (Makefile).
 
 source flow/config/platform.tcl
 source flow/config/$::env(LEVEL).tcl
@@ -29,13 +36,14 @@ read_constraints
 
 set violations [eco_slew_violations]
 puts "eco slew: $violations pins over their slew or capacitance limit"
-# Hold misses that the ECO's own route left, after its hold rounds: in r23's
-# top, -0.4 ps at FF on u_pass_control.u_load_generator.load_record[124] to
-# cursor_q[4]/SI. They get a buffer each here, routed with the slew repair.
+set round $::env(ECO_ROUND)
 set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 1000 \
-  -endpoint_path_count 1 -slack_max 0]]
-puts "eco slew: $hold_misses endpoints under their hold at either corner"
+  -endpoint_path_count 1 -slack_max $hold_margin]]
+puts [format "eco slew: round %d, %d endpoints under the hold margin of %.1f ps at either corner, hold %.1f ps (FF), %.1f ps (SS), setup %.1f ps (SS)" \
+  $round $hold_misses $hold_margin [worst_slack -min -corner fast] [worst_slack -min -corner slow] \
+  [worst_slack -max -corner slow]]
 if {!$eco_repair || ($violations == 0 && $hold_misses == 0)} {
+  puts "eco slew: done, nothing under a limit or the hold margin"
   exit
 }
 
@@ -44,7 +52,7 @@ if {!$eco_repair || ($violations == 0 && $hold_misses == 0)} {
 # times its new nets on estimates, which see the short route that the net
 # had before the ECO (r13's tile: 46 pins over, one buffer inserted).
 set before [eco_lock]
-read_guides $build/6_4_eco.guide
+read_guides $build/[expr {$round == 1 ? "6_4_eco" : "6_4_eco_slew"}].guide
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -139,12 +147,24 @@ foreach net [eco_slew_nets] {
   incr index
 }
 puts "eco slew: $index nets repaired, by a copy of their driver, a stronger buffer or a $slew_buffer after it"
+# Hold repair on the extracted wires, then a buffer before each endpoint
+# that it left under the margin, in up to three passes
 if {$hold_misses > 0} {
-  incr index [eco_hold_buffers 0 hold_eco_slew]
+  set cells_before [llength [$block getInsts]]
+  repair_hold
+  incr index [expr {[llength [$block getInsts]] - $cells_before}]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set added [eco_hold_buffers $hold_margin hold_eco_slew${round}_$pass]
+    if {$added == 0} {
+      break
+    }
+    incr index $added
+  }
 }
 if {$index == 0} {
   # Nothing changed: routing again would only redo the whole detailed route
   # (r15's top: every net over a limit was kept from repair)
+  puts "eco slew: done, nothing to change, [eco_slew_violations] pins over a limit and $hold_misses endpoints under the hold margin left"
   exit
 }
 eco_route $before "slew repair" $build/6_4_eco_slew.guide $split_nets

@@ -40,6 +40,7 @@ if {$routed_repair} {
   repair_hold
   global_route -start_incremental
   detailed_placement
+  check_placement -verbose
   global_route -end_incremental -guide_file $build/6_2_route.guide \
     -congestion_report_file $reports/6_2_congestion_repair.rpt {*}$global_route_arguments
 }
