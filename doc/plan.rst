@@ -800,6 +800,22 @@ margin or above. Registers and clock-tree cells keep their threshold. On r23's E
 database it swapped 18 cells and took setup from -34.3 to -2.9 ps at SS (the last
 on ``scan_out[214]``) with hold unchanged at -0.4 ps.
 
+The ECO's hold repair follows its ``repair_design``, which times the nets that it
+changes without their new wires until they are routed and extracted: in a clean
+run of b8e4c59's top, a long-wire buffer took a flop output's scan branch (27.4
+to 3.4 fF of load) and its path into ``u_centre.feed_data[144]`` went from +26.0
+to -20.3 ps of hold at FF once routed, where repair had left every endpoint at
++5.0 ps or more. Between the hold session and the threshold session the routed
+ECO therefore repairs in rounds (``eco_slew.tcl``), each a session that reads
+the last database and its extraction, repairs every pin over its slew or
+capacitance limit and every endpoint under the hold margin at either corner,
+and routes and extracts again; rounds go on until one finds nothing to repair
+or can change nothing, at most three. Each routed session legalizes only new
+and resized cells, the fixed clock-tree cells among them, since one that grows
+where it stands covers its neighbour (in the same run a fixed clock buffer swapped
+from ``BUFx4`` to ``BUFx6f`` covered a hold buffer), and checks the placement
+before it saves.
+
 The tile edges need the tiles' port registers within the setup and hold budgets
 of the paths between the levels. Setup at SS allows the tile to come up to the
 slack of the top-to-tile paths late. Hold at FF allows it to come up to the hold

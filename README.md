@@ -77,7 +77,7 @@ run.
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks that CI runs (the test command), side by side within 15 threads, about 20 minutes. It runs sign-off's function checks, its early checks and a timing view of a small stand-in with the top's clocks and reset bounds (`flow/tests/timing_view.py`). Sign-off's checks pass with an item that `signoff/pending` lists as open (the top's mutants), so it is a regression test and not a sign-off |
+| `make ci` | the checks that CI runs (the test command), side by side within 15 threads, about 20 minutes. It runs sign-off's function checks, its early checks and a timing view of a small stand-in with the top's clocks and reset bounds (`flow/tests/timing_view.py`), and the routed ECO's legalization of a fixed clock buffer swapped to a larger size beside a placed cell (`flow/tests/eco_legalize.tcl`). Sign-off's checks pass with an item that `signoff/pending` lists as open (the top's mutants), so it is a regression test and not a sign-off |
 | `make place-tile`, `make final-tile` | the tile through placement, or to its routed database and GDS, in `build/acq_tile/` |
 | `make views-tile`, `make views-top` | a level's hand-off views in `build/views/LEVEL/`: GDS, LEF, netlist, SPEF, SDC per mode and Liberty at SS, TT and FF, each loaded once by its reader, with a manifest |
 | `make final-top` | the top to its routed database and GDS, in `build/kidwelly_acq/` |
