@@ -69,6 +69,11 @@ r31    00aadaa*  tile    sign-off         +35.0     0       +9.9      0         
 r31    00aadaa*  top     detailed route   n/a       n/a     n/a       0         0     repeaters clear of the M7 straps (3 of 673 within 0.2 um after legalization); 12.8 minutes
 r31    00aadaa*  top     sign-off         +0.5      0       +0.8      0         0     43,442 cells; routing, LVS, DRC, slack and clocks (port skew 33.4 ps) pass; FAIL in make only on r30's stale pending rows; mutants open
 r31    00aadaa*  both    flat timing      +0.4      0       +0.8      n/a       n/a   PASS in all six modes and corners
+r32    bd400b4   tile    sign-off         +37.2     0       +10.0     0         0     make -j2 -k signoff, empty build folder, no commit pulled; 35,184 cells; SIGNOFF PASS; own checks all pass
+r32    bd400b4   top     sign-off         -0.7      -0.7    +5.0      0         0     43,904 cells; legal placement; hold repair rounds on each extraction (3); FAIL slack only (setup at SS, sign-off's SS reference register); mutants open
+r32    bd400b4   both    flat timing      +2.8      0       +5.0      n/a       n/a   PASS in all six modes and corners
+r32a   e1496b5*  top     sign-off         +2.1      0       +5.0      0         0     ECO on r32's routes: 19 cells to SLVT against sign-off's SS reference; SIGNOFF OPEN, mutants only
+r32a   e1496b5*  both    flat timing      +5.6      0       +5.0      n/a       n/a   PASS in all six modes and corners
 =====  ========  ======  ===============  ========  ======  ========  ========  ====  ==============================
 
 \* r02 ran on the shared-steering RTL before SLOTS was changed in the same commit. r11
@@ -126,6 +131,12 @@ r31 is a fresh clone of 00aadaa with an empty build folder, started as ``make -j
 was in global placement; it ran to its end without a restart. The top's sign-off
 then ran again by hand on the same build with ``--record`` and the pending list of
 the commit that records it (``records/r31-feeds-and-parasitics.rst``).
+r32 is a fresh clone of bd400b4 with an empty build folder, ``make -j2 -k
+signoff`` without a restart or a pull. r32a is the ECO
+``flow/eco/setup_at_ss_reference.tcl`` of e1496b5, run by hand on r32's build
+folder; make's targets then ran the top's final stage, views, flat timing and own
+checks, and the top's sign-off ran by hand with ``--record``
+(``records/r32-legal-eco-and-hold-rounds.rst``).
 r14's tile ran to its detailed route at 1b267b8 and from its routed ECO on at
 894c5d2, pulled into the checkout while it ran; r15 ran the top only, in a copy of
 r14's build folder with make's ``-o`` keeping the tile and the top's synthesis
@@ -138,7 +149,7 @@ Pictures
 - ``acq_tile_place.png``: a placed tile from before r06 (b5f048d).
 - ``kidwelly_acq_place.png``: the placed top of r16, with the scan-feed repeaters
   straight south of their ports in the row gaps (its ``5_place.png``, scaled down).
-- ``kidwelly_acq_route.png``: the routed top of r31, not signed off (mutants open; its ``6_final.png``, scaled down with ImageMagick: ``convert -resize 400x -colors 128``).
+- ``kidwelly_acq_route.png``: the routed top of r32a, not signed off (mutants open; its ``6_final.png``, scaled down with ImageMagick: ``convert -resize 400x -colors 128``).
 
 Records
 -------
@@ -163,3 +174,4 @@ Records
 - ``records/r29-failing-targets.rst``: r29, the tile signed off from an empty build folder, and the self-test of flat timing that now fails on negative slack, before and after the mend.
 - ``records/r30-top-views.rst``: r30, the top's timing views, the net named as its instance and the hand-off load check's corners, the top's first final stage on the present flow.
 - ``records/r31-feeds-and-parasitics.rst``: r31, the scan feeds clear of the M7 straps, the clock port's net read by every routed session, and the top's sign-off with routing, LVS, slack, clocks and flat timing passed.
+- ``records/r32-legal-eco-and-hold-rounds.rst``: r32 and r32a, resized fixed cells legalized, hold repaired in rounds on each extraction, the port budgets' reference register per corner, and the ECO against sign-off's SS reference.

@@ -16,30 +16,32 @@ in control logic against a bar of 14). `make -j2 -k signoff` therefore fails at
 levels end in SIGNOFF PASS, flat timing has no negative slack and every own check
 passes.
 
-**r31**, `make -j2 -k signoff` from an empty build folder on the flow of 00aadaa
-(32f6ac2 pulled in at the tile's global placement, documents only), ran 3 h 41 min,
-46 minutes of it the top's sign-off (`runs/records/r31-feeds-and-parasitics.rst`):
+**r32**, `make -j2 -k signoff` from an empty build folder on bd400b4, whose flow
+is this commit's, ran 3 h 21 min with no commit pulled in
+(`runs/records/r32-legal-eco-and-hold-rounds.rst`):
 
-- **Tile**: SIGNOFF PASS with all 27 checks (+35.0 ps setup at SS, +9.9 ps hold at
-  FF, 7.24 mW at TT), and all seven of the project's own checks pass.
-- **Top**: 43,442 cells, no router violation. Sign-off passed routing, LVS, DRC,
-  slack (setup +0.5 ps at SS, hold +0.8 ps at FF), clocks (port skew 33.4 ps at SS)
-  and every other check but the mutants. Within make its verdict was SIGNOFF FAIL,
-  because `signoff/pending` still held r30's rows for routing, LVS, slack and clocks,
-  which sign-off fails once nothing fails under them; those rows are removed here.
-  Sign-off then ran again on the same top with `--record` and this commit's pending
-  list, which wrote r31's figures to `runs/signoff.csv`: SIGNOFF OPEN kidwelly_acq,
-  27 passed, open: mutants.
-- **Flat timing** passes in all six modes and corners (setup +0.4 ps in `func` at
-  SS, hold +0.8 ps at FF), and all six of the top's own checks pass, clock slew
-  among them.
+- **Tile**: SIGNOFF PASS with all 27 checks (+37.2 ps setup at SS, +10.0 ps hold
+  at FF, 7.24 mW at TT), and all seven of the project's own checks pass.
+- **Top**: 43,904 cells, a legal placement and no router violation; the routed
+  ECO's repair rounds, each on the last extraction, ended hold at +5.0 ps at FF.
+  Sign-off failed on slack alone, besides the open mutants: setup -0.74 ps at SS
+  on `tap_data[714]` into `u_capture`. The flow read that path at +4.0 ps, since
+  it picks the port budgets' reference register with both corners loaded and
+  sign-off with each corner alone, and the two registers' arrivals at SS lay
+  4.7 ps apart. The flow does not yet mend this. Flat timing passed in all six
+  modes and corners, as did the top's six own checks.
 
-r30, the previous top, failed sign-off on three scan-feed shorts to VSS (routing,
-LVS), slack, port skew and flat timing. r31 mends the causes: the feeds' repeaters
-now stand clear of the M7 straps, and the clock port's net no longer shares its
-buffer's name, which had made every routed session misread its parasitics
-(`runs/records/r31-feeds-and-parasitics.rst`). No separate ECO script or metal
-patch was needed, so there is none in the tree.
+**r32a** is the ECO `flow/eco/setup_at_ss_reference.tcl` (e1496b5), run by hand on
+r32's routed top, outside the build and CI. It loads the slow corner alone, so
+that the reference register is sign-off's, and swapped 19 cells on the paths
+under the setup margin to their SLVT twins (no wire changed). make's targets then
+ran the top's final stage, views, flat timing and own checks, and sign-off ran by
+hand with `--record`, which wrote the figures in `runs/signoff.csv`:
+
+- **Top**: SIGNOFF OPEN kidwelly_acq, 27 passed, open: mutants. Setup +2.1 ps at
+  SS, hold +5.0 ps at FF, port skew 36.3 ps at SS, routing, LVS and DRC clean.
+- **Flat timing** passes in all six modes and corners (setup +5.6 ps in `func` at
+  SS, hold +5.0 ps at FF), and all six of the top's own checks pass.
 
 The RTL is frozen (`doc/plan.rst`, section RTL freeze).
 
@@ -47,31 +49,34 @@ The RTL is frozen (`doc/plan.rst`, section RTL freeze).
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +35.0 ps at sign-off; top +0.5 ps at sign-off (`tap_data[408]` into `u_capture`); flat +0.4 ps | r31*; r31*; r31* |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +9.9 ps at FF at sign-off; top +0.8 ps at FF, +0.9 ps at SS at sign-off; flat +0.8 ps at FF, +0.9 ps at SS | r31*; r31*; r31* |
-| clock port skew | port registers within 50 ps of the mean | tile 35.6 ps at SS (sign-off); top 33.4 ps at SS, 23.1 at TT, 19.3 at FF (sign-off) | r31*; r31* |
-| clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 49.0 ps at TT (sign-off), and no pin over 80 ps at any corner (`flow/checks/clock_slew.tcl`, 5.1 ps of margin at SS); top 51.0 ps at TT (sign-off), and no pin over 80 ps at any corner (10,371 clock pins, worst 69.7 ps at SS) | r31*; r31* |
+| clk_core setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 ns | tile +37.2 ps at sign-off; top +2.1 ps at sign-off (`tap_data[927]` into `u_capture`); flat +5.6 ps | r32; r32a*; r32a* |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | tile +10.0 ps at FF at sign-off; top +5.0 ps at FF, +6.1 ps at SS at sign-off; flat +5.0 ps at FF, +8.4 ps at SS | r32; r32a*; r32a* |
+| clock port skew | port registers within 50 ps of the mean | tile 36.7 ps at SS (sign-off); top 36.3 ps at SS, 25.7 at TT, 23.7 at FF (sign-off) | r32; r32a* |
+| clock pin slew | 60 ps at TT (sign-off), 80 ps at every corner (SDC) | tile 47.1 ps at TT (sign-off), and no pin over 80 ps at any corner (`flow/checks/clock_slew.tcl`, 4.9 ps of margin at SS); top 38.9 ps at TT (sign-off), and no pin over 80 ps at any corner (10,443 clock pins, worst 69.3 ps at SS) | r32; r32a* |
 | throughput | at most 528 cycles a pass | 528 cycles a pass, 176 hypotheses a pass in the workload (192 in a full pass at 24 slots) | bench workload, r12 |
-| tile size | about 24,000 cells (ceiling 48,000) | 33,375 synthesized, 35,184 routed, at SLOTS = 24 | r31* |
-| top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized; 43,442 routed | r04; r31* |
+| tile size | about 24,000 cells (ceiling 48,000) | 33,375 synthesized, 35,184 routed, at SLOTS = 24 | r32 |
+| top's own size | about 18,000 cells (ceiling 36,000) | 24,476 synthesized; 43,904 routed | r04; r32a* |
 | tile outline and utilization | near-square at 52% | 90.3 x 107.9 um (1.20, 9,745.9 um2), 52.8% in the floorplan (held there, at most 53%), 54.9% routed | r21 |
 | top outline and channels | 2:1, channels at most 12 um | 250.0 x 500.0 um, channels 11.5 and 12.0 um | r05, 37a0fde |
-| SLVT share | at most 28% of cells at each level | tile 16.8% routed, top 6.2% | r31*; r31* |
-| scan chains | at most 300 flops, one clock each | tile 24 chains of 225 or 226; top 23 clk_core chains of 245 or 246 and one clk_cfg chain of 93 | r31*; r31* |
-| static IR drop | 1% in the tile, 2% at the top | tile 0.25%; top 0.76% on VSS, 5.3 mV (fed at its 12 M9 pins, with the whole block's power, 106.5 mW at TT) | r31*; r31* |
-| tile power | reported | 7.24 mW at TT from the workload | r31* |
-| bit slices | every register within 1 um of its site | 2,016 registers, none moved, on the routed tile | r31* |
-| mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 13 of 20 in control logic, 26 of 30 over all (open, the seven survivors argued in `signoff/pending`) | r31*; r31* |
-| coverage | 90% of lines and branches | tile 100% lines, 99.0% branches; top 99.8% lines, 99.6% branches | r31*; r31* |
-| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS in `make -j2 -k signoff`; top SIGNOFF OPEN, 27 checks passed and the mutants open (in make: FAIL on r30's stale pending rows) | r31*; r31* |
+| SLVT share | at most 28% of cells at each level | tile 16.8% routed, top 6.5% | r32; r32a* |
+| scan chains | at most 300 flops, one clock each | tile 24 chains of 225 or 226; top 23 clk_core chains of 245 or 246 and one clk_cfg chain of 93 | r32; r32a* |
+| static IR drop | 1% in the tile, 2% at the top | tile 0.26%; top 0.88% on VDD, 6.1 mV (fed at its 12 M9 pins, with the whole block's power, 106.6 mW at TT) | r32; r32a* |
+| tile power | reported | 7.24 mW at TT from the workload | r32 |
+| bit slices | every register within 1 um of its site | 2,016 registers, none moved, on the routed tile | r32 |
+| mutants | 26 of 30 caught, 14 of 20 in control logic | tile 28 and 14; top 13 of 20 in control logic, 26 of 30 over all (open, the seven survivors argued in `signoff/pending`) | r32; r32a* |
+| coverage | 90% of lines and branches | tile 100% lines, 99.0% branches; top 99.8% lines, 99.6% branches | r32; r32a* |
+| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS in `make -j2 -k signoff`; top SIGNOFF OPEN, 27 checks passed and the mutants open (r32 in make: FAIL on setup at SS, -0.74 ps) | r32; r32a* |
 
-The figures marked r31* come from r31's `make -j2 -k signoff` from an empty build
-folder, which took 32f6ac2 (documents only) in as it ran: `signoff run` on each
-level, `make flat-timing` and the project's own checks
-(`runs/records/r31-feeds-and-parasitics.rst`). The rows marked r21 come from r21's
-`make signoff`. A star marks a run that took commits pulled in while it ran, reused another run's
-stages, or ran its last stages by hand; `runs/runs.rst` says which, and lists every
-run.
+The figures marked r32 come from r32's `make -j2 -k signoff` from an empty build
+folder on bd400b4 (the tile's sign-off ran again by hand with `--record` on the same
+build, which wrote its figures to `runs/signoff.csv`). Those marked r32a* come from
+r32's build after the ECO `flow/eco/setup_at_ss_reference.tcl` of e1496b5: make's
+targets for the top's final stage, views, flat timing and own checks, and the top's
+sign-off by hand with `--record`
+(`runs/records/r32-legal-eco-and-hold-rounds.rst`). The rows marked r21 come from
+r21's `make signoff`. A star marks a run that took commits pulled in while it ran,
+reused another run's stages, or ran its last stages by hand; `runs/runs.rst` says
+which, and lists every run.
 
 ## Using the repository
 
